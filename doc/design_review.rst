@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each
+finding was worked as a concrete case through the plan, and the plan was fixed
+before the RTL was written. The table keeps every finding with its failing
+case, its severity, the fix now in the specification, and the test or run that
+covers it.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The ratio ignored the image in the LTF channel estimate. With real
+       training values, a gain error of 1.1 and a flat channel each tone gave
+       0 or 2w, the mean was 4w/3 and the correction stopped near 9.5 dB. The
+       five taps leave a factor m(k) of the sign products, down to -0.6.
+     - serious
+     - The ratio follows equation 19 of the thesis with complex STF values
+       S(k) = sigma(k)(1 + j) and the image factor m(k), which the smoother
+       computes with the same taps and holds (specification, Channel smoother
+       and Ratio estimator).
+     - Model study of gain and phase error; bench ``workload`` compares every
+       chain's w with the model.
+   * - O2
+     - R (five periods summed) and H (two symbols summed) were on different
+       scales. The corrected image was 1.5 times the uncorrected one.
+     - serious
+     - The common complex gain g carries the scale. The specification states
+       the fixed-point scales of S and C.
+     - Model study with no carrier offset; bench ``workload``.
+   * - O3
+     - Carrier offset rotated R against H by 33 degrees at 10 kHz, the direct
+       term no longer cancelled, and the mean fell to 0.66w.
+     - serious
+     - g is fitted over the used tones in a first pass and enters the ratio.
+       The model measures the residual over the offset range. LANES is chosen
+       to meet the deadline with 10% margin.
+     - Model carrier-offset sweep; a bench packet with carrier offset;
+       ``coef_cycles`` goal.
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Synchronous reset never reached clock-gated units. The gates stayed
+       closed through reset, ``peak_any`` left reset unknown, and a core reset
+       between packets left the old peak map and mask.
+     - serious
+     - Each clock gate's enable is the unit's busy signal or the synchronized
+       reset. The interface document states the least reset length.
+     - Four-state simulation after reset; bench ``resets`` with a core reset
+       between a jammed packet and a clean one.
+   * - L2
+     - Late or misplaced timing marks corrupted the estimate silently. A detect
+       mark at period 5 puts LTF1 into the banks during the STF transform, and
+       a mark one sample late rotates R against H.
+     - serious
+     - The sequencer accepts the LTF mark only 1,024 + 128j samples after the
+       detect mark, aborts otherwise or after a timeout, changes no result on
+       abort, and sets a sticky error flag.
+     - Bench ``marks`` with marks late, early, twice, missing and one sample
+       off.
+   * - L3
+     - The B0 floor gate needed a 21-input OR a lane, 27 gates at three lanes,
+       against 20.
+     - moderate
+     - A0 keeps each lane's normalization shift in a named register until the
+       tone is accumulated. B0 compares those bits with a constant, about five
+       gates a lane.
+     - B0 ECO run record with its gate count; a B0 bench packet with a
+       deep-faded tone.
+   * - L4
+     - A core reset during a read cleared the read-data register, and
+       ``csr_ack`` rose with zeros while the clear-on-read flags were lost.
+     - moderate
+     - The core read-data register has no reset and loads only on a read. The
+       interface document states the outcome of a request across a core reset.
+     - Bench ``resets`` with a core reset in mid-read.
+   * - L5
+     - A three-word read of the mask takes about 170 core cycles, so software
+       could see a mask that never existed.
+     - moderate
+     - A read of word 0 loads the other words into a shadow.
+     - Bench ``registers`` reading the mask and a peak map across an update.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The west canyon held the FFT and its hold buffers at 83% before the
+       clock tree, under the M6 band, while the spine half sat at 19%.
+     - serious
+     - Only bank crossbars, pipeline registers and hold buffers stay in the
+       west canyon. Twiddles, address generation and FFT control move to the
+       spine half, and the M6 reservation becomes interleaved bands.
+     - First placement's density and congestion map; floorplan check in CI.
+   * - B2
+     - The F0/F1 column drew 8.6 mA, fed along M5 under a 29 um band, and
+       dropped 1.9% against a 1% share.
+     - moderate
+     - Interleaved bands keep M6 straps within a few um of every macro, with an
+       M5 mesh over the macro columns. The drop is shared as 0.8% in the
+       partition and 1.7% at the top, with bumps on a 40 um grid.
+     - Static IR drop at both levels in sign-off.
+   * - B3
+     - The lane rule could pick one lane, which needs about 4,780 cycles
+       against 4,480.
+     - moderate
+     - Cells are counted as placed, a lane overlaps tones, and LANES meets the
+       deadline with 10% margin before it approaches 26,000 cells.
+     - Ratio estimator cycle derivation; ``coef_cycles`` goal at the chosen
+       LANES.
