@@ -139,7 +139,8 @@ butterfly n and the writes of butterfly n - D fall on four different banks.
 The four replicated load writes differ in bits 7 and 8 and so also fall on four
 banks. No butterfly of stage s + 1 reads a word before stage s has written it.
 The reference model enumerates the whole schedule and proves these three
-rules, and the RTL asserts them. The FFT schedule section gives the order.
+rules, and the RTL asserts them. The unit note "Training FFT" gives the order,
+the depth D = 7 and the stage turnaround.
 
 Jammer detector
 ~~~~~~~~~~~~~~~
@@ -266,7 +267,7 @@ and ``clear`` (a one-cycle synchronous restart from the chain controller).
      - read bin rd_bin of the result; one read a cycle at most
    * - rd_data[63:0], rd_data_valid
      - out
-     - the word, a fixed number of cycles later (stated in the RTL package)
+     - the word, ``RD_LATENCY`` (4) cycles after ``rd_valid``
    * - busy
      - out
      - a load, transform or read is in progress
