@@ -1,0 +1,372 @@
+#!/usr/bin/env python3
+"""Self-tests of the reference model."""
+
+import os
+import re
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from iqc_model import averager, chain, compensator, detector, fft, packet, smoother, tones, vote
+from iqc_model.top import Top, ltf_offset_accepted, sequence
+
+ROOT = Path(__file__).resolve().parent.parent
+PACKAGE = Path(os.environ.get("IQC_PKG", ROOT / "rtl" / "iqc_pkg.sv"))
+
+
+def package_constant(name):
+    text = PACKAGE.read_text()
+    match = re.search(rf"localparam\s+logic\s+\[(\d+):0\]\s+{name}\s*=\s*(\d+)'h([0-9a-fA-F_]+)\s*;", text)
+    assert match, f"{name} not found in {PACKAGE}"
+    width = int(match.group(1)) + 1
+    assert int(match.group(2)) == width
+    return int(match.group(3).replace("_", ""), 16)
+
+
+def package_int(name):
+    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", PACKAGE.read_text())
+    assert match, f"{name} not found in {PACKAGE}"
+    return int(match.group(1))
+
+
+# TONE TABLES
+def test_sign_tables_match_package():
+    assert package_constant("STF_SIGN") == tones.sign_bits(tones.STF_SIGN)
+    assert package_constant("LTF_SIGN") == tones.sign_bits(tones.LTF_SIGN)
+    assert package_constant("LTF_PRODUCT_SIGN") == tones.sign_bits(tones.LTF_PRODUCT)
+
+
+def test_sizes_match_package():
+    assert package_int("STF_TONES") == tones.STF_TONES
+    assert package_int("LTF_TONES") == tones.LTF_TONES
+    assert package_int("FFT_POINTS") == fft.POINTS
+
+
+def test_tone_numbering():
+    assert tones.STF_K[0] == -248 and tones.STF_K[95] == 248
+    assert tones.LTF_K[0] == -250 and tones.LTF_K[415] == 250
+    assert np.all(np.diff(tones.STF_K) > 0) and np.all(np.diff(tones.LTF_K) > 0)
+    assert np.all(tones.STF_K == -tones.STF_K[::-1])
+    assert np.all(tones.LTF_K == -tones.LTF_K[::-1])
+    assert np.all(tones.LTF_K[tones.LTF_OF_STF] == tones.STF_K)
+    for i in range(tones.LTF_TONES):
+        t = tones.LTF_MASK_TONE[i]
+        assert np.sign(tones.LTF_K[i] - tones.subchannel_offset(tones.LTF_K[i])[0]) == \
+            np.sign(tones.STF_K[t] - tones.subchannel_offset(tones.STF_K[t])[0])
+        assert abs(tones.LTF_K[i] - tones.STF_K[t]) <= 4
+
+
+def test_known_values():
+    # 20 MHz subchannel at +32 takes rotation +1, at +96 rotation -1
+    t = 12 * 4 + 6
+    assert tones.STF_K[t] == 36 and tones.STF_SIGN[t] == -1
+    assert tones.STF_SIGN[t + 12] == 1
+    i = 52 * 4 + 26
+    assert tones.LTF_K[i] == 33 and tones.LTF_SIGN[i] == 1
+    assert tones.LTF_PRODUCT[i] == tones.LTF_SIGN[i] * tones.LTF_SIGN[415 - i]
+
+
+# FFT
+def test_fft_against_numpy():
+    rng = np.random.default_rng(1)
+    for amplitude in (50, 2**12, 2**15, 2**18 - 1):
+        x = rng.integers(-amplitude, amplitude + 1, 512) + 1j * rng.integers(-amplitude, amplitude + 1, 512)
+        error = np.abs(fft.fft512_complex(x) - np.fft.fft(x) / 512)
+        assert error.max() < 4.0, (amplitude, error.max())
+
+
+def reference_fft(values):
+    memory = [(int(v.real), int(v.imag)) for v in values]
+    quarter = [int(np.floor(np.cos(2 * np.pi * n / 512) * 16384 + 0.5)) for n in range(129)]
+    for stage in range(9):
+        span = 256 >> stage
+        for a in range(512):
+            if a % (2 * span) >= span:
+                continue
+            e = (a % span) << stage
+            c, s = (quarter[e], quarter[128 - e]) if e <= 128 else (-quarter[256 - e], quarter[e - 128])
+            (xr, xi), (yr, yi) = memory[a], memory[a + span]
+            dr, di = xr - yr, xi - yi
+            memory[a] = ((xr + yr) >> 1, (xi + yi) >> 1)
+            memory[a + span] = ((dr * c + di * s + 16384) >> 15, (di * c - dr * s + 16384) >> 15)
+    order = [int(f"{b:09b}"[::-1], 2) for b in range(512)]
+    return [memory[order[b]] for b in range(512)]
+
+
+def test_fft_bit_exact_reference():
+    rng = np.random.default_rng(6)
+    x = rng.integers(-2**18 + 1, 2**18, 512) + 1j * rng.integers(-2**18 + 1, 2**18, 512)
+    re, im = fft.fft512(x)
+    assert list(zip(re.tolist(), im.tolist())) == reference_fft(x)
+
+
+def test_fft_exact_values():
+    constant = fft.fft512(np.full(512, 12345 - 678j))
+    assert constant[0][0] == 12345 and constant[1][0] == -678
+    assert not np.any(constant[0][1:]) and not np.any(constant[1][1:])
+
+    impulse = np.zeros(512, dtype=complex)
+    impulse[0] = 2**17
+    re, im = fft.fft512(impulse)
+    assert np.all(re == 256) and np.all(im == 0)
+
+
+def test_fft_worst_case_input_fits():
+    limit = 2**18 - 1
+    for pattern in (np.full(512, limit * (1 + 1j)), np.where(np.arange(512) % 2, limit, -limit) * (1 - 1j)):
+        fft.fft512(pattern)
+
+
+def test_twiddle_table():
+    assert fft.QUARTER[0] == 16384 and fft.QUARTER[128] == 0
+    e = np.arange(256)
+    cosine, sine = fft.twiddle(e)
+    assert np.all(np.abs(cosine - 16384 * np.cos(2 * np.pi * e / 512)) <= 0.5)
+    assert np.all(np.abs(sine - 16384 * np.sin(2 * np.pi * e / 512)) <= 0.5)
+
+
+# AVERAGER
+def test_averager_layout():
+    n = np.arange(1024)
+    samples = n + 1j * (-n)
+    re, im = averager.stf_load(averager.average_stf(samples[:640]))
+    expected = sum(samples[128 * p:128 * p + 128] for p in range(5))
+    assert np.all(re[:128] == expected.real) and np.all(re[384:] == expected.real)
+    assert np.all(im[256:384] == expected.imag)
+    re, im = averager.ltf_load(samples)
+    assert np.all(re == n[:512] + n[512:])
+
+
+# DETECTOR
+def test_tone_power_uses_floor():
+    assert detector.tone_power(-1, 0) == 1
+    assert detector.tone_power(255, 256) == 1
+    assert detector.tone_power(-2**23, -2**23) == 2 * 2**30
+
+
+def test_detector_threshold_is_strict():
+    re = np.zeros(512, dtype=np.int64)
+    im = np.zeros(512, dtype=np.int64)
+    re[tones.STF_BIN[5]] = 256 * 10
+    re[tones.STF_BIN[6]] = 256 * 11
+    result = detector.detect((re, im), 100)
+    assert result["peak_map"] == 1 << 6 and result["peak_any"] == 1
+
+
+# SMOOTHER
+def reference_smoother(x, masked, rounded=True):
+    held = []
+    for i in range(len(x)):
+        held.append(x[i] if not masked[i] else (held[i - 1] if i > 0 else 0))
+
+    def u(i):
+        return held[min(max(i, 0), len(x) - 1)]
+
+    total = [u(i - 2) + 4 * u(i - 1) + 6 * u(i) + 4 * u(i + 1) + u(i + 2) for i in range(len(x))]
+    return [(v + 8) // 16 for v in total] if rounded else total
+
+
+def test_smoother_hold_and_ends():
+    rng = np.random.default_rng(2)
+    bins_re = rng.integers(-3000, 3000, 512)
+    bins_im = rng.integers(-3000, 3000, 512)
+    for mask in (0, 1 | (1 << 95), (1 << 40) | (1 << 41) | (1 << 55)):
+        y_re, y_im, mg = smoother.smooth((bins_re, bins_im), mask)
+        masked = tones.ltf_mask(mask)
+        x = bins_re[tones.LTF_BIN] * tones.LTF_SIGN
+        assert list(y_re) == reference_smoother(list(x), masked)
+        x = bins_im[tones.LTF_BIN] * tones.LTF_SIGN
+        assert list(y_im) == reference_smoother(list(x), masked)
+        assert list(mg) == reference_smoother(list(tones.LTF_PRODUCT), masked, rounded=False)
+
+
+def test_smoother_masked_start_is_zero():
+    bins = (np.full(512, 1000), np.full(512, -1000))
+    y_re, y_im, mg = smoother.smooth(bins, 1)
+    first_unmasked = int(np.argmin(tones.ltf_mask(1)))
+    assert first_unmasked > 0
+    assert np.all(mg[:first_unmasked - 2] == 0)
+    assert y_re[0] == 0 and y_im[0] == 0
+
+
+def test_smoother_saturates():
+    bins = (np.full(512, 2**22), np.full(512, -2**22))
+    y_re, y_im, mg = smoother.smooth(bins, 0)
+    signs = tones.LTF_SIGN
+    assert np.all(np.abs(y_re) <= 32768) and np.all(y_re <= 32767)
+    assert y_re[np.argmax(signs)] == 32767 or y_re.max() == 32767
+    assert y_im.min() == -32768
+
+
+def test_smoother_image_factor_unmasked():
+    p = tones.LTF_PRODUCT
+    _, _, mg = smoother.smooth((np.zeros(512), np.zeros(512)), 0)
+    i = 100
+    assert mg[i] == p[i - 2] + 4 * p[i - 1] + 6 * p[i] + 4 * p[i + 1] + p[i + 2]
+    assert mg[0] == 11 * p[0] + 4 * p[1] + p[2]
+
+
+def test_memory_c_layout():
+    y_re = np.arange(416) - 200
+    y_im = -np.arange(416)
+    mg = np.resize(np.arange(-16, 17), 416)
+    words = smoother.memory_c(y_re, y_im, mg)
+    assert len(words) == 256
+    def half(i):
+        return (int(y_re[i]) & 0xFFFF) << 16 | (int(y_im[i]) & 0xFFFF)
+    assert words[3] == half(7) << 32 | half(6)
+    t = 2 * 5
+    assert words[208 + 5] & 0xFF == mg[tones.LTF_OF_STF[t]] & 0xFF
+    assert (words[208 + 5] >> 32) & 0xFF == mg[tones.LTF_OF_STF[t + 1]] & 0xFF
+
+
+# VOTE
+def test_vote_mirror_and_threshold():
+    maps = [1 << 3, 1 << 3] + [0] * 6
+    assert vote.vote(maps, 2) == (1 << 3) | (1 << 92)
+    assert vote.vote(maps, 3) == 0
+    assert vote.vote([0] * 8, 0) == (1 << 96) - 1
+    assert vote.vote([1 << 47] * 8, 8) == (1 << 47) | (1 << 48)
+
+
+# COMPENSATOR
+def reference_compensate(a, b, w_i, w_q):
+    def sat(v):
+        return max(-32768, min(32767, v))
+    return sat(a - ((w_i * a + w_q * b + 16384) >> 15)), sat(b - ((w_q * a - w_i * b + 16384) >> 15))
+
+
+def test_compensator_random():
+    rng = np.random.default_rng(3)
+    a, b, w_i, w_q = (rng.integers(-32768, 32768, 2000) for _ in range(4))
+    z_i, z_q = compensator.compensate_iq(a, b, w_i, w_q)
+    for n in range(2000):
+        assert (z_i[n], z_q[n]) == reference_compensate(int(a[n]), int(b[n]), int(w_i[n]), int(w_q[n]))
+
+
+def test_compensator_saturation():
+    w = compensator.coefficient_word(-1.0)
+    assert w == 0x80000000
+    assert compensator.compensate(0x7FFF7FFF, w) == 0x7FFF0000
+    assert compensator.compensate(0x80008000, w) == 0x80000000
+    assert compensator.compensate(0x7FFF7FFF, compensator.coefficient_word(-1 - 1j)) == 0x7FFF7FFF
+    assert compensator.compensate(0x12345678, 0) == 0x12345678
+
+
+# WHOLE CHAIN
+def test_clean_packet_estimate():
+    rng = np.random.default_rng(4)
+    impairment = packet.ChainImpairment(gain_db=1.0, phase_deg=-10.0, snr_db=35.0, level_dbfs=-15.0,
+                                        channel=packet.random_channel(rng))
+    samples, _ = packet.receive(packet.preamble(0, rng), impairment, 15e3, 100, rng)
+    result = chain.train(samples, 100 + 256, 100 + 1536, 0x400, lambda peaks: vote.vote([peaks], 1))
+    alpha, beta = packet.imbalance(1.0, -10.0)
+    assert result["tones"] == 96
+    assert packet.image_rejection(alpha, beta, result["w"]) > 40.0
+
+
+def test_fixed_estimator_follows_float():
+    assert chain.fixed_ratio is not None, "fixed-point ratio estimator missing"
+    rng = np.random.default_rng(7)
+    for _ in range(4):
+        impairment = packet.ChainImpairment(gain_db=-1.2, phase_deg=9.0, snr_db=35.0, level_dbfs=-20.0,
+                                            channel=packet.random_channel(rng))
+        samples, _ = packet.receive(packet.preamble(0, rng), impairment, 0.0, 100, rng)
+        results = [chain.train(samples, 100, 100 + 1536, 0x400, lambda peaks: 0, estimator=name)
+                   for name in ("float", "fixed")]
+        assert abs(results[0]["w_float"] - results[1]["w"]) * 2**15 < 3
+
+
+def test_jammer_masked_by_vote():
+    rng = np.random.default_rng(5)
+    stream = packet.Stream()
+    frequency = tones.STF_K[30] * packet.RATE / 512
+    plans = [packet.ChainImpairment(gain_db=0.5, phase_deg=5.0, snr_db=30.0, level_dbfs=-15.0,
+                                    channel=packet.random_channel(rng),
+                                    jammers=[packet.Jammer(frequency, -10.0, c)] if c < 3 else [])
+             for c in range(8)]
+    stream.append(packet.PacketPlan(plans, detect_period=1, data_symbols=0), rng)
+    stream.pad(64)
+    outcome = Top(threshold=0x400, vote_threshold=2).run(stream)[0]
+    assert outcome["flags"] == 0
+    assert outcome["mask"] == (1 << 30) | (1 << 65)
+    assert outcome["tones"] == [94] * 8
+
+
+# SEQUENCER
+def test_ltf_offsets():
+    accepted = [n for n in range(3000) if ltf_offset_accepted(n)]
+    assert accepted == [1024, 1152, 1280, 1408, 1536]
+
+
+def test_sequencer_rules():
+    def run(detects, ltfs, length=6000):
+        detect = np.zeros(length, dtype=bool)
+        ltf = np.zeros(length, dtype=bool)
+        detect[detects] = True
+        ltf[ltfs] = True
+        return [(e["kind"], e.get("ltf", e.get("at"))) for e in sequence(detect, ltf)]
+
+    assert run([100], [100 + 1280]) == [("done", 1380)]
+    assert run([100], [100 + 1281]) == [("abort", 1381)]
+    assert run([100], [100 + 900]) == [("abort", 1000)]
+    assert run([100], []) == [("abort", 100 + 1537)]
+    assert run([100, 300], [300 + 1024]) == [("done", 1324)]
+    assert run([100], [1124, 1124 + 512]) == [("done", 1124)]
+    assert run([100], [1000, 1124]) == [("abort", 1000)]
+
+
+# VECTORS
+def read_stimulus(path):
+    lines = [line for line in path.read_text().splitlines() if line and not line.startswith("//")]
+    stream = packet.Stream()
+    flags = np.array([int(line[0], 16) for line in lines])
+    stream.detect = (flags & 1).astype(bool)
+    stream.ltf = (flags & 2).astype(bool)
+    for c in range(8):
+        start = 1 + 8 * (7 - c)
+        words = np.array([int(line[start:start + 8], 16) for line in lines])
+        i = np.where(words >> 31, (words >> 16) - 65536, words >> 16)
+        q = np.where(words & 0x8000, (words & 0xFFFF) - 65536, words & 0xFFFF)
+        stream.samples[c] = i + 1j * q
+    return stream
+
+
+def test_cases_match_model():
+    cases = sorted((ROOT / "tests" / "cases").glob("*/stim.hex"))
+    assert cases, "no generated cases"
+    for stim in cases:
+        params = (stim.parent / "params.txt").read_text()
+        threshold = int(re.search(r"DET_THRESHOLD 0x([0-9a-f]+)", params).group(1), 16)
+        vote_threshold = int(re.search(r"vote threshold (\d+)", params).group(1))
+        outcomes = Top(threshold, vote_threshold).run(read_stimulus(stim))
+        expected = [line for line in (stim.parent / "expect.hex").read_text().splitlines()
+                    if line and not line.startswith("//")]
+        assert len(expected) == 26 * len(outcomes), stim.parent.name
+        for n, outcome in enumerate(outcomes):
+            block = [int(v, 16) for v in expected[26 * n:26 * n + 26]]
+            assert block[0:8] == outcome["words"], (stim.parent.name, n)
+            assert block[8:16] == outcome["tones"], (stim.parent.name, n)
+            assert block[16:24] == outcome["peak_maps"], (stim.parent.name, n)
+            assert block[24:26] == [outcome["mask"], outcome["flags"]], (stim.parent.name, n)
+
+
+def main():
+    tests = [(name, item) for name, item in globals().items() if name.startswith("test_") and callable(item)]
+    passed = failed = 0
+    for name, test in tests:
+        try:
+            test()
+            passed += 1
+        except Exception as error:   # report every failure, not just the first
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__} {error}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
