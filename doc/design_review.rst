@@ -138,3 +138,41 @@ Budgets
        deadline with 10% margin before it approaches 26,000 cells.
      - Ratio estimator cycle derivation; ``coef_cycles`` goal at the chosen
        LANES.
+
+Found by the reference model
+----------------------------
+
+These were found after the plan was fixed, by the model study in the note
+"Reference model". Neither changes the A0 design. Both are open for the
+architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A CW jammer between STF tones is cancelled by the five-period average
+       (exactly at 0.2 and 0.4 tone spacings), so the detector never marks
+       it, yet it leaks across the LTF transform into H over tens of tones. At
+       SJR -10 dB and a random frequency the median rejection is 23 dB and the
+       10th percentile 7.6 dB.
+     - serious
+     - None in A0, which keeps the detector on the STF tones as the
+       requirements state. Leaving tones with ``|rho|`` above 0.5 out of the
+       mean recovers 6 to 10 dB in the model. A detector on the LTF tones is
+       the other candidate.
+     - Model study ``offset`` and ``jammer``.
+   * - M2
+     - A carrier offset beyond 20 kHz leaks across the LTF tones. The median
+       rejection is 33.7 dB at 50 kHz, 28.0 dB at 100 kHz and 8.4 dB at
+       200 kHz, against 41.2 dB at 20 kHz.
+     - moderate
+     - The specification states a residual offset within 20 kHz at the
+       block's input. A larger range needs a derotated training path and a
+       frequency estimate at the ports.
+     - Model study ``cfo``.

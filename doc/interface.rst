@@ -232,7 +232,7 @@ every chain before ``csr_ack`` rises.
    * - 0x02
      - DET_THRESHOLD
      - RW
-     - 0x00004000
+     - 0x00000400
      - tone power above which a tone is a peak
    * - 0x03
      - STATUS
@@ -270,6 +270,12 @@ every chain before ``csr_ack`` rises.
      - RO, shadowed
      - 0
      - chain c's committed peak map, tones 32w to 32w + 31 in word w
+
+DET_THRESHOLD is compared with the tone power of the specification's jammer
+detector. Its reset value suits a composite input level of -25 to -10 dBFS.
+Software should scale it with the receive gain, because no single value finds
+a jammer at 0 dB SJR at -25 dBFS without marking signal tones as peaks at
+-10 dBFS.
 
 DONE(c) is cleared when a packet starts (an accepted detect mark) and set by
 chain c's ``status_done``. A sticky flag is cleared by a read of STATUS, and a

@@ -11,6 +11,11 @@ once and placed eight times as ``u_chain0`` to ``u_chain7`` under the top,
 file and the register port. Both levels close on ASAP7 at 1.12 GHz (892.9 ps)
 at SS, 0.63 V, 100 C.
 
+The block meets its image rejection for gain errors up to 1.5 dB, phase errors
+up to 15 degrees, composite input levels of -25 to -10 dBFS and a residual
+carrier offset within 20 kHz at its input. The reference model note gives the
+rejection measured over these ranges and beyond them.
+
 The estimator follows the thesis "I/Q mismatch estimation with CW jamming"
 (FD-IQME in section 3.1, peak avoidance in 3.5, the smooth filter in 3.6 and
 time-domain averaging in 3.7), scaled from 20 MHz to 160 MHz. The ports,
