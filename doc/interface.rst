@@ -128,7 +128,8 @@ Chain partition ports
 ---------------------
 
 Every input is registered inside the partition, and every output comes from a
-register.
+register. The exceptions are ``core_rst_n``, which enters the partition's reset
+synchronizer, and the scan ports.
 
 .. list-table::
    :header-rows: 1

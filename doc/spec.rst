@@ -226,7 +226,8 @@ whose ``rx_valid`` is high with ``timing_pkt_detect``. It accepts
 aborted packet changes neither the peak maps, the mask, the status results nor
 the coefficient, and it sets the sticky error flag. A new detect mark restarts
 a packet until LTF accumulation has begun, and later marks are ignored until
-every chain has raised ``status_done``. With estimation disabled (CONTROL bit
+every chain has raised ``status_done``. No command therefore reaches a chain
+between an accepted LTF mark and its ``status_done``. With estimation disabled (CONTROL bit
 0 low) the sequencer ignores all marks. Memory S is scratch for the packet in
 progress: an aborted packet may have rewritten it, which nothing observes,
 because only the estimator of the packet that wrote S reads it.
@@ -321,3 +322,6 @@ writer and the ratio estimator by the chain controller's phase.
    * - done, no_tone
      - out
      - one-cycle strobes
+   * - busy
+     - out
+     - from start until done, for the clock gate
