@@ -247,8 +247,10 @@ in MASK0 to MASK2, and broadcast to all chains through one register a column.
 Chain internal interfaces
 -------------------------
 
-Every unit has ``clk`` (its gated clock), ``rst`` (synchronous, active high)
-and ``clear`` (a one-cycle synchronous restart from the chain controller).
+Every training unit has ``clk`` (its gated clock), ``rst`` (synchronous,
+active high) and ``clear`` (a one-cycle synchronous restart from the chain
+controller). The compensator runs on ``core_clk`` and has no clear, because a
+restart of the training must not disturb the corrected stream.
 
 .. list-table:: FFT unit (iqc_fft)
    :header-rows: 1

@@ -1,0 +1,35 @@
+include = "signoff/iqc_chain.limits.toml"
+design = "designs/iqc_chain.json"
+
+[files]
+synth = "build/iqc_chain/synth/iqc_chain.v"
+def = "build/iqc_chain/final/iqc_chain.def"
+gds = "build/iqc_chain/final/iqc_chain.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iqc_chain.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iqc_chain.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release synchronized by u_reset_sync"

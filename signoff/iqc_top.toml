@@ -1,0 +1,41 @@
+include = "signoff/iqc_top.limits.toml"
+design = "designs/iqc_top.json"
+
+[files]
+synth = "build/iqc_top/synth/iqc_top.v"
+def = "build/iqc_top/final/iqc_top.def"
+gds = "build/iqc_top/final/iqc_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iqc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iqc_top.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "iqc_chain"
+lef = "build/iqc_chain/views/iqc_chain.lef"
+gds = "build/iqc_chain/final/iqc_chain.gds"
+lib = { slow = "build/iqc_chain/views/iqc_chain_slow.lib", fast = "build/iqc_chain/views/iqc_chain_fast.lib", typical = "build/iqc_chain/views/iqc_chain_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release synchronized in each domain"
