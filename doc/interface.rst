@@ -296,8 +296,10 @@ The port uses a four-phase handshake on ``reg_clk``. The requester raises
 ``csr_ack`` rises, then lowers ``csr_req``. The port lowers ``csr_ack`` after
 it sees ``csr_req`` low, and the requester may raise the next request once
 ``csr_ack`` is low. ``csr_rdata`` is valid while ``csr_ack`` is high after a
-read, and holds its value until the next read completes. A request takes about
-three ``reg_clk`` cycles and four ``core_clk`` cycles to acknowledge.
+read, and holds its value until the next read completes. ``csr_ack`` rises
+three ``reg_clk`` edges after the edge that takes the request (with
+``core_clk`` at 1.12 GHz), and the next request can be taken six edges after
+the previous one.
 
 Requests are performed one at a time in the order given, so two requests to one
 address take effect in that order. A register write and a packet's update of
@@ -315,15 +317,17 @@ Let edge 0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is
 sampled high. The core domain leaves reset at edge 8 in every unit at once:
 samples and timing marks on the ports at edges 0 to 7 are dropped, and the
 sample at edge 8 is the first that is corrected. Likewise the register port
-leaves reset at the third rising edge of ``reg_clk`` after ``reg_rst_n`` is
-sampled high, and a request that is high then is taken.
+leaves reset at edge 3 of ``reg_clk``, counting the first edge at which
+``reg_rst_n`` is sampled high as edge 0, and a request that is high then is
+taken.
 
 A core reset alone returns every core-domain register to its reset value: the
 sequencer, every chain, the vote and mask, the register file and its flags.
 ``corrected_valid`` is low from the first cycle of the reset until the first
 valid sample that enters after it, and samples arriving during the reset are
 dropped. A request that is pending at the register port is not acknowledged
-while the core is in reset. It is performed when the reset ends, unless the
+while the core is in reset. It is performed within 64 cycles after the core
+domain leaves reset, unless the
 port had already seen its acknowledge, in which case it completes with the
 read data from before the reset (the core read-data register has no reset). A
 read that crosses a core reset so returns either the data from before the reset

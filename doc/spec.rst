@@ -236,6 +236,20 @@ The sequencer sends ``seq_stf_start``, ``seq_ltf_start`` and ``seq_abort``
 through one register a column. Each arrives at the chain's port one cycle
 after the marked sample's ``rx_valid`` arrives at the chain's port.
 
+The rules below settle the cases that the timeline leaves open.
+
+- A mark counts only in a cycle with ``rx_valid[0]`` high.
+- An LTF mark with no packet in training is ignored and sets no flag.
+- With both marks on one sample, an idle sequencer starts a packet, and one
+  waiting for the LTF mark takes the sample as an LTF mark.
+- A detect mark on sample 1,536 restarts the packet, and with no LTF mark the
+  packet aborts on sample 1,537.
+- Clearing CONTROL bit 0 during a packet lets it time out, which sets the
+  error flag.
+- There is no watchdog on ``status_done``: a chain that never finishes holds
+  the sequencer until a core reset. Every chain finishes in a fixed number of
+  cycles, so this can happen only through a fault.
+
 Vote
 ~~~~
 

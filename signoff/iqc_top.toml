@@ -39,3 +39,23 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release synchronized in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.core_req"]
+reason = "four-phase request into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.core_ack"]
+reason = "four-phase acknowledge back to the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.held_write", "u_csr_port.held_addr", "u_csr_port.held_wdata"]
+reason = "held in reg_clk registers while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.core_rdata"]
+reason = "held in the core read-data register while the synchronized acknowledge is high"

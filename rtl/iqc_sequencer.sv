@@ -1,0 +1,98 @@
+// Training sequencer: checks the timing marks and sends the chain commands.
+module iqc_sequencer (
+  input  logic clk,
+  input  logic rst,
+  input  logic enable,          // CONTROL bit 0
+  input  logic sample_valid,    // rx_valid[0] at the top port
+  input  logic pkt_detect,      // timing_pkt_detect at the top port
+  input  logic ltf_start,       // timing_ltf_start at the top port
+  input  logic all_done,        // every chain has raised status_done
+  output logic seq_stf_start,
+  output logic seq_ltf_start,
+  output logic seq_abort
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_LTF,
+    ESTIMATE
+  } state_t;
+
+  state_t      state;
+  logic [10:0] sample_number;   // number of the next valid sample
+  logic        ltf_window;      // the next valid sample may carry the LTF mark
+  logic        last_sample;     // the next valid sample is number 1,536
+
+  // MARK DECISION
+  // The marks come straight from the ports, so that the decision register and
+  // the column register together match the top input register and the chain.
+  logic detect_mark;
+  logic ltf_mark;
+  logic waiting;
+  logic start;
+  logic accept;
+  logic abort;
+
+  assign detect_mark = sample_valid && pkt_detect && enable;
+  assign ltf_mark = sample_valid && ltf_start && enable;
+  assign waiting = state == WAIT_LTF;
+  assign start = detect_mark && (state == IDLE || (waiting && !ltf_mark));
+  assign accept = waiting && ltf_mark && ltf_window;
+  assign abort = waiting && ((ltf_mark && !ltf_window) || (sample_valid && last_sample && !ltf_mark && !detect_mark));
+
+  // SAMPLE COUNT
+  logic [10:0] following_number;
+  logic        following_window;
+  logic        following_last;
+
+  assign following_number = sample_number + 11'd1;
+  assign following_window = following_number[10] && following_number[6:0] == 7'd0
+                            && (!following_number[9] || following_number[8:7] == 2'b00);
+  assign following_last = following_number == 11'd1536;
+
+  // STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      sample_number <= '0;
+      ltf_window <= 1'b0;
+      last_sample <= 1'b0;
+    end else if (start) begin
+      state <= WAIT_LTF;
+      sample_number <= 11'd1;
+      ltf_window <= 1'b0;
+      last_sample <= 1'b0;
+    end else if (accept) begin
+      state <= ESTIMATE;
+    end else if (abort) begin
+      state <= IDLE;
+    end else if (waiting && sample_valid) begin
+      sample_number <= following_number;
+      ltf_window <= following_window;
+      last_sample <= following_last;
+    end else if (state == ESTIMATE && all_done) begin
+      state <= IDLE;
+    end
+  end
+
+  // COMMANDS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_stf_start <= 1'b0;
+      seq_ltf_start <= 1'b0;
+      seq_abort <= 1'b0;
+    end else begin
+      seq_stf_start <= start;
+      seq_ltf_start <= accept;
+      seq_abort <= abort;
+    end
+  end
+
+  // ASSERTIONS
+  command_exclusive : assert property (@(posedge clk) disable iff (rst)
+    $onehot0({seq_stf_start, seq_ltf_start, seq_abort}));
+
+  count_bounded : assert property (@(posedge clk) disable iff (rst)
+    state == WAIT_LTF |-> sample_number <= 11'd1536);
+
+endmodule
