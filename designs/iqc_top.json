@@ -82,7 +82,8 @@
   "model": "model/iqc_model/top.py",
   "macros": [
     "fakeram7_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "iqc_chain"
   ],
   "platform": "asap7",
   "flow": {

@@ -37,7 +37,7 @@ module iqc_regfile
 );
 
   localparam logic [31:0] ID_VALUE = 32'h495143a0;
-  localparam logic [31:0] DET_THRESHOLD_RESET = 32'h00004000;
+  localparam logic [31:0] DET_THRESHOLD_RESET = 32'h00000400;
   localparam logic [3:0]  VOTE_THRESHOLD_RESET = 4'd2;
   localparam logic [3:0]  NO_SHADOW = 4'hf;                 // an unmapped group
 

@@ -33,3 +33,22 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release synchronized by u_reset_sync"
+
+# PORT BUDGETS
+# Every partition port is registered inside, and the top drives and takes
+# each one from a register in its strips, so each side gets half the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4465]
+output_ns = [0.0, 0.4465]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

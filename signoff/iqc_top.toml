@@ -59,3 +59,37 @@ reason = "held in reg_clk registers while the synchronized request is high"
 scheme = "qualified"
 from = ["u_regfile.core_rdata"]
 reason = "held in the core read-data register while the synchronized acknowledge is high"
+
+# PORT BUDGETS OUTSIDE THEIR OWN MODE
+# The scan ports keep a budget in the functional mode, and the functional
+# ports one in the shift mode, so that no input or output goes unconstrained.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4465]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4465]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "timing_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "corrected_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]

@@ -955,7 +955,7 @@ module top_units_tb;
     // reset values
     expect_register(ID, 32'h495143a0, "ID");
     expect_register(CONTROL, 32'h21, "CONTROL reset");
-    expect_register(DET_THRESHOLD, 32'h4000, "DET_THRESHOLD reset");
+    expect_register(DET_THRESHOLD, 32'h0400, "DET_THRESHOLD reset");
     expect_register(STATUS, 32'h0, "STATUS reset");
     for (int w = 0; w < 3; w++) begin
       expect_register(8'(MASK0 + w), 32'h0, "MASK reset");
@@ -1062,7 +1062,7 @@ module top_units_tb;
     join
     check(seen, "vote threshold in effect in the chains before the acknowledge");
     write_register(CONTROL, 32'h21);
-    write_register(DET_THRESHOLD, 32'h4000);
+    write_register(DET_THRESHOLD, 32'h0400);
   endtask
 
   // REGISTER PORT LATENCY
