@@ -1,0 +1,128 @@
+# OWN CHECKS
+CHECK_DIR := $(BUILD)/checks
+CHECK_CELLS := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
+CHECK_CASES := tests/cases/checks
+CHECK_CHAIN_SCAN := 4
+CHECK_TOP_SCAN := 19
+CHECK_CHAIN_PLACED := $(BUILD)/iqc_chain/3_place.def
+CHECK_CHAIN_DEF ?= $(firstword $(wildcard $(BUILD)/iqc_chain/final/iqc_chain.def) $(CHECK_CHAIN_PLACED))
+CHECK_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/iqc_top/final/iqc_top.def) $(BUILD)/iqc_top/3_place.def)
+CHECK_ABSTRACT ?= $(BUILD)/iqc_chain/views/iqc_chain.lef
+CHECK_MODELS := --model tb/models/fakeram7_128x64.sv --model tb/models/fakeram_256x64.sv
+
+include tools/checks.mk
+
+.PHONY: checks checks-chain checks-top xprop scan-chain scan-top slvt-chain slvt-top utilization \
+	channels spares-chain spares-top m6-bands flat-timing checks-selftest xprop-selftest
+
+checks: xprop checks-chain checks-top flat-timing
+checks-chain: scan-chain slvt-chain utilization spares-chain m6-bands
+checks-top: scan-top slvt-top channels spares-top
+
+# PARTITION
+scan-chain:
+	python3 checks/scan_shift.py $(CHECK_CHAIN_DEF) $(CHECK_CHAIN_SCAN) $(CHECK_MODELS) \
+	  --work $(CHECK_DIR)/scan_chain --simulator "$(SCAN_SIMULATOR)"
+
+slvt-chain:
+	python3 checks/slvt_share.py $(CHECK_CHAIN_DEF)
+
+utilization:
+	python3 checks/utilization.py $(CHECK_CHAIN_PLACED) --synth $(BUILD)/iqc_chain/synth/iqc_chain.v
+
+spares-chain:
+	python3 checks/spares.py $(CHECK_CHAIN_DEF) --chains $(CHECK_CHAIN_SCAN)
+
+m6-bands:
+	python3 checks/m6_bands.py $(CHECK_CHAIN_DEF) --abstract $(CHECK_ABSTRACT)
+
+# TOP
+scan-top:
+	python3 checks/scan_shift.py $(CHECK_TOP_DEF) $(CHECK_TOP_SCAN) \
+	  --block iqc_chain=$(CHECK_CHAIN_DEF):$(CHECK_CHAIN_SCAN) --lef $(CHECK_ABSTRACT) $(CHECK_MODELS) \
+	  --work $(CHECK_DIR)/scan_top --simulator "$(SCAN_SIMULATOR)"
+
+slvt-top:
+	python3 checks/slvt_share.py $(CHECK_TOP_DEF)
+
+channels:
+	python3 checks/channels.py $(CHECK_TOP_DEF) --lef $(CHECK_ABSTRACT)
+
+spares-top:
+	python3 checks/spares.py $(CHECK_TOP_DEF) --chains $(CHECK_TOP_SCAN) \
+	  --block iqc_chain:$(CHECK_CHAIN_SCAN) --lef $(CHECK_ABSTRACT)
+
+# HIERARCHY
+flat-timing:
+	python3 checks/flat_timing.py --top $(BUILD)/signoff/iqc_top --block $(BUILD)/signoff/iqc_chain \
+	  --work $(CHECK_DIR)/flat_timing
+
+# BAD INPUTS
+# Every check must fail on its bad input. The scan check gets a small netlist
+# whose chain is whole but has one flop with its scan enable tied low.
+define expect_fail
+	@if $(1); then echo "checks-selftest: $(2) passed a bad input"; exit 1; fi
+endef
+
+checks-selftest: xprop-selftest
+	$(call expect_fail,python3 checks/scan_shift.py $(CHECK_CASES)/stuck_enable.v 2 \
+	  --work $(CHECK_DIR)/selftest/scan --simulator "$(SCAN_SIMULATOR)",scan_shift)
+	$(call expect_fail,python3 checks/slvt_share.py $(CHECK_CASES)/slvt_heavy.v,slvt_share)
+	$(call expect_fail,python3 checks/utilization.py $(CHECK_CASES)/crowded.def --synth $(CHECK_CASES)/crowded.v,utilization)
+	$(call expect_fail,python3 checks/channels.py $(CHECK_CASES)/wide_spine.def \
+	  --lef $(CHECK_CASES)/partition.lef,channels)
+	$(call expect_fail,python3 checks/spares.py $(CHECK_CASES)/far_spares.def --chains 1,spares)
+	$(call expect_fail,python3 checks/m6_bands.py $(CHECK_CASES)/band_wire.def,m6_bands)
+	$(call expect_fail,python3 checks/flat_timing.py --top $(CHECK_CASES) --block $(CHECK_CASES) \
+	  --work $(CHECK_DIR)/selftest/flat,flat_timing)
+	@echo "checks-selftest: every check failed its bad input"
+
+# CONTINUOUS INTEGRATION
+# Every step runs, so that one failure does not hide the next, and the closing
+# line counts them.
+CI_DIR := $(BUILD)/ci
+CI_TOP_EARLY ?= $(BUILD)/iqc_top/synth/iqc_top.v
+CI_STEPS := ci-signoff-chain ci-signoff-top ci-units ci-model ci-xprop ci-place ci-floorplan \
+	ci-equivalence ci-early-chain ci-early-top
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s" | tee -a $(CI_DIR)/steps.txt; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff-chain:
+	signoff run signoff/iqc_chain.toml --only lock,design,bench -j 4 --out $(CI_DIR)/signoff/iqc_chain
+
+ci-signoff-top:
+	signoff run signoff/iqc_top.toml --only lock,design,bench -j 4 --out $(CI_DIR)/signoff/iqc_top
+
+ci-units:
+	$(MAKE) -C tests/unit all
+
+ci-model:
+	python3 model/test_model.py
+
+ci-xprop: xprop
+
+ci-place:
+	$(MAKE) place
+
+ci-floorplan:
+	$(MAKE) check
+
+ci-equivalence:
+	$(MAKE) equivalence
+
+ci-early-chain: $(CHECK_CHAIN_PLACED)
+	signoff run signoff/iqc_chain.toml --early $(CHECK_CHAIN_PLACED) -j 4 --out $(CI_DIR)/signoff/iqc_chain.early
+
+ci-early-top: $(CI_TOP_EARLY)
+	signoff run signoff/iqc_top.toml --early $(CI_TOP_EARLY) -j 4 --out $(CI_DIR)/signoff/iqc_top.early
