@@ -1,4 +1,4 @@
-include = "signoff/iqc_top.limits.toml"
+include = ["signoff/iqc_top.limits.toml", "flow/top/bumps.toml"]
 design = "designs/iqc_top.json"
 
 [files]
