@@ -1,0 +1,122 @@
+# MODE
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+    error "iqc_top.sdc: unknown mode $mode"
+}
+
+# CORE CLOCK
+if {$mode eq "shift"} {
+    set core_period 10000.0
+} else {
+    set core_period 892.9
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# REGISTER CLOCK
+set reg_period 10000.0
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+set_clock_uncertainty -setup 27 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# CLOCK CROSSINGS
+# The register port crosses by a four-phase handshake through two-flop
+# synchronizers, with address, data and read data held while the request or
+# acknowledge crosses. Each crossing is bounded to one core period and has no
+# hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# DERATES
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late 1.05
+
+# The SRAM macros have a typical view only, so they carry twice the cells' derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# TEST MODE
+# Functional mode runs with the scan chains and the reset bypass off, as the interface requires.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+# Shift mode holds scan enable and the reset bypass on for the whole load and unload.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports scan_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# Shift mode gives every port half the period of its clock.
+set sample_input_max 360
+set sample_output_max 400
+set register_budget 5000
+set core_scan_budget [expr {0.5 * $core_period}]
+set reg_scan_budget [expr {0.5 * $reg_period}]
+if {$mode eq "shift"} {
+    set sample_input_max $core_scan_budget
+    set sample_output_max $core_scan_budget
+}
+
+set sample_inputs [get_ports {rx_data[*] rx_valid[*] timing_pkt_detect timing_ltf_start}]
+set_input_delay {*}$core_outside -max $sample_input_max $sample_inputs
+set_input_delay {*}$core_outside -min 0 $sample_inputs
+
+set sample_outputs [get_ports {corrected_data[*] corrected_valid[*]}]
+set_output_delay {*}$core_outside -max $sample_output_max $sample_outputs
+set_output_delay {*}$core_outside -min 0 $sample_outputs
+
+set register_inputs [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
+set_input_delay {*}$reg_outside -max $register_budget $register_inputs
+set_input_delay {*}$reg_outside -min 0 $register_inputs
+
+set register_outputs [get_ports {csr_ack csr_rdata[*]}]
+set_output_delay {*}$reg_outside -max $register_budget $register_outputs
+set_output_delay {*}$reg_outside -min 0 $register_outputs
+
+# SCAN PORTS
+# Chains 0 to 17 run on core_clk and chain 18 on reg_clk.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 18} {incr chain} {
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+if {$mode eq "flow"} {
+    lappend core_scan_inputs {*}[get_ports {scan_en scan_mode}]
+}
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+set_input_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_in[18]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[18]}]
+set_output_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_out[18]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[18]}]
+
+# RESETS
+# Both resets are asynchronous and synchronized on release in their own domain,
+# so each is bounded to one period of its clock and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]

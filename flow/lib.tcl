@@ -1,0 +1,104 @@
+source flow/kit.tcl
+
+proc read_libraries {} {
+    global libs macro_libs layout_dont_use
+    foreach lib [concat $libs(slow) $macro_libs] {
+        read_liberty $lib
+    }
+    set_dont_use $layout_dont_use
+}
+
+proc open_stage {stage} {
+    global build sdc rc_file threads
+    set_thread_count $threads
+    read_libraries
+    read_db $build/$stage.odb
+    read_sdc $sdc
+    source $rc_file
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+}
+
+# Tool-specific settings stay with the tool and are sourced here when present.
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        return
+    }
+    set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}
+
+proc um {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "find_macro: $pattern matches [llength $found] macros"
+    }
+    return [lindex $found 0]
+}
+
+proc report_stage {stage} {
+    global build
+    file mkdir $build/reports
+    set out $build/reports/$stage
+    report_worst_slack -max > $out.slack.rpt
+    report_tns >> $out.slack.rpt
+    report_worst_slack -min >> $out.slack.rpt
+    report_checks -path_delay max -group_path_count 20 -format end > $out.ends.rpt
+    report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out.paths.rpt
+    report_design_area
+}
+
+proc port_names {pattern} {
+    return [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+}
+
+# Cell counts and area by unit and by threshold flavour, taps and macros apart.
+proc report_cells {stage} {
+    global build
+    set units {}
+    set flavours {}
+    set area 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || [string match TAPCELL* $name]} {
+            continue
+        }
+        set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        set unit top
+        regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit
+        if {[string match spare_* [$inst getName]]} {
+            set unit spares
+        }
+        dict incr units $unit
+        regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavour
+        dict incr flavours $flavour
+        set area [expr {$area + $cell_area}]
+        incr count
+    }
+    set out [open $build/reports/$stage.cells.rpt w]
+    puts $out [format "cells %d area %.1f" $count $area]
+    dict for {unit number} $units {
+        puts $out [format "unit %-16s %6d" $unit $number]
+    }
+    dict for {flavour number} $flavours {
+        puts $out [format "flavour %-4s %6d %5.1f%%" $flavour $number [expr {100.0 * $number / $count}]]
+    }
+    close $out
+}

@@ -1,0 +1,31 @@
+Runs
+====
+
+``runs.csv`` has one line for each run of the partition and top flows that we
+kept, and the records named in it tell what a run decided. Runs are named by
+their last stage, with ``top-`` in front for the top, and counted from 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``wns_ps``, ``tns_ps``
+     - worst and total setup slack at SS, with 5% derates and the 27 ps
+       uncertainty; at synthesis the estimate of the synthesis tool
+   * - ``hold_ps``
+     - worst hold slack at SS; before the clock tree the clocks are ideal
+   * - ``overflow``
+     - density overflow at the end of global placement; routing overflow from
+       global routing on
+   * - ``drc``
+     - router violations, once the design is routed
+   * - ``cells``, ``cell_area_um2``
+     - standard cells without taps, and their area; at synthesis without the
+       SRAMs
+   * - ``utilization_pct``
+     - cells, spares and SRAMs over the core
+
+A blank field was not measured in that run. Placement times the design with
+ideal clocks and estimated wires, so its slack leaves out the clock tree and
+routing.
