@@ -14,9 +14,9 @@
     "rtl/iqc_fft_crossbar.sv",
     "rtl/iqc_fft_twiddle.sv",
     "rtl/iqc_ratio.sv",
-    "rtl/iqc_ratio_dot.sv",
     "rtl/iqc_ratio_fetch.sv",
     "rtl/iqc_ratio_lane.sv",
+    "rtl/iqc_ratio_mac.sv",
     "rtl/iqc_recip.sv",
     "rtl/iqc_reset_sync.sv",
     "rtl/iqc_smoother.sv",

@@ -15,9 +15,9 @@
     "rtl/iqc_fft_crossbar.sv",
     "rtl/iqc_fft_twiddle.sv",
     "rtl/iqc_ratio.sv",
-    "rtl/iqc_ratio_dot.sv",
     "rtl/iqc_ratio_fetch.sv",
     "rtl/iqc_ratio_lane.sv",
+    "rtl/iqc_ratio_mac.sv",
     "rtl/iqc_recip.sv",
     "rtl/iqc_regfile.sv",
     "rtl/iqc_reset_sync.sv",
@@ -30,6 +30,7 @@
     "rtl/iqc_top_column.sv",
     "rtl/iqc_top_input.sv",
     "rtl/iqc_top_output.sv",
+    "rtl/iqc_top_readback.sv",
     "rtl/iqc_vote.sv"
   ],
   "inc": [],

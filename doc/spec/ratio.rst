@@ -1,0 +1,510 @@
+Ratio estimator arithmetic
+==========================
+
+The ratio estimator ``iqc_ratio`` turns the STF tones in S and the smoothed
+channel in C into the image coefficient w. It makes two passes over the used
+tones. The gain pass sums R conj(S H) and \|S H\|^2, from which we form the
+inverse common gain q = 1/g and the phase factor phi = conj(g)/g. The ratio pass
+divides the image part of each tone by its denominator and sums the ratios.
+The sum over the tone count is the estimate. Dividing the formula of the
+specification through by g gives the form that we compute::
+
+    rho(k) = (q R(k) - S(k) H(k)) / ((phi conj(S(-k)) - m(k) S(k)) conj(H(-k)))
+
+All arithmetic is on integers. The function ``estimate`` in
+``model/iqc_model/ratio.py`` computes the same bits and is the reference for
+the unit bench.
+
+Notation
+--------
+
+- x >> n is the arithmetic right shift (floor), and x << n the left shift.
+- sat\ :sub:`n`\ (x) clips x to the range of an n-bit two's complement number.
+- rsb\ :sub:`n`\ (x, y) is the number of redundant sign bits that two n-bit
+  numbers have in common, the smaller of the two counts. It is at most n - 1,
+  which is also its value for 0 and -1.
+- lz\ :sub:`n`\ (x) is the number of leading zeros of an unsigned n-bit x, at
+  most n - 1.
+- A complex operation acts on both components, and every product is exact.
+
+Operands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - source
+     - used as
+   * - R(k), tone t
+     - S word t, bits [55:32] and [23:0]
+     - Rc = sat\ :sub:`20`\ (R) per component
+   * - H(k), H(-k)
+     - C word i / 2, half i mod 2, i the LTF tone at the frequency of tone t
+       and 415 - i for the mirror
+     - 16-bit I and Q
+   * - mg(t)
+     - C word 208 + t / 2, bits [7:0] for even t, [39:32] for odd t
+     - bits [5:0] as a signed number
+   * - sigma(k), sigma(-k)
+     - ``STF_SIGN`` bits t and 95 - t
+     - +1 or -1
+
+The five summed STF periods bound every FFT output below 2^18, so the clip of
+R to 20 bits never acts on a tone that the chain writes. The smoother writes mg
+from -16 to 16, which bits [5:0] hold.
+
+Gain pass
+---------
+
+For each used tone, in increasing t:
+
+- P = sigma(k) ((Hr - Hi) + j (Hr + Hi)), 18 bits.
+- NG += Rc conj(P), that is NGr += Rcr Pr + Rci Pi and NGi += Rci Pr - Rcr Pi,
+  44 bits.
+- DG += Pr^2 + Pi^2, 40 bits unsigned.
+- The channel magnitudes Hr xor sign and Hi xor sign, 15 bits each, are ORed
+  into one word. e_H is its leading-zero count, 15 when it is zero.
+
+Then g = NG / DG in the formula of the specification.
+
+Gain setup
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - definition
+     - bits
+   * - normalized NG
+     - s_G = rsb\ :sub:`44`\ (NG), n = (NG << s_G) >> 26
+     - 18 + 18
+   * - normalized DG
+     - t_D = lz\ :sub:`40`\ (DG), d = (DG << t_D) >> 22
+     - 18 unsigned
+   * - phase factor
+     - phi = sat\ :sub:`18`\ (core(N = conj(n), D = n << 12))
+     - 18 + 18, 16 fraction bits
+   * - inverse gain
+     - Qf = core(N = d, D = n << 12)
+     - 21 + 21
+   * - normalized inverse
+     - s_q = rsb\ :sub:`21`\ (Qf), q = (Qf << s_q) >> 4
+     - 17 + 17
+   * - R scale
+     - e_R = clip(e_H + s_G - t_D - s_q + 2) to -20 ... 20
+     - 6
+
+core() is the tone core below. With these values q 2^(e_R - 18) is
+2^e_H / g. Beyond +-20 every R saturates or vanishes alike, so the clip of
+e_R changes nothing.
+
+Ratio pass
+----------
+
+For each used tone, in increasing t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - definition
+     - bits
+   * - Rs
+     - sat\ :sub:`21`\ (floor(Rc 2^e_R))
+     - 21 + 21
+   * - Hs, Hms
+     - H(k) << e_H, H(-k) << e_H, which cannot overflow
+     - 16 + 16
+   * - Ps
+     - sigma(k) ((Hsr - Hsi) + j (Hsr + Hsi))
+     - 18 + 18
+   * - A
+     - sigma(-k) ((phir + phii) + j (phii - phir)) - sigma(k) mg 2^12 (1 + j)
+     - 20 + 20
+   * - D
+     - A conj(Hms)
+     - 36 + 36
+   * - N
+     - sat\ :sub:`22`\ (((Rs q) >> 14) - 16 Ps)
+     - 22 + 22
+   * - rho, norm_shift
+     - core(N, D)
+     - 21 + 21, 7
+
+A is 2^16 (phi conj(S(-k)) - m(k) S(k)). N is the image part q R - S H with
+4 fraction bits and D the denominator with 16, both in units of Hs. The ratios
+are summed exactly and counted.
+
+Tone core
+---------
+
+The core divides a 22-bit N by a 36-bit D as N conj(Dn) (1 / \|Dn\|^2), with
+the real power \|Dn\|^2 normalized and its reciprocal taken by the digit
+recurrence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - definition
+     - bits
+   * - normalized D
+     - s = rsb\ :sub:`36`\ (D), Dn = (D << s) >> 18
+     - 18 + 18
+   * - power
+     - Y = Dnr^2 + Dni^2
+     - 36 unsigned
+   * - power shift
+     - l = 0, 1 or 2 for the first of Y[35], Y[34], Y[33] that is set, else 3
+     - 2
+   * - divisor
+     - v = ((Y << l) >> 18) mod 2^18
+     - 18
+   * - reciprocal
+     - r = recip(v), about 2^32 / v
+     - 16 unsigned
+   * - product
+     - M = N conj(Dn), Mr = Nr Dnr + Ni Dni, Mi = Ni Dnr - Nr Dni
+     - 41 + 41
+   * - scaled product
+     - Mt = sat\ :sub:`22`\ (floor(M 2^(s + l - 24)))
+     - 22 + 22
+   * - ratio
+     - rho = (Mt r) >> 16
+     - 21 + 21
+   * - normalization shift
+     - norm_shift = 2 s + l
+     - 7
+
+rho is 2^28 N / D within the error of the reciprocal. A ratio tone therefore
+comes out with 16 fraction bits. Mt clips a ratio beyond about +-8, and a zero
+D gives rho = 0. norm_shift is the leading-zero count of \|D\|^2 in a 72-bit
+field: \|D\|^2 lies in [2^(71 - norm_shift), 2^(72 - norm_shift)), apart from
+the truncation of Dn, and a zero D gives 73.
+
+Reciprocal
+----------
+
+The divisor v lies in [2^17, 2^18), and d = v / 2^18 in [1/2, 1). The
+recurrence computes 1 / (4 d) as eight radix-4 digits from {-2 ... 2}.
+
+- The residual is kept as a sum word and a carry word of 21 bits each, with
+  18 fraction bits. It starts as sum = 2^16 (one quarter) and carry = 0.
+- The estimate is the top 7 bits of 4 sum plus the top 7 bits of 4 carry,
+  added modulo 2^7 and read as a signed number of sixteenths.
+- The digit q is 2, 1, 0, -1 or -2 for the first threshold of the table that
+  the estimate reaches, from the row v[16:14].
+- The next residual is the 3:2 compression of 4 sum, 4 carry and -q v, all
+  modulo 2^21. For q > 0 the multiple is inverted and its +1 enters the low
+  bit of the new carry word, which is free.
+- The quotient is Q = 4 Q + q. On-the-fly conversion keeps Q and Q - 1, so no
+  carry-propagate adder is needed, and r = Q mod 2^16.
+
+.. list-table:: Digit thresholds in sixteenths
+   :header-rows: 1
+
+   * - v[16:14]
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 2 from
+     - 12
+     - 14
+     - 15
+     - 16
+     - 18
+     - 20
+     - 20
+     - 24
+   * - 1 from
+     - 4
+     - 4
+     - 4
+     - 4
+     - 6
+     - 6
+     - 8
+     - 8
+   * - 0 from
+     - -4
+     - -6
+     - -6
+     - -6
+     - -6
+     - -6
+     - -8
+     - -8
+   * - -1 from
+     - -13
+     - -15
+     - -16
+     - -18
+     - -20
+     - -20
+     - -22
+     - -24
+
+Each threshold lies inside the range that keeps \|residual\| <= 2/3 d for
+every divisor of its row and every carry-save estimate error below 1/8. For
+every v, \|r - 2^32 / v\| < 2/3, so r has about 14.6 significant bits. The
+unit bench checks all 2^17 divisors against the model bit for bit.
+
+Mean and result
+---------------
+
+With c used tones and the ratio sums Sr and Si, the mean is one more pass
+through the core, with N = sat\ :sub:`22`\ (S >> 2) and D = (c << 26, 0). It
+gives S / c with 16 fraction bits, and each component of the estimate is
+sat\ :sub:`16`\ ((mean + 1) >> 1), I in bits [31:16] and Q in [15:0] with 15
+fraction bits. ``tones`` is c.
+
+When no tone is counted the mean is not formed. ``done`` and ``no_tone`` rise
+together, the estimate keeps its value, and ``tones`` becomes 0.
+
+Accuracy
+--------
+
+We compared the fixed-point w with the floating-point formula on the same
+memory contents for packets of the chain model, at levels from -30 to -6 dBFS,
+gain errors to 1.5 dB, phase errors to 10 degrees and offsets to 20 kHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packets
+     - largest difference
+     - median difference
+   * - 40
+     - 2^-14.6
+     - 2^-15.7
+
+Larger differences come only from the clips, that is from R beyond 20 bits
+or from a tone whose ratio exceeds about 8. Such a tone has a denominator near
+zero, and the floating-point formula is no better there.
+
+Lanes
+-----
+
+A lane has one signed 22 x 18 multiplier with an accumulator
+(``iqc_ratio_mac``), one reciprocal recurrence (``iqc_recip``) and the
+registers of the tones in flight. The multiplier has three register stages
+(operands, radix-4 Booth rows reduced to two, final add), so the result of a
+product issued in cycle c is in the result register in cycle c + 3. A
+product either loads the accumulator, is added to it, or stands alone.
+
+N and D are complex products by three real products each (k1 = c (a + b),
+k2 = a (d - c), k3 = b (c + d), real part k1 - k3 and imaginary part
+k1 + k2). The operand sums come from the fetch or, for q, are formed once per
+packet. A tone takes 14 products and the gain pass 5.
+
+Tones are dealt to the lanes in turn. One shared fetch unit reads S and C
+once a cycle at most and writes the operands of a tone into the lane's buffer.
+In the gain pass lane n is served in cycle n of every 5. In the ratio pass
+lane n is served in cycles 5n to 5n + 2 of every 14, with the tone and its
+channel word, the mirror channel word and the factor word. A scan looks at one
+tone a cycle and holds the next used one ready, so a run of masked tones can
+leave a window empty, in which case that lane idles for a frame.
+
+A ratio frame is 14 cycles with one product in each slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - product
+     - tone
+   * - 0 to 2
+     - D = A conj(Hms)
+     - newest
+   * - 3 to 5
+     - N before the subtraction of 16 Ps
+     - newest
+   * - 6
+     - Mtr r
+     - one frame old
+   * - 7, 8
+     - Y = \|Dn\|^2
+     - newest
+   * - 9 to 12
+     - M = N conj(Dn)
+     - newest
+   * - 13
+     - Mti r
+     - one frame old
+
+Dn is formed in slots 4 to 6 and N in slots 7 and 8. The recurrence is loaded
+in slot 11 and takes its eight digits in slots 12 and 13 and 0 to 5 of the
+next frame, while the products of the next tone run. The ratio is summed in
+slot 2 of the tone's third frame, 30 cycles after its first product. The gain
+pass issues its five products in slots 0 to 4 of a 5-cycle frame. The lanes'
+frames are staggered, so no two lanes hand a sum to the shared accumulators
+in the same cycle.
+
+The inverse gain, phi and the mean go through lane 0 as special tones, whose
+N and D come from the control instead of the buffer.
+
+Cycles
+------
+
+From ``start`` to ``done`` with n = ceil(96 / LANES) tones a lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - gain pass
+     - 5 n + 16
+   * - normalization of NG and DG
+     - at most 12
+   * - phi and inverse gain through lane 0
+     - 55
+   * - normalization of the inverse gain
+     - at most 7
+   * - ratio pass operands
+     - 1
+   * - ratio pass
+     - 14 n + 42
+   * - mean
+     - 41
+   * - start
+     - 1
+   * - total
+     - at most 19 n + 175
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - bound with 96 used tones
+     - longest run in the unit bench
+   * - 1
+     - 1,999
+     - 1,996
+   * - 2
+     - 1,087
+     - 1,084
+   * - 3
+     - 783
+     - 780
+
+The limit is 1,170, which two and three lanes meet and one lane does not.
+With fewer used tones each pass still scans all 96, so a pass never takes
+less than about 100 cycles.
+
+Size
+----
+
+A trial synthesis of the unit alone at the slow corner, with the chain's
+clock and port budgets, gave the counts below. A lane adds about 4,400 cells,
+of which the multiplier takes 1,400 and the recurrence 450, and the fetch and
+control shared by the lanes take about 4,600.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - registers
+   * - 1
+     - 8,993
+     - 1,436
+   * - 2
+     - 13,408
+     - 2,174
+   * - 3
+     - 17,755
+     - 2,912
+
+The digit step of the recurrence is the longest path of the lane. In the same
+synthesis it had 4.5 ps of slack before layout, from the carry-save residual
+through the 7-bit estimate, the threshold compare, the multiple select and the
+3:2 row.
+
+Hooks for B0
+------------
+
+B0 will leave out of the mean every tone whose denominator has no bit set
+above a fixed floor. A0 prepares it in each lane:
+
+- ``norm_shift`` is a register that holds 2 s + l of the tone being summed
+  from six cycles before until the end of the cycle in which it is summed. A
+  floor of \|D\|^2 >= 2^(72 - f) is the test norm_shift < f.
+- ``accumulate_enable`` enables the ratio sums and ``count_enable`` the tone
+  count. Each is a single net a lane, asserted once a tone in the same cycle,
+  and never for the gain sums or the three divisions through lane 0.
+- The mean is formed only when the count is not zero. A packet whose tones
+  are all left out ends with ``no_tone``, like one with no used tone.
+
+D is in units of Hs, and Hs is scaled so that the largest channel of the
+packet fills 16 bits. The floor is therefore relative to the packet's
+strongest tone.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``start``
+     - in
+     - one-cycle strobe, S and C are complete
+   * - ``mask[95:0]``
+     - in
+     - avoid mask, stable while ``busy``
+   * - ``s_ce``, ``s_addr[6:0]``, ``s_rdata[63:0]``
+     - out, out, in
+     - read port of S, registered outputs, data taken the cycle after ``s_ce``
+   * - ``c_ce``, ``c_addr[7:0]``, ``c_rdata[63:0]``
+     - out, out, in
+     - read port of C, as for S
+   * - ``estimate[31:0]``, ``tones[6:0]``
+     - out
+     - last estimate and its tone count, held until the next result
+   * - ``done``, ``no_tone``
+     - out
+     - one-cycle strobes, ``no_tone`` only with ``done``
+   * - ``busy``
+     - out
+     - high from the cycle after ``start`` until the cycle before ``done``
+
+``clear`` aborts a run at once. Neither ``estimate`` nor ``tones`` changes, and
+no ``done`` follows.
+
+Reference model
+---------------
+
+``model/iqc_model/ratio.py`` provides:
+
+- ``estimate(R, H, mg, mask, w_previous)`` returns ``(w, tones_used,
+  no_tone)``. R holds the 96 tones of S and H the 416 tones of C as complex
+  integers, mg the 96 image factors, and mask is the 96-bit avoid mask. w and
+  w_previous are complex integers in units of 2^-15.
+- ``estimate_words(s_words, c_words, mask, previous)`` does the same from the
+  memory images and returns the estimate word and the tone count.
+- ``reference(R, H, mg, mask)`` evaluates the formula in floating point.
+- ``estimate_trace`` returns every intermediate value for benches.
+
+Unit bench
+----------
+
+``tests/unit/ratio_tb.sv`` runs the RTL at the package's LANES against
+vectors that ``tests/unit/gen_ratio.py`` writes from the model. It checks the
+reciprocal for every divisor and then 25 cases bit for bit: five packets from
+the chain model, among them a jammer and a carrier offset, and synthetic ones with
+all tones used, some or all masked, one pair used, extreme and tiny
+magnitudes, deep fades with a zero channel, a zero STF, random words in every
+bit and large and small gains. Each random case is first aborted with
+``clear`` part way through. The memories return random data except in the
+cycle after a read. The bench prints the cycles from ``start`` to ``done`` and
+checks them against 1,170 for every case with 96 tones when LANES is 2 or 3.
