@@ -143,8 +143,8 @@ Found by the reference model
 ----------------------------
 
 These were found after the plan was fixed, by the model study in the note
-"Reference model". Neither changes the A0 design. Both are open for the
-architecture.
+"Reference model" and the fixed-point work in the note "Ratio estimator
+arithmetic". None changes the A0 design. All are open for the architecture.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +176,14 @@ architecture.
        block's input. A larger range needs a derotated training path and a
        frequency estimate at the ports.
      - Model study ``cfo``.
+   * - M3
+     - The ratio's denominator (conj(g) conj(S(-k)) - g m(k) S(k)) conj(H(-k))
+       nears zero where m(k) = +-1 and the phase of g is near +-45 or +-135
+       degrees. Those tones' ratios are noise, and the plain mean lets them
+       dominate: such packets reached 33 to 39 dB against 45 to 68 dB.
+     - moderate
+     - None in A0, which keeps the per-tone reciprocal and the mean that the
+       requirements state. The B0 floor on the denominator removes the worst
+       tones. A weighted mean, sum N conj(D) / sum abs(D)^2, would remove the
+       effect and most of the estimator's area.
+     - Model study; ``deepfade`` case for B0.

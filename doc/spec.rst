@@ -197,6 +197,38 @@ mean of rho over the used tones. With no tone used, w keeps its value and
 lane structure, the digit-recurrence reciprocal and the cycles a tone are given
 in the section on ratio estimator arithmetic.
 
+Sizing of the estimator
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The number of lanes is the least that meets the coefficient deadline with 10%
+margin, 4,032 cycles from the last LTF sample. With the LTF transform
+(2,376 cycles) and the smoother (428) ahead of it, the estimator has about
+1,220 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - estimator cycles, 96 tones
+     - coefficient after the last LTF sample
+     - estimator cells (synthesis of the unit alone)
+   * - 1
+     - 1,996
+     - about 4,810, over the deadline itself
+     - 8,993
+   * - 2
+     - 1,084
+     - about 3,900
+     - 13,408
+   * - 3
+     - 780
+     - about 3,590
+     - 17,755
+
+LANES is 2. A lane is about 4,400 cells, against 2,500 to 3,500 in the plan,
+so the partition comes out above the 26,000 cells that the requirements
+estimate. The run records give the placed counts.
+
 Compensator
 ~~~~~~~~~~~
 
