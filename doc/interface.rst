@@ -297,8 +297,8 @@ The port uses a four-phase handshake on ``reg_clk``. The requester raises
 it sees ``csr_req`` low, and the requester may raise the next request once
 ``csr_ack`` is low. ``csr_rdata`` is valid while ``csr_ack`` is high after a
 read, and holds its value until the next read completes. ``csr_ack`` rises
-three ``reg_clk`` edges after the edge that takes the request (with
-``core_clk`` at 1.12 GHz), and the next request can be taken six edges after
+four ``reg_clk`` edges after the edge that takes the request (with
+``core_clk`` at 1.12 GHz), and the next request can be taken seven edges after
 the previous one.
 
 Requests are performed one at a time in the order given, so two requests to one

@@ -1,45 +1,52 @@
-// Core register file with shadowed multi-word reads and clear-on-read flags.
+// Core register file: global registers, clear-on-read flags and the core side of the register port.
 module iqc_regfile
   import iqc_pkg::*;
 (
-  input  logic                             clk,
-  input  logic                             rst,
-  input  logic                             scan_en,
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
 
   // PORT CROSSING
-  input  logic                             core_req,        // from reg_clk
-  input  logic                             held_write,      // from reg_clk, stable while core_req is high
-  input  logic [7:0]                       held_addr,
-  input  logic [31:0]                      held_wdata,
-  output logic                             core_ack,
-  output logic [31:0]                      core_rdata,
+  input  logic                 core_req,           // from reg_clk
+  input  logic                 held_write,         // from reg_clk, stable while core_req is high
+  input  logic [7:0]           held_addr,
+  input  logic [31:0]          held_wdata,
+  output logic                 core_ack,
+  output logic [31:0]          core_rdata,
 
-  // CONFIGURATION
-  output logic                             estimate_enable,
-  output logic [3:0]                       vote_threshold,
-  output logic [31:0]                      det_threshold,
-  output logic [CHAINS-1:0][31:0]          override_value,
-  output logic [CHAINS-1:0]                override_en,
+  // REGISTER BUS TO THE COLUMNS
+  output logic                 bus_write,
+  output logic                 bus_read,
+  output logic [7:0]           bus_addr,
+  output logic [31:0]          bus_wdata,
+  input  logic                 read_valid,         // read return from column 0
+  input  logic [31:0]          read_data,
+
+  // CONTROL
+  output logic                 estimate_enable,
 
   // PACKET
-  input  logic                             packet_start,
-  input  logic                             packet_abort,
-  output logic                             all_done,
+  input  logic                 packet_start,
+  input  logic                 packet_abort,
+  output logic                 all_done,
 
-  // CHAIN RESULTS
-  input  logic [CHAINS-1:0][31:0]          status_estimate,
-  input  logic [CHAINS-1:0][6:0]           status_tones,
-  input  logic [CHAINS-1:0]                status_done,
-  input  logic [CHAINS-1:0]                status_no_tone,
-  input  logic [CHAINS-1:0][STF_TONES-1:0] peak_map,        // registered by the vote
-  input  logic [CHAINS-1:0]                peak_any,
-  input  logic [STF_TONES-1:0]             mask
+  // CHAIN STATUS FROM COLUMN 0
+  input  logic [CHAINS-1:0]    status_done,
+  input  logic [CHAINS-1:0]    status_no_tone,
+  input  logic [CHAINS-1:0]    peak_any,
+  input  logic [STF_TONES-1:0] mask               // column 0's avoid_mask register
 );
 
+  localparam int COLUMNS = CHAINS / 2;
   localparam logic [31:0] ID_VALUE = 32'h495143a0;
   localparam logic [31:0] DET_THRESHOLD_RESET = 32'h00000400;
   localparam logic [3:0]  VOTE_THRESHOLD_RESET = 4'd2;
-  localparam logic [3:0]  NO_SHADOW = 4'hf;                 // an unmapped group
+  localparam logic [3:0]  NO_SHADOW = 4'hf;        // an unmapped group
+
+  // The acknowledge waits for the longest pipeline, a CONTROL write: four bus
+  // registers east, the vote's threshold copy and mask register, three column
+  // registers back west and chain 0's input register.
+  localparam int ACK_WAIT = 2 * COLUMNS + 1;
 
   // REQUEST SYNCHRONIZER
   logic req_seen;
@@ -70,13 +77,10 @@ module iqc_regfile
   end
 
   // HANDSHAKE
-  // The acknowledge waits three cycles after the access, by which time a
-  // write has passed the mask and column registers into every chain's input
-  // registers, whatever the ratio of the two clocks.
   logic       take;
   logic       busy;
   logic       access;
-  logic [2:0] access_delay;
+  logic [3:0] ack_wait;
 
   assign take = req_seen && ready && !busy;
 
@@ -84,17 +88,21 @@ module iqc_regfile
     if (rst) begin
       busy <= 1'b0;
       access <= 1'b0;
-      access_delay <= '0;
+      ack_wait <= '0;
       core_ack <= 1'b0;
     end else begin
       access <= take;
-      access_delay <= {access_delay[1:0], access};
       if (take) begin
         busy <= 1'b1;
       end else if (core_ack && !req_seen) begin
         busy <= 1'b0;
       end
-      if (access_delay[2]) begin
+      if (access) begin
+        ack_wait <= 4'(ACK_WAIT);
+      end else if (ack_wait != '0) begin
+        ack_wait <= ack_wait - 4'd1;
+      end
+      if (ack_wait == 4'd1) begin
         core_ack <= 1'b1;
       end else if (!req_seen) begin
         core_ack <= 1'b0;
@@ -124,22 +132,14 @@ module iqc_regfile
   // DECODE
   logic [3:0] group;
   logic [3:0] slot;
-  logic [2:0] chain;
-  logic       common_group;
-  logic       chain_group;
   logic       read_access;
   logic       write_access;
   logic       write_control;
   logic       write_det_threshold;
   logic       status_read_clear;
-  logic [CHAINS-1:0] write_override;
-  logic [CHAINS-1:0] write_override_en;
 
   assign group = addr[7:4];
   assign slot = addr[3:0];
-  assign chain = 3'(group - 4'd1);
-  assign common_group = group == 4'd0;
-  assign chain_group = group != 4'd0 && group <= 4'(CHAINS);
   assign read_access = access && !write;
   assign write_access = access && write;
   assign write_control = write_access && addr == 8'h01;
@@ -148,14 +148,16 @@ module iqc_regfile
   // The single read strobe that clears every sticky STATUS flag.
   assign status_read_clear = read_access && addr == 8'h03;
 
-  always_comb begin
-    for (int c = 0; c < CHAINS; c++) begin
-      write_override[c] = write_access && addr == 8'(8'h11 + 16 * c);
-      write_override_en[c] = write_access && addr == 8'(8'h12 + 16 * c);
-    end
-  end
+  // REGISTER BUS
+  // Every access goes east to the columns, which hold the chain registers.
+  assign bus_write = write_access;
+  assign bus_read = read_access;
+  assign bus_addr = addr;
+  assign bus_wdata = wdata;
 
   // CONTROL
+  logic [3:0] vote_threshold;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       estimate_enable <= 1'b1;
@@ -167,8 +169,9 @@ module iqc_regfile
   end
 
   // DETECTOR THRESHOLD
-  logic det_threshold_enable;
-  logic det_threshold_clk;
+  logic [31:0] det_threshold;
+  logic        det_threshold_enable;
+  logic        det_threshold_clk;
 
   assign det_threshold_enable = write_det_threshold || rst;
 
@@ -184,44 +187,6 @@ module iqc_regfile
       det_threshold <= DET_THRESHOLD_RESET;
     end else begin
       det_threshold <= wdata;
-    end
-  end
-
-  // OVERRIDES
-  for (genvar c = 0; c < CHAINS; c++) begin : gen_override
-    logic        override_enable;
-    logic        override_clk;
-    logic [31:0] override_register;
-
-    assign override_enable = write_override[c] || rst;
-
-    iqc_clock_gate u_gate_override (
-      .clk         (clk),
-      .enable      (override_enable),
-      .test_enable (scan_en),
-      .gated_clk   (override_clk)
-    );
-
-    always_ff @(posedge override_clk) begin
-      if (rst) begin
-        override_register <= '0;
-      end else begin
-        override_register <= wdata;
-      end
-    end
-
-    assign override_value[c] = override_register;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      override_en <= '0;
-    end else begin
-      for (int c = 0; c < CHAINS; c++) begin
-        if (write_override_en[c]) begin
-          override_en[c] <= wdata[0];
-        end
-      end
     end
   end
 
@@ -246,18 +211,16 @@ module iqc_regfile
   assign all_done = &done;
 
   // SHADOW
-  // One shadow serves the mask and every peak map. The tag is the group of
-  // the value whose word 0 was read last.
-  logic [STF_TONES-1:0] value;
-  logic [63:0]          shadow;
-  logic [3:0]           shadow_tag;
-  logic                 shadow_load;
-  logic                 shadow_clk;
-  logic                 shadow_hit;
+  // This shadow serves the mask, and each column has one for its own peak
+  // maps. The tag is the group of the value whose word 0 was read last.
+  logic [63:0] shadow;
+  logic [3:0]  shadow_tag;
+  logic        shadow_load;
+  logic        shadow_clk;
+  logic        shadow_hit;
 
-  assign value = common_group ? mask : peak_map[chain];
-  assign shadow_load = read_access && slot == 4'd4 && (common_group || chain_group);
-  assign shadow_hit = shadow_tag == group;
+  assign shadow_load = read_access && addr == 8'h04;
+  assign shadow_hit = shadow_tag == 4'd0;
 
   iqc_clock_gate u_gate_shadow (
     .clk         (clk),
@@ -267,13 +230,13 @@ module iqc_regfile
   );
 
   always_ff @(posedge shadow_clk) begin
-    shadow <= value[95:32];
+    shadow <= mask[95:32];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       shadow_tag <= NO_SHADOW;
-    end else if (shadow_load) begin
+    end else if (read_access && slot == 4'd4 && group <= 4'(CHAINS)) begin
       shadow_tag <= group;
     end
   end
@@ -285,42 +248,50 @@ module iqc_regfile
   assign status_word = {7'd0, timing_error, no_tone, peak_any, done};
 
   always_comb begin
-    read_word = '0;
-    if (common_group || chain_group) begin
-      case (slot)
-        4'd0: read_word = common_group ? ID_VALUE : status_estimate[chain];
-        4'd1: read_word = common_group ? {24'd0, vote_threshold, 3'd0, estimate_enable} : override_value[chain];
-        4'd2: read_word = common_group ? det_threshold : {31'd0, override_en[chain]};
-        4'd3: read_word = common_group ? status_word : {25'd0, status_tones[chain]};
-        4'd4: read_word = value[31:0];
-        4'd5: read_word = shadow_hit ? shadow[31:0] : value[63:32];
-        4'd6: read_word = shadow_hit ? shadow[63:32] : value[95:64];
-        default: read_word = '0;
-      endcase
-    end
+    case (addr)
+      8'h00: read_word = ID_VALUE;
+      8'h01: read_word = {24'd0, vote_threshold, 3'd0, estimate_enable};
+      8'h02: read_word = det_threshold;
+      8'h03: read_word = status_word;
+      8'h04: read_word = mask[31:0];
+      8'h05: read_word = shadow_hit ? shadow[31:0] : mask[63:32];
+      8'h06: read_word = shadow_hit ? shadow[63:32] : mask[95:64];
+      default: read_word = '0;
+    endcase
   end
 
   // READ DATA
-  // No reset, so that a read acknowledged before a core reset still returns
-  // its data.
+  // The access loads the global registers, and the return from the columns
+  // is added later by OR. No reset, so that a read acknowledged before a core
+  // reset still returns its data.
+  logic rdata_enable;
   logic rdata_clk;
+
+  assign rdata_enable = read_access || read_valid;
 
   iqc_clock_gate u_gate_rdata (
     .clk         (clk),
-    .enable      (read_access),
+    .enable      (rdata_enable),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    core_rdata <= read_word;
+    if (read_access) begin
+      core_rdata <= read_word;
+    end else begin
+      core_rdata <= core_rdata | read_data;
+    end
   end
 
   // ASSERTIONS
   acknowledge_after_access : assert property (@(posedge clk) disable iff (rst)
-    $rose(core_ack) |-> $past(access, 4));
+    $rose(core_ack) |-> $past(access, ACK_WAIT + 1));
 
   one_access_per_request : assert property (@(posedge clk) disable iff (rst)
     access |-> !core_ack);
+
+  return_while_waiting : assert property (@(posedge clk) disable iff (rst)
+    read_valid |-> ack_wait != '0);
 
 endmodule

@@ -26,19 +26,27 @@ module iqc_sequencer (
   // MARK DECISION
   // The marks come straight from the ports, so that the decision register and
   // the column register together match the top input register and the chain.
+  // Every decision is made for a valid sample first and rx_valid[0] selects it
+  // last, because it arrives from the south edge under column 0.
   logic detect_mark;
   logic ltf_mark;
   logic waiting;
+  logic start_if_valid;
+  logic accept_if_valid;
+  logic abort_if_valid;
   logic start;
   logic accept;
   logic abort;
 
-  assign detect_mark = sample_valid && pkt_detect && enable;
-  assign ltf_mark = sample_valid && ltf_start && enable;
+  assign detect_mark = pkt_detect && enable;
+  assign ltf_mark = ltf_start && enable;
   assign waiting = state == WAIT_LTF;
-  assign start = detect_mark && (state == IDLE || (waiting && !ltf_mark));
-  assign accept = waiting && ltf_mark && ltf_window;
-  assign abort = waiting && ((ltf_mark && !ltf_window) || (sample_valid && last_sample && !ltf_mark && !detect_mark));
+  assign start_if_valid = detect_mark && (state == IDLE || (waiting && !ltf_mark));
+  assign accept_if_valid = waiting && ltf_mark && ltf_window;
+  assign abort_if_valid = waiting && ((ltf_mark && !ltf_window) || (last_sample && !ltf_mark && !detect_mark));
+  assign start = sample_valid && start_if_valid;
+  assign accept = sample_valid && accept_if_valid;
+  assign abort = sample_valid && abort_if_valid;
 
   // SAMPLE COUNT
   logic [10:0] following_number;
@@ -51,27 +59,50 @@ module iqc_sequencer (
   assign following_last = following_number == 11'd1536;
 
   // STATE
+  state_t      state_if_valid;
+  logic [10:0] number_if_valid;
+  logic        window_if_valid;
+  logic        last_if_valid;
+  state_t      state_if_idle;
+
+  always_comb begin
+    state_if_valid = state;
+    number_if_valid = sample_number;
+    window_if_valid = ltf_window;
+    last_if_valid = last_sample;
+    if (start_if_valid) begin
+      state_if_valid = WAIT_LTF;
+      number_if_valid = 11'd1;
+      window_if_valid = 1'b0;
+      last_if_valid = 1'b0;
+    end else if (accept_if_valid) begin
+      state_if_valid = ESTIMATE;
+    end else if (abort_if_valid) begin
+      state_if_valid = IDLE;
+    end else if (waiting) begin
+      number_if_valid = following_number;
+      window_if_valid = following_window;
+      last_if_valid = following_last;
+    end else if (state == ESTIMATE && all_done) begin
+      state_if_valid = IDLE;
+    end
+  end
+
+  assign state_if_idle = (state == ESTIMATE && all_done) ? IDLE : state;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       sample_number <= '0;
       ltf_window <= 1'b0;
       last_sample <= 1'b0;
-    end else if (start) begin
-      state <= WAIT_LTF;
-      sample_number <= 11'd1;
-      ltf_window <= 1'b0;
-      last_sample <= 1'b0;
-    end else if (accept) begin
-      state <= ESTIMATE;
-    end else if (abort) begin
-      state <= IDLE;
-    end else if (waiting && sample_valid) begin
-      sample_number <= following_number;
-      ltf_window <= following_window;
-      last_sample <= following_last;
-    end else if (state == ESTIMATE && all_done) begin
-      state <= IDLE;
+    end else if (sample_valid) begin
+      state <= state_if_valid;
+      sample_number <= number_if_valid;
+      ltf_window <= window_if_valid;
+      last_sample <= last_if_valid;
+    end else begin
+      state <= state_if_idle;
     end
   end
 

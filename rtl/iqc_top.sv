@@ -1,4 +1,4 @@
-// Howlite-IQC top: eight chain partitions, sequencer, vote and register file.
+// Howlite-IQC top: eight chain partitions, the spine columns that serve them, sequencer and register file.
 module iqc_top
   import iqc_pkg::*;
 (
@@ -33,13 +33,11 @@ module iqc_top
   localparam int COLUMNS = CHAINS / 2;
 
   // CORE RESET
-  // Stage k of the release delay rises at edge k + 2, counting from the first
-  // edge at which core_rst_n is sampled high. The chains take their reset
-  // from stage 2 through the column register and need three more edges, and
-  // the top units from stage 5, so that the whole core domain leaves reset at
-  // edge 8. The synchronizer output also asserts the top reset at once.
+  // Stage k of the west release delay rises at edge k + 2, counting from the
+  // first edge at which core_rst_n is sampled high, and the sequencer and
+  // register file leave reset with stage 5 at edge 8. The columns take the
+  // release from the synchronizer through their own spine registers.
   localparam int RELEASE_STAGES = 6;
-  localparam int CHAIN_RELEASE_STAGE = 2;
 
   logic                      core_rst_n_sync;
   logic [RELEASE_STAGES-1:0] release_delay;
@@ -82,22 +80,6 @@ module iqc_top
 
   assign reg_rst = !(reg_rst_n_sync && reg_release);
 
-  // INPUT REGISTERS
-  logic [CHAINS-1:0][31:0] sample;
-  logic [CHAINS-1:0]       sample_valid;
-
-  for (genvar c = 0; c < CHAINS; c++) begin : gen_input
-    iqc_top_input u_input (
-      .clk          (core_clk),
-      .rst          (core_rst),
-      .scan_en      (scan_en),
-      .rx_data      (rx_data[32*c+31:32*c]),
-      .rx_valid     (rx_valid[c]),
-      .sample       (sample[c]),
-      .sample_valid (sample_valid[c])
-    );
-  end
-
   // SEQUENCER
   logic estimate_enable;
   logic all_done;
@@ -118,63 +100,39 @@ module iqc_top
     .seq_abort     (packet_abort)
   );
 
-  // VOTE
-  logic [CHAINS-1:0][STF_TONES-1:0] chain_peak_map;
-  logic [CHAINS-1:0]                chain_peak_any;
-  logic [CHAINS-1:0][STF_TONES-1:0] peak_map;
-  logic [CHAINS-1:0]                peak_any;
-  logic [STF_TONES-1:0]             mask;
-  logic [3:0]                       vote_threshold;
+  // SPINE
+  // Index 0 of each eastward array is the source at the west end, and index
+  // col + 1 the output of column col. Westward arrays are the other way round,
+  // with index COLUMNS tied off at the east end.
+  logic [COLUMNS:0]                     spine_release;
+  logic [COLUMNS:0]                     bus_write;
+  logic [COLUMNS:0]                     bus_read;
+  logic [COLUMNS:0][7:0]                bus_addr;
+  logic [COLUMNS:0][31:0]               bus_wdata;
+  logic [COLUMNS:0][STF_TONES-1:0][3:0] vote_count;
+  logic [COLUMNS:0]                     read_valid;
+  logic [COLUMNS:0][31:0]               read_data;
+  logic [COLUMNS:0][STF_TONES-1:0]      column_mask;
+  logic [COLUMNS:0][CHAINS-1:0]         status_done;
+  logic [COLUMNS:0][CHAINS-1:0]         status_no_tone;
+  logic [COLUMNS:0][CHAINS-1:0]         status_peak_any;
 
-  iqc_vote u_vote (
-    .clk            (core_clk),
-    .rst            (core_rst),
-    .chain_peak_map (chain_peak_map),
-    .chain_peak_any (chain_peak_any),
-    .threshold      (vote_threshold),
-    .peak_map       (peak_map),
-    .peak_any       (peak_any),
-    .mask           (mask)
-  );
-
-  // COLUMN BROADCAST
-  logic [COLUMNS-1:0]                column_rst_n;
-  logic [COLUMNS-1:0]                column_stf_start;
-  logic [COLUMNS-1:0]                column_ltf_start;
-  logic [COLUMNS-1:0]                column_abort;
-  logic [COLUMNS-1:0][STF_TONES-1:0] column_mask;
-
-  for (genvar col = 0; col < COLUMNS; col++) begin : gen_column
-    iqc_top_column u_column (
-      .clk            (core_clk),
-      .rst            (core_rst),
-      .chain_rst_n_in (release_delay[CHAIN_RELEASE_STAGE]),
-      .stf_start_in   (packet_start),
-      .ltf_start_in   (packet_ltf_start),
-      .abort_in       (packet_abort),
-      .mask_in        (mask),
-      .chain_rst_n    (column_rst_n[col]),
-      .seq_stf_start  (column_stf_start[col]),
-      .seq_ltf_start  (column_ltf_start[col]),
-      .seq_abort      (column_abort[col]),
-      .avoid_mask     (column_mask[col])
-    );
-  end
+  assign spine_release[0] = core_rst_n_sync;
+  assign vote_count[0] = '0;
+  assign read_valid[COLUMNS] = 1'b0;
+  assign read_data[COLUMNS] = '0;
+  assign column_mask[COLUMNS] = '0;
+  assign status_done[COLUMNS] = '0;
+  assign status_no_tone[COLUMNS] = '0;
+  assign status_peak_any[COLUMNS] = '0;
 
   // REGISTER FILE
-  logic                    core_req;
-  logic                    held_write;
-  logic [7:0]              held_addr;
-  logic [31:0]             held_wdata;
-  logic                    core_ack;
-  logic [31:0]             core_rdata;
-  logic [31:0]             det_threshold;
-  logic [CHAINS-1:0][31:0] override_value;
-  logic [CHAINS-1:0]       override_en;
-  logic [CHAINS-1:0][31:0] status_estimate;
-  logic [CHAINS-1:0][6:0]  status_tones;
-  logic [CHAINS-1:0]       status_done;
-  logic [CHAINS-1:0]       status_no_tone;
+  logic        core_req;
+  logic        held_write;
+  logic [7:0]  held_addr;
+  logic [31:0] held_wdata;
+  logic        core_ack;
+  logic [31:0] core_rdata;
 
   iqc_regfile u_regfile (
     .clk             (core_clk),
@@ -186,21 +144,20 @@ module iqc_top
     .held_wdata      (held_wdata),
     .core_ack        (core_ack),
     .core_rdata      (core_rdata),
+    .bus_write       (bus_write[0]),
+    .bus_read        (bus_read[0]),
+    .bus_addr        (bus_addr[0]),
+    .bus_wdata       (bus_wdata[0]),
+    .read_valid      (read_valid[0]),
+    .read_data       (read_data[0]),
     .estimate_enable (estimate_enable),
-    .vote_threshold  (vote_threshold),
-    .det_threshold   (det_threshold),
-    .override_value  (override_value),
-    .override_en     (override_en),
     .packet_start    (packet_start),
     .packet_abort    (packet_abort),
     .all_done        (all_done),
-    .status_estimate (status_estimate),
-    .status_tones    (status_tones),
-    .status_done     (status_done),
-    .status_no_tone  (status_no_tone),
-    .peak_map        (peak_map),
-    .peak_any        (peak_any),
-    .mask            (mask)
+    .status_done     (status_done[0]),
+    .status_no_tone  (status_no_tone[0]),
+    .peak_any        (status_peak_any[0]),
+    .mask            (column_mask[0])
   );
 
   // REGISTER PORT
@@ -222,6 +179,96 @@ module iqc_top
     .core_rdata (core_rdata)
   );
 
+  // COLUMNS
+  // Chain results and settings per column, south chain first.
+  logic [CHAINS-1:0][STF_TONES-1:0] chain_peak_map;
+  logic [CHAINS-1:0]                chain_peak_any;
+  logic [CHAINS-1:0][31:0]          chain_estimate;
+  logic [CHAINS-1:0][6:0]           chain_tones;
+  logic [CHAINS-1:0]                chain_done;
+  logic [CHAINS-1:0]                chain_no_tone;
+
+  logic [COLUMNS-1:0]               column_rst;
+  logic [COLUMNS-1:0]               column_unit_release;
+  logic [COLUMNS-1:0]               column_sync_rst_n;
+  logic [COLUMNS-1:0]               column_rst_n;
+  logic [COLUMNS-1:0]               column_stf_start;
+  logic [COLUMNS-1:0]               column_ltf_start;
+  logic [COLUMNS-1:0]               column_abort;
+  logic [COLUMNS-1:0][31:0]         column_det_threshold;
+  logic [COLUMNS-1:0][1:0][31:0]    column_override_value;
+  logic [COLUMNS-1:0][1:0]          column_override_en;
+
+  for (genvar col = 0; col < COLUMNS; col++) begin : gen_column
+    iqc_top_column #(
+      .COLUMN (col)
+    ) u_column (
+      .clk                (core_clk),
+      .core_rst_n         (core_rst_n),
+      .scan_en            (scan_en),
+      .scan_mode          (scan_mode),
+      .release_in         (spine_release[col]),
+      .release_out        (spine_release[col+1]),
+      .rst                (column_rst[col]),
+      .unit_release       (column_unit_release[col]),
+      .sync_rst_n         (column_sync_rst_n[col]),
+      .chain_rst_n        (column_rst_n[col]),
+      .stf_start_in       (packet_start),
+      .ltf_start_in       (packet_ltf_start),
+      .abort_in           (packet_abort),
+      .seq_stf_start      (column_stf_start[col]),
+      .seq_ltf_start      (column_ltf_start[col]),
+      .seq_abort          (column_abort[col]),
+      .bus_write_in       (bus_write[col]),
+      .bus_read_in        (bus_read[col]),
+      .bus_addr_in        (bus_addr[col]),
+      .bus_wdata_in       (bus_wdata[col]),
+      .bus_write          (bus_write[col+1]),
+      .bus_read           (bus_read[col+1]),
+      .bus_addr           (bus_addr[col+1]),
+      .bus_wdata          (bus_wdata[col+1]),
+      .read_valid_in      (read_valid[col+1]),
+      .read_data_in       (read_data[col+1]),
+      .read_valid         (read_valid[col]),
+      .read_data          (read_data[col]),
+      .count_in           (vote_count[col]),
+      .count_out          (vote_count[col+1]),
+      .mask_in            (column_mask[col+1]),
+      .avoid_mask         (column_mask[col]),
+      .done_in            (status_done[col+1]),
+      .no_tone_in         (status_no_tone[col+1]),
+      .peak_any_in        (status_peak_any[col+1]),
+      .done_out           (status_done[col]),
+      .no_tone_out        (status_no_tone[col]),
+      .peak_any_out       (status_peak_any[col]),
+      .peak_map           ({chain_peak_map[col+COLUMNS], chain_peak_map[col]}),
+      .peak_any           ({chain_peak_any[col+COLUMNS], chain_peak_any[col]}),
+      .status_estimate    ({chain_estimate[col+COLUMNS], chain_estimate[col]}),
+      .status_tones       ({chain_tones[col+COLUMNS], chain_tones[col]}),
+      .status_done        ({chain_done[col+COLUMNS], chain_done[col]}),
+      .status_no_tone     ({chain_no_tone[col+COLUMNS], chain_no_tone[col]}),
+      .cfg_det_threshold  (column_det_threshold[col]),
+      .cfg_override_value (column_override_value[col]),
+      .cfg_override_en    (column_override_en[col])
+    );
+  end
+
+  // INPUT REGISTERS
+  logic [CHAINS-1:0][31:0] sample;
+  logic [CHAINS-1:0]       sample_valid;
+
+  for (genvar c = 0; c < CHAINS; c++) begin : gen_input
+    iqc_top_input u_input (
+      .clk          (core_clk),
+      .rst          (column_rst[c % COLUMNS]),
+      .scan_en      (scan_en),
+      .rx_data      (rx_data[32*c+31:32*c]),
+      .rx_valid     (rx_valid[c]),
+      .sample       (sample[c]),
+      .sample_valid (sample_valid[c])
+    );
+  end
+
   // CHAINS
   // Column c holds u_chain<c> in the south row and u_chain<c+4> in the north
   // row. Each scan chain of the column runs through the south partition first.
@@ -242,13 +289,13 @@ module iqc_top
     .peak_map           (chain_peak_map[0]),
     .peak_any           (chain_peak_any[0]),
     .avoid_mask         (column_mask[0]),
-    .cfg_det_threshold  (det_threshold),
-    .cfg_override_value (override_value[0]),
-    .cfg_override_en    (override_en[0]),
-    .status_estimate    (status_estimate[0]),
-    .status_tones       (status_tones[0]),
-    .status_done        (status_done[0]),
-    .status_no_tone     (status_no_tone[0]),
+    .cfg_det_threshold  (column_det_threshold[0]),
+    .cfg_override_value (column_override_value[0][0]),
+    .cfg_override_en    (column_override_en[0][0]),
+    .status_estimate    (chain_estimate[0]),
+    .status_tones       (chain_tones[0]),
+    .status_done        (chain_done[0]),
+    .status_no_tone     (chain_no_tone[0]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (scan_in[3:0]),
@@ -268,13 +315,13 @@ module iqc_top
     .peak_map           (chain_peak_map[1]),
     .peak_any           (chain_peak_any[1]),
     .avoid_mask         (column_mask[1]),
-    .cfg_det_threshold  (det_threshold),
-    .cfg_override_value (override_value[1]),
-    .cfg_override_en    (override_en[1]),
-    .status_estimate    (status_estimate[1]),
-    .status_tones       (status_tones[1]),
-    .status_done        (status_done[1]),
-    .status_no_tone     (status_no_tone[1]),
+    .cfg_det_threshold  (column_det_threshold[1]),
+    .cfg_override_value (column_override_value[1][0]),
+    .cfg_override_en    (column_override_en[1][0]),
+    .status_estimate    (chain_estimate[1]),
+    .status_tones       (chain_tones[1]),
+    .status_done        (chain_done[1]),
+    .status_no_tone     (chain_no_tone[1]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (scan_in[7:4]),
@@ -294,13 +341,13 @@ module iqc_top
     .peak_map           (chain_peak_map[2]),
     .peak_any           (chain_peak_any[2]),
     .avoid_mask         (column_mask[2]),
-    .cfg_det_threshold  (det_threshold),
-    .cfg_override_value (override_value[2]),
-    .cfg_override_en    (override_en[2]),
-    .status_estimate    (status_estimate[2]),
-    .status_tones       (status_tones[2]),
-    .status_done        (status_done[2]),
-    .status_no_tone     (status_no_tone[2]),
+    .cfg_det_threshold  (column_det_threshold[2]),
+    .cfg_override_value (column_override_value[2][0]),
+    .cfg_override_en    (column_override_en[2][0]),
+    .status_estimate    (chain_estimate[2]),
+    .status_tones       (chain_tones[2]),
+    .status_done        (chain_done[2]),
+    .status_no_tone     (chain_no_tone[2]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (scan_in[11:8]),
@@ -320,13 +367,13 @@ module iqc_top
     .peak_map           (chain_peak_map[3]),
     .peak_any           (chain_peak_any[3]),
     .avoid_mask         (column_mask[3]),
-    .cfg_det_threshold  (det_threshold),
-    .cfg_override_value (override_value[3]),
-    .cfg_override_en    (override_en[3]),
-    .status_estimate    (status_estimate[3]),
-    .status_tones       (status_tones[3]),
-    .status_done        (status_done[3]),
-    .status_no_tone     (status_no_tone[3]),
+    .cfg_det_threshold  (column_det_threshold[3]),
+    .cfg_override_value (column_override_value[3][0]),
+    .cfg_override_en    (column_override_en[3][0]),
+    .status_estimate    (chain_estimate[3]),
+    .status_tones       (chain_tones[3]),
+    .status_done        (chain_done[3]),
+    .status_no_tone     (chain_no_tone[3]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (scan_in[15:12]),
@@ -346,13 +393,13 @@ module iqc_top
     .peak_map           (chain_peak_map[4]),
     .peak_any           (chain_peak_any[4]),
     .avoid_mask         (column_mask[0]),
-    .cfg_det_threshold  (det_threshold),
-    .cfg_override_value (override_value[4]),
-    .cfg_override_en    (override_en[4]),
-    .status_estimate    (status_estimate[4]),
-    .status_tones       (status_tones[4]),
-    .status_done        (status_done[4]),
-    .status_no_tone     (status_no_tone[4]),
+    .cfg_det_threshold  (column_det_threshold[0]),
+    .cfg_override_value (column_override_value[0][1]),
+    .cfg_override_en    (column_override_en[0][1]),
+    .status_estimate    (chain_estimate[4]),
+    .status_tones       (chain_tones[4]),
+    .status_done        (chain_done[4]),
+    .status_no_tone     (chain_no_tone[4]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (chain_scan_out[0]),
@@ -372,13 +419,13 @@ module iqc_top
     .peak_map           (chain_peak_map[5]),
     .peak_any           (chain_peak_any[5]),
     .avoid_mask         (column_mask[1]),
-    .cfg_det_threshold  (det_threshold),
-    .cfg_override_value (override_value[5]),
-    .cfg_override_en    (override_en[5]),
-    .status_estimate    (status_estimate[5]),
-    .status_tones       (status_tones[5]),
-    .status_done        (status_done[5]),
-    .status_no_tone     (status_no_tone[5]),
+    .cfg_det_threshold  (column_det_threshold[1]),
+    .cfg_override_value (column_override_value[1][1]),
+    .cfg_override_en    (column_override_en[1][1]),
+    .status_estimate    (chain_estimate[5]),
+    .status_tones       (chain_tones[5]),
+    .status_done        (chain_done[5]),
+    .status_no_tone     (chain_no_tone[5]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (chain_scan_out[1]),
@@ -398,13 +445,13 @@ module iqc_top
     .peak_map           (chain_peak_map[6]),
     .peak_any           (chain_peak_any[6]),
     .avoid_mask         (column_mask[2]),
-    .cfg_det_threshold  (det_threshold),
-    .cfg_override_value (override_value[6]),
-    .cfg_override_en    (override_en[6]),
-    .status_estimate    (status_estimate[6]),
-    .status_tones       (status_tones[6]),
-    .status_done        (status_done[6]),
-    .status_no_tone     (status_no_tone[6]),
+    .cfg_det_threshold  (column_det_threshold[2]),
+    .cfg_override_value (column_override_value[2][1]),
+    .cfg_override_en    (column_override_en[2][1]),
+    .status_estimate    (chain_estimate[6]),
+    .status_tones       (chain_tones[6]),
+    .status_done        (chain_done[6]),
+    .status_no_tone     (chain_no_tone[6]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (chain_scan_out[2]),
@@ -424,13 +471,13 @@ module iqc_top
     .peak_map           (chain_peak_map[7]),
     .peak_any           (chain_peak_any[7]),
     .avoid_mask         (column_mask[3]),
-    .cfg_det_threshold  (det_threshold),
-    .cfg_override_value (override_value[7]),
-    .cfg_override_en    (override_en[7]),
-    .status_estimate    (status_estimate[7]),
-    .status_tones       (status_tones[7]),
-    .status_done        (status_done[7]),
-    .status_no_tone     (status_no_tone[7]),
+    .cfg_det_threshold  (column_det_threshold[3]),
+    .cfg_override_value (column_override_value[3][1]),
+    .cfg_override_en    (column_override_en[3][1]),
+    .status_estimate    (chain_estimate[7]),
+    .status_tones       (chain_tones[7]),
+    .status_done        (chain_done[7]),
+    .status_no_tone     (chain_no_tone[7]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (chain_scan_out[3]),
@@ -441,7 +488,8 @@ module iqc_top
   for (genvar c = 0; c < CHAINS; c++) begin : gen_output
     iqc_top_output u_output (
       .clk              (core_clk),
-      .rst              (core_rst),
+      .unit_release     (column_unit_release[c % COLUMNS]),
+      .sync_rst_n       (column_sync_rst_n[c % COLUMNS]),
       .scan_en          (scan_en),
       .corrected        (chain_corrected[c]),
       .corrected_strobe (chain_corrected_valid[c]),

@@ -1,13 +1,27 @@
 // Output register of one chain's corrected samples.
 module iqc_top_output (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        unit_release,       // the column's release, one edge ahead of its reset
+  input  logic        sync_rst_n,         // the column's synchronizer, low from the first edge of a core reset
   input  logic        scan_en,
   input  logic [31:0] corrected,
   input  logic        corrected_strobe,
   output logic [31:0] corrected_data,
   output logic        corrected_valid
 );
+
+  // RESET
+  // The column's synchronizer asserts the reset from the first edge of a core
+  // reset, because the chains can deliver samples for a few more cycles. The
+  // local copy of the column's release ends it at edge 8.
+  logic released;
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    released <= unit_release;
+  end
+
+  assign rst = !(sync_rst_n && released);
 
   // VALID
   always_ff @(posedge clk) begin

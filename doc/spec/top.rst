@@ -4,11 +4,17 @@ Top level
 ``iqc_top`` holds the eight chain partitions and the logic between them. The
 partitions stand in two rows around the spine, ``u_chain0`` to ``u_chain3`` in
 the south row from west to east and ``u_chain4`` to ``u_chain7`` in the north
-row, so column c holds chains c and c + 4. The top adds the sample registers,
-the training sequencer, the jammer vote, the register file on ``core_clk`` and
-the register port on ``reg_clk``. Everything that reaches a chain from the
-spine goes through one register a column, so that all chains see it in the
-same cycle.
+row, so column c holds chains c and c + 4.
+
+The logic is spread along the spine by column. Each column has an
+``iqc_top_column`` in the spine between its two chains, and that holds
+everything that concerns those two chains: their command, mask and
+configuration registers, their OVERRIDE registers, their part of the vote, and
+the capture and readback of their status. Whatever has to cross the die runs
+along the spine through one register a column. Only the sequencer's commands
+still reach all four columns in one cycle, from flop to flop. The west end
+keeps the sequencer, the register file with the global registers, the register
+port and the reset synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -25,18 +31,23 @@ same cycle.
      - ``iqc_sequencer``
      - ``core_clk``
      - checks the timing marks and issues the ``seq_*`` commands
-   * - ``u_vote``
-     - ``iqc_vote``
-     - ``core_clk``
-     - peak map copies, count per tone, mask
    * - ``gen_column[col].u_column``
      - ``iqc_top_column``
      - ``core_clk``
-     - broadcast registers of one column and the chains' reset
+     - the column's reset, commands, register bus stage, configuration and
+       override registers, vote count, mask copy and status
+   * - ``gen_column[col].u_column.u_readback``
+     - ``iqc_top_readback``
+     - ``core_clk``
+     - read multiplexer and shadow of the column's chains, read register
+   * - ``gen_column[3].u_column.gen_east_end.u_vote``
+     - ``iqc_vote``
+     - ``core_clk``
+     - east end of the vote: threshold copy, compare, mirror, mask register
    * - ``u_regfile``
      - ``iqc_regfile``
      - ``core_clk``
-     - registers, shadow, sticky flags, core side of the handshake
+     - global registers, sticky flags, mask shadow, core side of the handshake
    * - ``u_csr_port``
      - ``iqc_csr_port``
      - ``reg_clk``
@@ -46,9 +57,10 @@ same cycle.
      - ``core_clk``
      - output register of chain c's corrected samples
 
-A first synthesis of the top with the partitions left out gives 8,335 cells,
-2,763 of them registers, and meets 892.9 ps by the estimate of the synthesis.
-Placement buffers and the long wires across the spine are not in that figure.
+A synthesis of the top with the partitions left out gives 10,754 cells, 3,526
+of them registers. The first top had 2,763 registers. The copies of the peak
+maps at the vote are gone, and in their place every column has its own count,
+mask copy, configuration copies, shadow and bus registers.
 
 Sample path
 -----------
@@ -82,8 +94,9 @@ one. The LTF mark is accepted on samples 1,024, 1,152, 1,280, 1,408 and 1,536.
 
 The counter holds the number of the next valid sample (11 bits), together with
 two flags computed one sample ahead: the next sample is an LTF position, and
-the next sample is number 1,536. The decision from the port pins is then a few
-gates deep.
+the next sample is number 1,536. The next state is worked out for a valid
+sample, and ``rx_valid[0]`` selects it last, because that pin lies on the south
+edge under column 0, well away from the sequencer.
 
 States
 ~~~~~~
@@ -126,15 +139,19 @@ mark is ignored, and so is an LTF mark in IDLE. Neither sets the error flag.
 
 The sequencer leaves ESTIMATE only when every chain has raised
 ``status_done``. A chain that never does so holds the sequencer there until a
-core reset.
+core reset. The DONE bits reach the register file through the spine, so the
+sequencer leaves ESTIMATE at the sixth edge after the strobes of the chains in
+column 3, and marks until then are ignored.
 
 Command timing
 ~~~~~~~~~~~~~~
 
 The decision is registered at the west end of the spine at the edge that takes
-the marked sample into the top input register, and the column register passes
-it on one edge later. The chain samples the command one edge after it samples
-the marked sample, as the chain port requires.
+the marked sample into the top input register, and each column's command
+register passes it on one edge later. The wire from the sequencer to the
+command register of column 3 is up to about 550 um long, with nothing else in
+the path. The chain samples the command one edge after it samples the marked
+sample, as the chain port requires.
 
 .. list-table::
    :header-rows: 1
@@ -147,38 +164,109 @@ the marked sample, as the chain port requires.
      - sequencer register takes the decision
    * - k + 1
      - chain input register takes the sample
-     - column register takes the command
+     - every column's command register takes the command
    * - k + 2
      -
      - chain takes the command
 
-Vote
-----
+Spine
+-----
+
+The columns are joined in a line from west to east. Every signal that runs
+along the spine is registered once in each column, so each path along the
+spine runs between neighbouring columns, or between column 0 and the west
+end.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge after a chain's ``peak_map`` changes
-     - register
-   * - 1
-     - copy of the eight maps and ``peak_any`` at the centre of the spine
-   * - 2
-     - count per tone, 0 to 8 (4 bits), rows of four chains added
-   * - 3
-     - mask: count at least CONTROL[7:4], OR the mirror tone 95 - t
-   * - 4
-     - column register, at the chain's ``avoid_mask`` port
-   * - 5
-     - chain input register
+   * - signals
+     - direction
+     - bits a column
+     - from, to
+   * - release of the core reset
+     - east
+     - 1
+     - west synchronizer, column 3
+   * - register bus: address, write data, write and read strobes
+     - east
+     - 42
+     - register file, column 3
+   * - vote count per tone
+     - east
+     - 192, 288, 288, 384 out of columns 0 to 3
+     - column 0, east end
+   * - mask
+     - west
+     - 96
+     - east end, register file
+   * - read data and its strobe
+     - west
+     - 33
+     - column 3, register file
+   * - DONE and no-tone strobes, ``peak_any``
+     - west
+     - 3 for each chain of the column and of the columns east of it
+     - columns, register file
 
-A threshold of 0 masks every tone, and a threshold above 8 masks none. A
-CONTROL write changes the mask register at the edge after the write. MASK0 to
-MASK2 read the mask register and PEAK(c) reads the copy of chain c's map.
+A column's own registers are these:
 
-The copies and the counts have no reset. The chains clear their maps three
-edges after the top enters reset, and the mask register stays in reset for at
-least twelve edges, so the pipeline is flushed before the mask register loads
-again. The mask register and the column registers are reset.
+- command registers for ``seq_stf_start``, ``seq_ltf_start`` and
+  ``seq_abort``, shared by its two chains;
+- a copy of DET_THRESHOLD, the two OVERRIDE(c) and two OVERRIDE_EN(c)
+  registers of its chains, all written from the register bus;
+- the mask copy at its chains' ``avoid_mask`` ports (the east end's mask
+  register in column 3);
+- the vote count, the status registers and the readback of
+  ``iqc_top_readback``;
+- the spine register of the reset release, the padding behind it and the
+  chains' ``core_rst_n`` register.
+
+Vote
+----
+
+The vote is a sum that runs east along the spine. Column c adds the peak maps
+of its two chains (0 to 2 a tone) to the count that arrives from column
+c - 1 and registers the sum, which takes 2, 3, 3 and 4 bits a tone in columns
+0 to 3. The chains register their ``peak_map`` outputs, so the counts take
+them straight from the partition pins. At the east end ``iqc_vote`` compares
+the full count with its own copy of CONTROL[7:4], ORs each tone with its
+mirror 95 - t, and registers the mask. That register drives the
+``avoid_mask`` ports of column 3, and a register in each column passes the mask
+on to the west. MASK0 to MASK2 read column 0's copy, which is the last one.
+
+A threshold of 0 masks every tone, and a threshold above 8 masks none. The
+counts mix old and new maps for a few cycles after a commit, which does not
+matter because the chains use the mask thousands of cycles later.
+
+.. list-table:: Edges after a chain's ``peak_map`` changes, for a chain in column c
+   :header-rows: 1
+
+   * - register
+     - edge
+   * - count of column c
+     - 1
+   * - count at the east end (column 3)
+     - 4 - c
+   * - mask register
+     - 5 - c
+   * - mask copy of column k (column 3 is the mask register)
+     - 8 - c - k
+   * - chain input register of column 0
+     - 9 - c
+
+The slowest case is a map of column 0, whose mask reaches chains 0 and 4 nine
+edges after the map changed. The chain commits its map on ``seq_ltf_start``
+and uses the mask in SMOOTH, after the 7,166 cycles of LTF accumulation and
+the LTF transform, so the mask has long settled in every chain.
+
+A CONTROL write reaches the east end's threshold copy through the register bus
+and changes the mask register at the edge after that (C9 in the access
+table below). The counts and the mask copies have no reset. With A the first
+edge of a core reset (see Resets), the chains clear their maps at A + 5, the
+counts follow within four more edges, and the mask register is in reset from
+A + 6 to the release, at least six edges, which also flushes the three copies
+behind it.
 
 Register file
 -------------
@@ -187,10 +275,11 @@ Core-side access
 ~~~~~~~~~~~~~~~~
 
 The core side takes a request from the synchronized ``core_req``, captures the
-held address, data and write bit into its own registers, performs the access,
-and raises ``core_ack`` three cycles after the access. By then a write has passed the mask
-and column registers into every chain's input registers, at any ratio of the
-two clocks. Let C1 be the first ``core_clk`` edge after ``core_req`` rises.
+held address, data and write bit into its own registers and performs the
+access. Every access also goes east on the register bus, so the columns see
+each request one edge apart. The acknowledge waits for the longest pipeline,
+a CONTROL write, whose new mask has to come back west to chain 0. Let C1 be the
+first ``core_clk`` edge after ``core_req`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -202,12 +291,29 @@ two clocks. Let C1 be the first ``core_clk`` edge after ``core_req`` rises.
    * - C3
      - request captured into the core
    * - C4
-     - access: the register is written, or the read data register loads and
-       the STATUS flags are cleared
-   * - C5 to C7
-     - the write settles, ``core_ack`` rises at C7
+     - access: a global register is written, or the read data register loads
+       the global word and the STATUS flags are cleared; column 0's bus
+       register takes the request
+   * - C4 + c
+     - column c's bus register takes the request
+   * - C5 + c
+     - column c writes its OVERRIDE, OVERRIDE_EN or DET_THRESHOLD copy; at
+       C8 the east end writes its threshold copy
+   * - C8 to C11
+     - read registers of columns 3 to 0 on the way west
+   * - C9
+     - mask register after a CONTROL write
+   * - C10 to C12
+     - mask copies of columns 2 to 0
+   * - C12
+     - the word from the columns is ORed into the read data register
+   * - C13
+     - chain 0's input register takes the mask, ``core_ack`` rises
    * - after ``core_req`` falls
      - ``core_ack`` falls at the third edge
+
+The acknowledge is a count of nine cycles after the access, so it does not
+depend on the address.
 
 After every core reset the register file takes no request for 63 cycles. The
 port withdraws a request within three ``reg_clk`` cycles of its acknowledge
@@ -216,16 +322,43 @@ acknowledged before the reset, so that no such request is performed twice and
 the core read data do not change while the port captures them. A request that
 was pending through the reset is performed once the settle time is over.
 
-The core read data register has no reset and loads only on a read.
+The core read data register has no reset and loads only during a read, at the
+access and when the read data come back from the columns.
 
-Registers
-~~~~~~~~~
+Register bus and readback
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- CONTROL keeps bit 0 and bits [7:4]; other bits read 0.
-- OVERRIDE_EN(c) keeps bit 0.
-- ESTIMATE(c) and TONES(c) read the chain's ports directly.
-- Group addr[7:4] selects the common registers (0) or chain addr[7:4] - 1
-  (1 to 8). Groups 9 to 15 and offsets 7 to 15 of every group are unmapped.
+A column's bus register holds the address and write data of the last request
+until the next one. The column decodes its own writes as the request enters
+it and registers the write strobes beside the registers they enable:
+
+- DET_THRESHOLD (0x02) into its copy, which drives its chains'
+  ``cfg_det_threshold``;
+- OVERRIDE(c) and OVERRIDE_EN(c) of its two chains, which drive
+  ``cfg_override_value`` and ``cfg_override_en``;
+- CONTROL (0x01) into the east end's threshold copy, in column 3 only.
+
+The register file keeps CONTROL and DET_THRESHOLD for reads, and every copy
+gets the same writes and the same reset, so copy and original always agree
+outside an access in flight.
+
+Reads of groups 1 to 8 are answered by the column of the chain. The selects of
+its read multiplexer are decoded as the request enters the column and held
+with it. The read strobe goes to column 3, which loads its read register at the
+next edge. From there the read strobe runs west, and each column loads its
+read register with its own word ORed with the word from the east, at the edge
+at which the strobe from the east arrives. A column that does not hold the
+address adds zero. The register file ORs column 0's word into the global word
+it loaded at the access.
+
+- ESTIMATE(c), TONES(c) and PEAK(c) are read from the chain's output
+  registers.
+- OVERRIDE(c) and OVERRIDE_EN(c) are read from the column's registers.
+- CONTROL keeps bit 0 and bits [7:4], and other bits read 0. OVERRIDE_EN(c)
+  keeps bit 0.
+- Group addr[7:4] selects the global registers (0) or chain addr[7:4] - 1
+  (1 to 8). Groups 9 to 15 and offsets 7 to 15 of every group are unmapped and
+  read 0, because no holder answers them.
 
 STATUS flags
 ~~~~~~~~~~~~
@@ -240,7 +373,7 @@ STATUS flags
      - the chain's ``status_done``
      - a packet start, one edge after the sequencer registers it
    * - [15:8] peak_any
-     - the copy of the chain's ``peak_any``
+     - the chain's ``peak_any``
      - live value
    * - [23:16] no-tone
      - the chain's ``status_no_tone``
@@ -248,6 +381,11 @@ STATUS flags
    * - [24] timing-mark error
      - a packet abort, one edge after the sequencer registers it
      - ``status_read_clear``
+
+The chains' strobes and ``peak_any`` reach the register file through one
+register a column, so a chain of column c sets its flag c + 2 edges after its
+strobe. A DONE strobe cannot meet a packet start, because the sequencer starts
+no packet until every DONE bit is set.
 
 ``status_read_clear`` is the single net that is high in the access cycle of a
 STATUS read. The read data take the flags before the clear, and a flag that is
@@ -257,12 +395,20 @@ use this net, bit 25 and one spare flop.
 Shadow
 ~~~~~~
 
-One 64-bit shadow and a 4-bit tag serve the mask and the eight peak maps. The
-tag is the group of the value whose word 0 was read last, and it resets to 15,
-which no value has. A read of word 0 (offset 4) returns the live word and
-loads the live words 1 and 2 into the shadow. A read of word 1 or 2 returns the
-shadow when the tag equals the group of the address, and the live word
-otherwise.
+The shadow of a multi-word value lives where the value lives: in the register
+file for the mask, and in each column for its two peak maps. Each holds 64
+bits and a 4-bit tag, the group of the value whose word 0 was read last, which
+resets to 15 (no value). Every holder updates its own tag from the register
+bus, so the tags are the same once a read has passed.
+
+- A read of word 0 (offset 4) returns the live word, and the holder of the
+  value loads the live words 1 and 2 into its shadow at the same edge at which
+  it takes word 0.
+- A read of word 1 or 2 returns the shadow when the tag equals the group of
+  the address, and the live word otherwise.
+
+The register file reads the mask words at the access, and a column reads its
+peak map at the edge at which the read passes it on the way west.
 
 Register port
 -------------
@@ -279,10 +425,12 @@ takes a request.
    * - R0
      - address, data and write bit loaded into held registers, ``core_req``
        rises
-   * - R1, R2
-     - acknowledge synchronizer (``core_ack`` rises before R1 at the nominal
-       clocks)
-   * - R3
+   * - R1
+     - ``core_ack`` is still low: at the nominal clocks C13 comes 10.7 to
+       11.6 ns after R0
+   * - R2, R3
+     - acknowledge synchronizer
+   * - R4
      - ``csr_ack`` rises and a read loads ``csr_rdata``, ``core_req`` falls
    * - first edge with ``csr_req`` low
      - ``csr_ack`` falls
@@ -290,8 +438,13 @@ takes a request.
 A request is taken only while ``core_req``, ``csr_ack`` and the synchronized
 acknowledge are all low. The last condition keeps a late acknowledge of the
 previous request from being taken for the next one. The next request can be
-taken at R6 at the earliest. The held registers have no reset, so a port reset
+taken at R7 at the earliest. The held registers have no reset, so a port reset
 cannot change an address or data word while the core side reads it.
+
+A port reset lasts at least seven ``reg_clk`` edges with its release, and the
+core side finishes an access in under 20 ``core_clk`` cycles at the nominal
+clocks. The core has therefore dropped the acknowledge of a request that the
+reset cut off before the port can take the next one.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -318,9 +471,12 @@ Resets
 Core domain
 ~~~~~~~~~~~
 
-``core_rst_n`` goes through ``u_core_reset_sync`` and then a release delay of
-six registers. Counting from edge 0, the first edge at which ``core_rst_n`` is
-sampled high:
+``core_rst_n`` goes to the west synchronizer ``u_core_reset_sync`` and to one
+synchronizer in each column. The release is timed from the west synchronizer
+alone. It passes a delay of six registers for the sequencer and the register
+file, and the spine registers for the columns. Each column pads its own path
+so that every unit leaves reset at the same edge. Counting from edge 0, the
+first edge at which ``core_rst_n`` is sampled high:
 
 .. list-table::
    :header-rows: 1
@@ -328,25 +484,41 @@ sampled high:
    * - edge
      - event
    * - 0, 1
-     - synchronizer flops, its output rises after edge 1
-   * - k + 2
-     - release stage k rises (k = 0 to 5)
+     - synchronizer flops, the west output rises after edge 1
+   * - 2 + c
+     - spine register of column c takes the release
    * - 5
-     - column register takes stage 2 and drives the chains' ``core_rst_n``
+     - every column's chain reset register rises and drives its chains'
+       ``core_rst_n`` (3 - c padding registers in column c)
    * - 6
      - the chains sample ``core_rst_n`` high (chain edge 0)
+   * - 7
+     - the columns' reset registers, the output registers' copies and the
+       west release stage 5 let go
    * - 8
-     - top units see their reset low: the top input register takes its first
-       sample and the sequencer its first mark
+     - every top unit sees its reset low: the top input register takes its
+       first sample and the sequencer its first mark
    * - 9
      - chain edge 3: the chains take the sample of edge 8
 
-The reset of the top units is the AND of the synchronizer output and the last
-release stage. It asserts at the first edge after ``core_rst_n`` falls, which
-clears ``corrected_valid`` at once. The chains' ``core_rst_n`` falls after the
-second edge, because it passes through release stage 2 and the column register,
-and the chains' output registers may keep ``corrected_valid`` for two more
-cycles. The top output register covers all of them.
+The column synchronizers only assert. They release by edge 2, long before the
+padded release, so they never decide the release edge.
+
+Let A be the first edge at which ``core_rst_n`` is sampled low.
+
+- The sequencer and the register file are in reset from A, through the west
+  synchronizer.
+- The output registers are in reset from A, through their column's
+  synchronizer, so ``corrected_valid`` is low from the first cycle of a reset
+  and ``corrected_data`` clears at once.
+- Every chain's ``core_rst_n`` falls after A + 3, and the chains hold
+  ``corrected_valid`` for up to two more cycles, which the output registers
+  cover.
+- The columns' own registers and the input registers are in reset from A + 6.
+  What they pass on in those six cycles goes to registers that are in reset
+  by then. A read in flight may still add its word to the core read data, but
+  that read was not acknowledged, and the register file loads the read data
+  again when it performs the request after the reset.
 
 Register port
 ~~~~~~~~~~~~~
@@ -366,7 +538,9 @@ Chains 0 to 15 run through the two partitions of a column:
 ``scan_out[k]`` feeds ``u_chain<col+4>.scan_in[k]``, and that partition's
 ``scan_out[k]`` drives ``scan_out[4 col + k]``. Chains 16 and 17 hold the
 top's ``core_clk`` registers and chain 18 its ``reg_clk`` registers. Their
-outputs are tied low in the RTL, and the flow stitches them.
+outputs are tied low in the RTL, and the flow stitches them. The column
+synchronizers, like the two at the west end, keep their asynchronously cleared
+flops and stay off the chains.
 
 Clock gates
 -----------
@@ -389,14 +563,18 @@ whose registers have a reset includes the reset in its enable.
      - read acknowledged, reset
    * - request captured in the core
      - request taken
-   * - DET_THRESHOLD
+   * - DET_THRESHOLD and its copy in each column
      - its write, reset
    * - OVERRIDE(c)
      - its write, reset
-   * - shadow
-     - word 0 read
+   * - a column's bus address and data, its read selects
+     - a request entering the column
+   * - a column's read register
+     - the read passing the column
+   * - shadows
+     - word 0 read of the holder's value
    * - core read data
-     - read access
+     - read access, read data back from the columns
 
 Unit bench
 ----------
@@ -407,7 +585,7 @@ five-edge sample latency, logs the commands it takes and drives peak maps and
 results from the bench. The clocks run at 892 ps and 10 ns, and for one phase
 ``core_clk`` runs at 30 ns. A checker follows every sample through the path,
 with the reset windows. ``make -C tests/unit top_units`` builds the bench in
-about 25 seconds and runs it in about 3.
+about 30 seconds and runs it in about 7.
 
 - Mark rules: LTF at every j at the port cadence, 13 wrong positions, no mark,
   marks after a timeout, an LTF mark while idle, restarts (also on sample
@@ -415,12 +593,14 @@ about 25 seconds and runs it in about 3.
   sample, the ignore window with seven and then eight chains done, estimation
   disabled before and during a packet.
 - Vote at thresholds 0 to 8 with random maps, mirrors at tones 0, 5 and 47,
-  and the latency of the mask register and the column registers.
+  and the latency of the mask register and of each column's mask copy for a
+  map of column 3 and of column 0.
 - Every register's reset value, unmapped addresses, writes to read-only
   registers, writable fields, and writes in effect at the chains when
-  ``csr_ack`` rises.
-- Shadow reads across an update of the mask and of a peak map, and live reads
-  of other values.
+  ``csr_ack`` rises, also with the slow core clock.
+- Shadow reads across an update of the mask and of a peak map, live reads of
+  other values, and the two chains of one column taking over its shadow in
+  turn.
 - Clear on read, with a no-tone flag and the error flag set in the access
   cycle of the clearing read.
 - Core reset: a request during the reset, a write during the reset, a read
@@ -441,27 +621,35 @@ about 25 seconds and runs it in about 3.
    * - figure
      - value
    * - ``csr_ack`` after the edge that takes the request
-     - 3 ``reg_clk`` edges
+     - 4 ``reg_clk`` edges
+   * - next request taken after the previous one
+     - 7 ``reg_clk`` edges
    * - ``core_ack`` after ``core_req`` rises
-     - 7 ``core_clk`` edges
-   * - mask register after a peak map changes
-     - 3 edges
-   * - ``avoid_mask`` at the chain ports after a peak map changes
-     - 4 edges
+     - 13 ``core_clk`` edges
+   * - mask register after a map of column 0 changes
+     - 5 edges
+   * - mask copies of columns 0 to 3 after a map of column 0 changes
+     - 8, 7, 6 and 5 edges
    * - checks
-     - 889 passed
+     - 911 passed
 
-Each check was seen to fail on a changed copy of the RTL: LTF window one sample
-off, timeout one sample early, chain release one stage late, top release one
-stage early, top reset without the immediate assertion, mirror missing, vote
-compare by greater-than, restart refused, ignore window skipped, DONE never
-cleared, marks taken without valid, enable ignored, same-cycle set lost for
-either sticky flag, shadow tag ignored, no settle time, read data register with
-a reset, acknowledge without the three settle cycles, port without the wait for
-a falling acknowledge, port reset without a clear of ``csr_rdata``, port
-release one edge early, output register without hold, and the scan chains of a
-column rotated.
+The bench was seen to fail on each of these changed copies of the RTL:
 
-A separate short simulation of ``iqc_top`` with the real partitions showed the
-same release: samples at edges 3 to 7 dropped, the sample of edge 8 the first
-corrected, and every corrected sample 7 cycles after its input.
+- sequencer: LTF window one sample off, timeout one sample early, marks taken
+  without a valid sample, enable ignored, restart refused, ignore window
+  skipped;
+- resets: chain release one stage late, a column's reset released one edge
+  early, the west release one stage early, output registers without the
+  immediate assertion, port release one edge early;
+- vote: compare by greater-than, mirror missing, a column's count without the
+  count from the west, a column's mask copy bypassed;
+- register file and columns: acknowledge one cycle early (seen only by the
+  latency figure), read data from the columns dropped, the DET_THRESHOLD copy
+  on the wrong address, a column's status register dropping the chains east of
+  it, no settle time, DONE never cleared, same-cycle set lost for either sticky
+  flag;
+- shadows: tag ignored, a column's shadow loaded from the wrong chain, mask
+  reads leaving the columns' tags alone;
+- port and outputs: no wait for a falling acknowledge, port reset without a
+  clear of ``csr_rdata``, output register without hold, scan chains of a
+  column rotated.

@@ -5,7 +5,7 @@ TOP_UNITS_CELLS := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/std
 TOP_UNITS_RTL := $(addprefix $(ROOT)/rtl/, \
   iqc_pkg.sv iqc_sync.sv iqc_reset_sync.sv iqc_clock_gate.sv \
   iqc_sequencer.sv iqc_vote.sv iqc_regfile.sv iqc_csr_port.sv \
-  iqc_top_input.sv iqc_top_output.sv iqc_top_column.sv iqc_top.sv)
+  iqc_top_input.sv iqc_top_output.sv iqc_top_readback.sv iqc_top_column.sv iqc_top.sv)
 
 top_units:
 	$(VERILATOR) $(VERILATOR_FLAGS) -Wno-TIMESCALEMOD --top-module top_units_tb -Mdir $(BUILD)/top_units \

@@ -324,8 +324,8 @@ module top_units_tb;
   endtask
 
   // RESET WINDOWS
-  // The top units are in reset from the first edge after core_rst_n falls up
-  // to edge 7 after its release.
+  // The output registers are in reset from the first edge after core_rst_n
+  // falls up to edge 7 after its release.
   longint reset_from[$];
   longint reset_to[$];
   longint core_release_edge = 0;
@@ -539,7 +539,7 @@ module top_units_tb;
   task automatic finish_packet();
     @(negedge core_clk);
     done_request = 8'hff;
-    wait_core(8);
+    wait_core(12);
     check(int'(dut.u_sequencer.state) == 0, "sequencer idle after every chain is done");
   endtask
 
@@ -728,6 +728,10 @@ module top_units_tb;
     end
   endtask
 
+  function automatic logic [95:0] vote_mask();
+    return dut.gen_column[3].u_column.gen_east_end.u_vote.mask;
+  endfunction
+
   function automatic bit columns_show(input logic [95:0] mask);
     return dut.column_mask[0] == mask && dut.column_mask[1] == mask && dut.column_mask[2] == mask
            && dut.column_mask[3] == mask;
@@ -744,9 +748,9 @@ module top_units_tb;
       write_register(CONTROL, 32'((threshold << 4) | 1));
       random_maps();
       apply_maps();
-      wait_core(8);
+      wait_core(12);
       mask = expected_mask(threshold);
-      check(dut.u_vote.mask == mask, $sformatf("mask at threshold %0d", threshold));
+      check(vote_mask() == mask, $sformatf("mask at threshold %0d", threshold));
       check(columns_show(mask) && dut.u_chain5.mask == mask, $sformatf("broadcast mask at threshold %0d", threshold));
       for (int w = 0; w < 3; w++) begin
         expect_register(8'(MASK0 + w), mask[32*w +: 32], $sformatf("MASK%0d at threshold %0d", w, threshold));
@@ -775,7 +779,7 @@ module top_units_tb;
     maps[6][47] = 1'b1;
     maps[4][5] = 1'b1;
     apply_maps();
-    wait_core(8);
+    wait_core(12);
     mask = '0;
     mask[0] = 1'b1;
     mask[95] = 1'b1;
@@ -783,46 +787,58 @@ module top_units_tb;
     mask[48] = 1'b1;
     mask[5] = 1'b1;
     mask[90] = 1'b1;
-    check(dut.u_vote.mask == mask && columns_show(mask), "mirrored tones");
+    check(vote_mask() == mask && columns_show(mask), "mirrored tones");
     write_register(CONTROL, 32'h21);
   endtask
 
   // VOTE LATENCY
+  // The count runs east one column a cycle and the mask comes back west, so a
+  // map of column 0 takes longest.
   int vote_register_latency = 0;
-  int vote_broadcast_latency = 0;
+  int column_latency[4];
 
-  task automatic vote_latency_test();
+  task automatic vote_latency_test(input int chain, input int expected);
     logic [95:0] mask;
     bit          register_seen;
-    bit          broadcast_seen;
+    bit          column_seen[4];
+    bit          ok;
 
     write_register(CONTROL, 32'h11);
     foreach (maps[c]) begin
       maps[c] = '0;
     end
     apply_maps();
-    wait_core(8);
-    maps[3][17] = 1'b1;
+    wait_core(12);
+    maps[chain][17] = 1'b1;
     mask = expected_mask(1);
     apply_maps();
     register_seen = 1'b0;
-    broadcast_seen = 1'b0;
-    for (int i = 1; i <= 10; i++) begin
+    foreach (column_seen[col]) begin
+      column_seen[col] = 1'b0;
+      column_latency[col] = 0;
+    end
+    for (int i = 1; i <= 14; i++) begin
       @(posedge core_clk);
       #1;
-      if (!register_seen && dut.u_vote.mask == mask) begin
+      if (!register_seen && vote_mask() == mask) begin
         register_seen = 1'b1;
         vote_register_latency = i;
       end
-      if (!broadcast_seen && columns_show(mask)) begin
-        broadcast_seen = 1'b1;
-        vote_broadcast_latency = i;
+      for (int col = 0; col < 4; col++) begin
+        if (!column_seen[col] && dut.column_mask[col] == mask) begin
+          column_seen[col] = 1'b1;
+          column_latency[col] = i;
+        end
       end
     end
-    check(vote_register_latency == 3, $sformatf("mask register 3 edges after the peak map, took %0d",
-                                                vote_register_latency));
-    check(vote_broadcast_latency == 4, $sformatf("mask at the chain ports 4 edges after the peak map, took %0d",
-                                                 vote_broadcast_latency));
+    check(vote_register_latency == expected, $sformatf("mask register %0d edges after the map of chain %0d, took %0d",
+                                                       expected, chain, vote_register_latency));
+    ok = 1'b1;
+    for (int col = 0; col < 4; col++) begin
+      ok = ok && column_latency[col] == expected + 3 - col;
+    end
+    check(ok, $sformatf("mask at the chain ports of columns 0 to 3 after %0d, %0d, %0d and %0d edges for chain %0d",
+                        column_latency[0], column_latency[1], column_latency[2], column_latency[3], chain));
     write_register(CONTROL, 32'h21);
   endtask
 
@@ -839,7 +855,7 @@ module top_units_tb;
       first_mask = expected_mask(1);
       first_peak = maps[3];
       apply_maps();
-      wait_core(8);
+      wait_core(12);
       random_maps();
       second_mask = expected_mask(1);
     end while (first_mask[95:32] == second_mask[95:32] || first_peak[95:32] == maps[3][95:32]);
@@ -850,7 +866,7 @@ module top_units_tb;
     // mask read across an update
     expect_register(MASK0, first_mask[31:0], "MASK0 before the update");
     apply_maps();
-    wait_core(8);
+    wait_core(12);
     expect_register(MASK0 + 1, first_mask[63:32], "MASK1 from the shadow");
     expect_register(MASK0 + 2, first_mask[95:64], "MASK2 from the shadow");
     expect_register(MASK0, second_mask[31:0], "MASK0 after the update");
@@ -859,11 +875,11 @@ module top_units_tb;
     // peak map read across an update
     maps[3] = first_peak;
     apply_maps();
-    wait_core(8);
+    wait_core(12);
     expect_register(chain_address(3, 4), first_peak[31:0], "PEAK(3) word 0");
     random_maps();
     apply_maps();
-    wait_core(8);
+    wait_core(12);
     expect_register(chain_address(3, 5), first_peak[63:32], "PEAK(3) word 1 from the shadow");
     expect_register(chain_address(3, 6), first_peak[95:64], "PEAK(3) word 2 from the shadow");
 
@@ -871,18 +887,45 @@ module top_units_tb;
     expect_register(chain_address(5, 5), maps[5][63:32], "PEAK(5) word 1 live");
     expect_register(MASK0 + 2, expected_mask(1) >> 64, "MASK2 live");
     expect_register(chain_address(3, 5), first_peak[63:32], "PEAK(3) word 1 still shadowed");
+
+    // the other chain of the same column takes over the column's shadow
+    expect_register(chain_address(7, 5), maps[7][63:32], "PEAK(7) word 1 live while PEAK(3) is shadowed");
+    first_peak = maps[7];
+    expect_register(chain_address(7, 4), first_peak[31:0], "PEAK(7) word 0");
+    do begin
+      random_maps();
+    end while (maps[7][95:32] == first_peak[95:32] || maps[3][95:32] == maps[7][95:32]);
+    apply_maps();
+    wait_core(12);
+    expect_register(chain_address(3, 5), maps[3][63:32], "PEAK(3) word 1 live once PEAK(7) is shadowed");
+    expect_register(chain_address(7, 6), first_peak[95:64], "PEAK(7) word 2 from the shadow");
+    expect_register(chain_address(7, 5), first_peak[63:32], "PEAK(7) word 1 from the shadow");
+
+    // a word 0 read of the mask takes the tag from every column
+    expect_register(MASK0, expected_mask(1) & 32'hffffffff, "MASK0 once PEAK(7) is shadowed");
+    first_peak = maps[7];
+    do begin
+      random_maps();
+    end while (maps[7][95:32] == first_peak[95:32]);
+    apply_maps();
+    wait_core(12);
+    expect_register(chain_address(7, 5), maps[7][63:32], "PEAK(7) word 1 live after a MASK0 read");
     write_register(CONTROL, 32'h21);
   endtask
 
   // CLEAR ON READ
   // The inject flags make a flag set in the very cycle of the clearing read.
+  // The no-tone strobe of chain 4 passes column 0's status register, so it is
+  // raised a cycle before the request is taken, while the synchronizer holds
+  // it in its first stage.
   bit inject_no_tone = 1'b0;
   bit inject_abort = 1'b0;
+  bit no_tone_with_clear = 1'b0;
   longint injected_edge = 0;
 
   always @(negedge core_clk) begin
-    if (inject_no_tone && dut.u_regfile.take) begin
-      no_tone_request = 8'h04;
+    if (inject_no_tone && dut.u_regfile.u_req_sync.meta && !dut.u_regfile.req_seen) begin
+      no_tone_request = 8'h10;
       inject_no_tone = 1'b0;
     end
     if (inject_abort && dut.u_regfile.take) begin
@@ -890,6 +933,12 @@ module top_units_tb;
       timing_ltf_start = 1'b1;
       injected_edge = core_edge;
       inject_abort = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (dut.u_regfile.status_read_clear && dut.u_regfile.status_no_tone[4]) begin
+      no_tone_with_clear = 1'b1;
     end
   end
 
@@ -915,11 +964,11 @@ module top_units_tb;
     wait_core(4);
     inject_no_tone = 1'b1;
     read_register(STATUS, status);
-    check(!inject_no_tone, "no-tone flag injected in the read cycle");
+    check(!inject_no_tone && no_tone_with_clear, "no-tone flag injected in the read cycle");
     check(status[23:16] == 8'h01, "read returns the flags before the clear");
-    check(dut.u_regfile.no_tone == 8'h04, "flag set in the read cycle stays set");
+    check(dut.u_regfile.no_tone == 8'h10, "flag set in the read cycle stays set");
     read_register(STATUS, status);
-    check(status[23:16] == 8'h04, "flag set in the read cycle is read next time");
+    check(status[23:16] == 8'h10, "flag set in the read cycle is read next time");
     read_register(STATUS, status);
     check(status[23:16] == 8'h00, "and is then cleared");
 
@@ -1052,7 +1101,7 @@ module top_units_tb;
     end
     maps[0][9] = 1'b1;
     apply_maps();
-    wait_core(8);
+    wait_core(12);
     fork
       write_register(CONTROL, 32'h11);
       begin
@@ -1066,7 +1115,9 @@ module top_units_tb;
   endtask
 
   // REGISTER PORT LATENCY
-  int core_latency = 0;
+  int     core_latency = 0;
+  int     request_spacing = 0;
+  longint take_edge = 0;
 
   task automatic latency_test();
     logic [31:0] word;
@@ -1083,8 +1134,24 @@ module top_units_tb;
         end while (!dut.core_ack);
       end
     join
-    check(last_latency == 3, $sformatf("acknowledge 3 reg_clk edges after the request, took %0d", last_latency));
-    check(core_latency == 7, $sformatf("core acknowledge at the seventh core_clk edge, took %0d", core_latency));
+    check(last_latency == 4, $sformatf("acknowledge 4 reg_clk edges after the request, took %0d", last_latency));
+    check(core_latency == 13, $sformatf("core acknowledge at core_clk edge 13, took %0d", core_latency));
+
+    // back-to-back requests, each raised as soon as the previous acknowledge falls
+    fork
+      begin
+        read_register(ID, word);
+        read_register(CONTROL, word);
+      end
+      begin
+        @(posedge dut.core_req);
+        take_edge = reg_edge;
+        @(posedge dut.core_req);
+        request_spacing = int'(reg_edge - take_edge);
+      end
+    join
+    check(request_spacing == 7, $sformatf("next request taken 7 reg_clk edges after the previous, took %0d",
+                                          request_spacing));
   endtask
 
   // SLOW CORE CLOCK
@@ -1126,7 +1193,7 @@ module top_units_tb;
     end
     maps[4][30] = 1'b1;
     apply_maps();
-    wait_core(8);
+    wait_core(12);
     fork
       write_register(CONTROL, 32'h11);
       begin
@@ -1268,6 +1335,34 @@ module top_units_tb;
   endtask
 
   // RESET RELEASE AT EDGE 8
+  // The first edge after a reset at which each unit reset is sampled low: the
+  // west units, the four columns and the eight output registers.
+  longint   unit_release_edge[13];
+  bit [12:0] unit_rst_before = '1;
+
+  always @(posedge core_clk) begin
+    logic [12:0] unit_rst;
+
+    unit_rst[0] = dut.core_rst;
+    for (int col = 0; col < 4; col++) begin
+      unit_rst[1 + col] = dut.column_rst[col];
+    end
+    unit_rst[5] = dut.gen_output[0].u_output.rst;
+    unit_rst[6] = dut.gen_output[1].u_output.rst;
+    unit_rst[7] = dut.gen_output[2].u_output.rst;
+    unit_rst[8] = dut.gen_output[3].u_output.rst;
+    unit_rst[9] = dut.gen_output[4].u_output.rst;
+    unit_rst[10] = dut.gen_output[5].u_output.rst;
+    unit_rst[11] = dut.gen_output[6].u_output.rst;
+    unit_rst[12] = dut.gen_output[7].u_output.rst;
+    for (int unit = 0; unit < 13; unit++) begin
+      if (!unit_rst[unit] && unit_rst_before[unit]) begin
+        unit_release_edge[unit] = core_edge;
+      end
+    end
+    unit_rst_before <= unit_rst;
+  end
+
   task automatic release_tests();
     logic [31:0] word;
     bit          ok;
@@ -1282,6 +1377,11 @@ module top_units_tb;
       ok = ok && reset_release_edge[c] == core_release_edge + 6;
     end
     check(ok, "every chain samples its reset high at edge 6");
+    ok = 1'b1;
+    foreach (unit_release_edge[unit]) begin
+      ok = ok && unit_release_edge[unit] == core_release_edge + 8;
+    end
+    check(ok, "every top unit samples its reset low at edge 8");
 
     // a detect mark at edge 7 is dropped
     commands.delete();
@@ -1457,7 +1557,8 @@ module top_units_tb;
     write_effect_tests();
     slow_core_tests();
     vote_tests();
-    vote_latency_test();
+    vote_latency_test(3, 2);
+    vote_latency_test(4, 5);
     shadow_tests();
     foreach (maps[c]) begin
       maps[c] = '0;
@@ -1475,10 +1576,12 @@ module top_units_tb;
     check(delivered > 20000, "enough samples through the path");
     scan_test();
 
-    $display("register port: acknowledge %0d reg_clk edges after the request is sampled, core acknowledge at core edge %0d",
-             last_latency, core_latency);
-    $display("vote: mask register %0d edges and chain ports %0d edges after a peak map", vote_register_latency,
-             vote_broadcast_latency);
+    $display("register port: acknowledge %0d reg_clk edges after the request is sampled, %s",
+             last_latency, $sformatf("core acknowledge at core edge %0d, next request after %0d edges", core_latency,
+                                     request_spacing));
+    $display("vote: mask register %0d edges and chain ports of columns 0 to 3 %0d, %0d, %0d and %0d edges %s",
+             vote_register_latency, column_latency[0], column_latency[1], column_latency[2], column_latency[3],
+             "after a map of column 0");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "top units bench failed");
