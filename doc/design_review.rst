@@ -187,3 +187,34 @@ arithmetic". None changes the A0 design. All are open for the architecture.
        tones. A weighted mean, sum N conj(D) / sum abs(D)^2, would remove the
        effect and most of the estimator's area.
      - Model study; ``deepfade`` case for B0.
+
+Changes after the first layouts
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The first placed top missed by 500 ps and overflowed global routing
+       by up to 674% at the vote, where the eight peak maps (768 bits) met in
+       the middle of the spine and another 768 bits ran to the register file
+       at the west edge.
+     - serious
+     - The top is distributed by column. The vote sums along the spine, and
+       register reads return through one register a column. ``csr_ack``
+       takes one more ``reg_clk`` edge.
+     - Top placement record; top unit bench; bench ``registers``.
+   * - P2
+     - Scan ports on the west edge lay up to 650 um from the chains of the far
+       columns, and missed the functional mode's half period by 430 ps.
+     - moderate
+     - The column chains' scan inputs sit on the south edge under their
+       column and the outputs on the north edge over it. The top's own chains
+       stay on the west edge.
+     - Top placement record; scan shift check.

@@ -112,12 +112,15 @@ Top ports
      - 19
      - shift
      - chains 0 to 15 run through the two chains of column c/4, 16 and 17
-       through the top's core_clk registers, 18 through its reg_clk registers
+       through the top's core_clk registers, 18 through its reg_clk registers;
+       bits 0 to 15 sit on the south edge under their column, 16 to 18 on the
+       west edge
    * - ``scan_out``
      - out
      - 19
      - shift
-     - chain outputs
+     - chain outputs; bits 0 to 15 sit on the north edge over their column,
+       16 to 18 on the west edge
 
 A corrected sample leaves on ``corrected_data`` exactly 7 cycles after its
 input sample arrived on ``rx_data``, with ``corrected_valid`` high in that

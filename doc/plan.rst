@@ -14,30 +14,33 @@ Floorplan
 Size
 ~~~~
 
-We size the partition from its first synthesis, at 52% utilization with the
-SRAMs counted in, and about 1.6 to 1.
+We size the partition from the synthesis at RTL freeze, at 52% utilization
+with the SRAMs counted in, and 1.6 to 1.
 
-- The first synthesis gave 36,637 cells and 8,049 um2, of which 2,869 um2 are
-  the seven SRAMs (six of 16.72 x 21.6 um and one of 16.72 x 42.0 um). At 52%
-  that asks for 15,479 um2.
-- The height is a whole number of M6 band pitches (below), 9 x 10.8 = 97.2 um,
-  which is 360 rows.
-- The width is 15,479 / 97.2 = 159.25 um, rounded up to 159.408 um, a multiple
-  of 0.432 um (the common step of the 0.054 um site and the 0.048 um M5 track).
-- The die and the core are the same box, 159.408 x 97.2 um (15,494 um2,
-  1.64 to 1, 51.9% at the first synthesis).
+- The synthesis of the frozen RTL (``synth-4``) gave 30,725 cells. By their
+  LEF sizes, as ``checks/utilization.py`` counts them, the cells take
+  4,363 um2 and the seven SRAMs 2,869 um2 (six of 16.72 x 21.6 um and one of
+  16.72 x 42.0 um), 7,232 um2 in all. At 52% that asks for 13,907 um2.
+- At 1.6 to 1 that is 149.2 x 93.2 um. The height is nine M6 band pitches
+  (below) and a whole number of rows: 345 rows of 0.27 um, 93.15 um, which
+  sets the band pitch to 10.35 um.
+- The width is 13,907 / 93.15 = 149.30 um, rounded up to 149.472 um, a
+  multiple of 0.432 um (the common step of the 0.054 um site and the 0.048 um
+  M5 track).
+- The die and the core are the same box, 149.472 x 93.15 um (13,923 um2,
+  1.60 to 1, 51.9% at the frozen synthesis).
 
-The ratio estimator came out at 19,800 cells against the 5,000 to 7,000 that
-the architecture expected, which is most of the growth over the estimated
-139 x 87 um. Since rebuilt, it is 13,500 cells, and the partition 31,000
-cells and 7,134 um2, 46.0% of this die. The size is set again at RTL freeze.
+The first floorplan, 159.408 x 97.2 um, came from the first synthesis
+(36,637 cells, 8,049 um2), with a band pitch of 10.8 um. Keeping that pitch
+at the new size would have given 143.424 x 97.2 um, 1.48 to 1, so we took
+the pitch from the height instead.
 
 Macros
 ~~~~~~
 
 The SRAMs stand along the south edge, the edge away from the spine, in a row
-43.2 um deep (two 128x64 macros stacked). Their pins are all on one edge on M4,
-so each column is turned to face the logic that uses it.
+44.16 um deep (two 128x64 macros stacked). Their pins are all on one edge on
+M4, so each column is turned to face the logic that uses it.
 
 .. list-table::
    :header-rows: 1
@@ -47,37 +50,43 @@ so each column is turned to face the logic that uses it.
      - orientation
      - pins face
    * - ``u_sram_f0``, ``u_sram_f1``
-     - 0, 0 and 0, 21.6
+     - 0, 0 and 0, 22.56
      - MY
      - east
    * - ``u_sram_f2``, ``u_sram_f3``
-     - 66.72, 0 and 66.72, 21.6
+     - 62.72, 0 and 62.72, 22.56
      - R0
      - west
    * - ``u_sram_s``, ``u_sram_a``
-     - 85.44, 0 and 85.44, 21.6
+     - 81.44, 0 and 81.44, 22.56
      - MY
      - east
    * - ``u_sram_c``
-     - 142.688, 0
+     - 132.752, 0
      - R0
      - west
 
 This leaves two canyons:
 
-- The west canyon, 50 um wide between F0/F1 and F2/F3, takes all 552 bank
+- The west canyon, 46 um wide between F0/F1 and F2/F3, takes all 552 bank
   pins. The bank crossbar, the butterfly pipeline registers and the hold
   buffers of the SRAM inputs belong here.
-- The east canyon, 40.5 um wide between S/A and C, takes the pins of S, A and
+- The east canyon, 34.6 um wide between S/A and C, takes the pins of S, A and
   C.
 
 F2/F3 and S/A stand back to back, 2 um apart. The outer columns are flush with
 the west and east edges, so that no row is cut into a piece too short for a
 tap.
 
-The widths follow from the first synthesis: the die came out 20 um wider than
-the estimate, and we gave 5 um of it to the west canyon, which carries twice
-the pins of the east one, and the rest to the east canyon.
+The upper SRAM of each stack stands 0.96 um (20 M4 tracks) above the lower
+one. Stacked flush, the lowest pin of the upper SRAM could only be reached on
+M4 against the top edge of the lower one, and the router left five spacing
+faults there. The gap is a whole number of M4 tracks, so that the upper pins
+stay on track.
+
+The first floorplan had canyons of 50 and 40.5 um. The die lost 10 um of
+width at RTL freeze, and we took 4 um of it from the west canyon, which
+carries the more pins, and 6 um from the east one.
 
 Every macro has a 2 um halo. Rows are cut back by the halo on all sides, so no
 cell can be placed against a macro edge, and the gap between F2/F3 and S/A is
@@ -86,9 +95,10 @@ halo only.
 Placement
 ~~~~~~~~~
 
-We give the placer no regions. On the latest placement (``place-7``) it put
-the units as below (share of each unit's cell area), and the canyons stayed
-at 53% and 44% full, against 40% in the spine half.
+We give the placer no regions. On the placement of the frozen RTL
+(``finish-2``) it put the units as below (share of each unit's cell area).
+The canyons are 50% and 46% full (their rows less the halos), and the spine
+half 48%.
 
 .. list-table::
    :header-rows: 1
@@ -99,78 +109,84 @@ at 53% and 44% full, against 40% in the spine half.
      - east canyon
      - spine half
    * - ``u_fft``
-     - 1,193
-     - 83%
+     - 1,182
+     - 43%
      -
-     - 17%
+     - 57%
    * - ``u_smoother``
-     - 440
-     -
-     - 85%
-     - 15%
+     - 434
+     - 67%
+     - 14%
+     - 19%
    * - ``u_detector``
-     - 296
-     - 1%
-     - 3%
-     - 97%
+     - 295
+     - 19%
+     -
+     - 81%
    * - ``u_averager``
-     - 89
-     - 4%
+     - 88
      -
-     - 96%
+     - 31%
+     - 69%
    * - ``u_ratio``
-     - 2,037
+     - 2,016
      -
-     - 13%
-     - 87%
+     - 25%
+     - 75%
    * - ``u_compensator``, ``u_ctrl``
-     - 567
+     - 571
      -
      -
      - 100%
 
-The FFT's bank side fills the west canyon and the smoother sits against C, as
-planned. The detector and averager stay in the spine half next to the FFT's
-read port and the sample inputs, which they use every cycle, and reach S and
-A across the top of the east canyon, which is short. With the earlier, larger
-ratio estimator (``place-4``) the placer had drawn the detector and smoother
-into the west canyon instead, beside the crossbar that gives them the FFT
-result; the canyon still stayed under 60%. If hold buffers at the SRAM inputs
-crowd a canyon after the clock tree, we will fence units by instance name.
+On the narrower die the FFT's bank side and the smoother share the west
+canyon, beside the crossbar that gives the smoother the FFT result, and the
+ratio estimator takes a quarter of its cells into the east canyon, next to S
+and C. On the first die (``place-7``) the FFT had 83% of its cells in the west
+canyon and the smoother 85% in the east one. Neither canyon is crowded after
+the clock tree and hold repair, so the units stay unfenced.
 
 Pins
 ~~~~
 
 All 380 signal ports are on the north edge, on M5, 0.024 x 0.192 um, at a
 pitch of 0.288 um (six tracks). They step over the M5 supply pairs, which run
-up to the edge. The groups run west to east in data-flow order, 1.92 um
-apart, and the row is centred on the edge:
+up to the edge, and keep a track clear of either side of a pair. The groups
+run west to east in data-flow order, 1.92 um apart, and the row is centred on
+the edge:
 
-#. samples in (``rx_data``, ``rx_valid``), from x = 14.8 um
+#. samples in (``rx_data``, ``rx_valid``), from x = 9.9 um
 #. sequencer commands (``seq_*``)
 #. mask (``avoid_mask``)
 #. configuration (``cfg_*``)
-#. ``core_clk`` and ``core_rst_n``, at x = 81.9 and 82.2 um, near the middle
+#. ``core_clk`` and ``core_rst_n``, at x = 77.1 and 77.4 um, near the middle
 #. status (``status_*``)
 #. peak map (``peak_map``, ``peak_any``)
 #. corrected samples (``corrected_data``, ``corrected_valid``)
-#. scan (``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``), to x = 144.2 um
+#. scan (``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``), to x = 139.1 um
 
 The supply pins are the M6 straps of the grid.
 
 Routing layers and M6 bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition routes signals on M2 to M6 and clocks on M4 to M6. The top
-keeps a third of the M6 tracks over each partition for its sample buses and
-the mask broadcast. We lay these out as full-width east-west bands at a
-regular pitch, so that every part of the partition keeps M6 straps close by:
+The partition routes signals on M2 to M6 and clocks on M4 to M6, with M1 for
+pin access only. Nothing of the partition lies above M6. The top keeps a
+third of the M6 tracks over each partition for its sample buses and the mask
+broadcast. We lay these out as full-width east-west bands at a regular pitch,
+so that every part of the partition keeps M6 straps close by:
 
-- band pitch 10.8 um, band height 3.6 um (a third), from y = 3.6 um in each
-  pitch;
-- nine bands over the 97.2 um height, each 56 M6 tracks, 504 tracks in all;
+- band pitch 10.35 um (the height over nine), band height 3.6 um, centred in
+  each pitch from y = 3.375 um, so that a partition mirrored in the north row
+  of the top has its bands at the same heights;
+- nine bands over the 93.15 um height, which hold 502 of the 1,455 M6 tracks
+  (34.5%);
 - a routing blockage on M6 over each band, so the router keeps out and the
   partition's LEF view shows the bands free.
+
+A band of exactly a third of the pitch holds a track less than a third: on
+the first die, nine bands of 3.6 um in a 10.8 um pitch held 504 of 1,519
+tracks, three short. The band is now a little over a third of the pitch.
 
 Taps, spares and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -184,8 +200,9 @@ Taps, spares and scan
   global placement on a square grid whose half-diagonal stays under the 20 um
   reach, made finer until the groups make up 2.5% of the cell area, which
   leaves room for the cells that the clock tree and repair add. A grid point
-  over a macro moves to the nearest row. Placement ``place-7`` has 84 groups
-  (2.6% of the cell area) and no row position over 11.3 um from a group.
+  over a macro moves to the nearest row. The placement of ``finish-2`` has
+  84 groups (2.64% of the cell area) and no row position over 10.4 um from a
+  group.
 - The spare gates are under ``dont_touch``. The spare flops stay free, because
   the tree builder refuses a flop under ``dont_touch``. They take the free
   core clock, a tied data input and ``scan_en``, and join the chains.
@@ -197,8 +214,11 @@ Taps, spares and scan
   alternating direction, from ``scan_in[k]`` to ``scan_out[k]``. SDFH has QN
   only, so every stage inverts. No chain may end on the first stage of a
   synchronizer, and none does, because the partition has no synchronizer
-  apart from the reset one. Placement ``place-7`` has four chains of 1,375
-  and 1,376 flops.
+  apart from the reset one. The placement of ``finish-2`` has four chains of
+  1,375 and 1,376 flops.
+- Placement repair buffers ``scan_en`` into a tree. In the finished layout it
+  has 325 buffers and inverters, hold buffers included, over 14 levels, with
+  at most 48 loads on a net, for 5,508 scan enable pins.
 
 ``flow/check_floorplan.py`` holds a placed DEF to all of this: die size,
 utilization, macro places and orientations, halos, pin edge, layer and order,
@@ -215,20 +235,67 @@ top's tree reaches the eight partitions on equal terms.
   ``u_gate_smoother``, ``u_gate_ratio``) stop the training units when idle.
   Each is an ICGx1 with its enable from the controller and its test enable on
   ``scan_en``, so that shift clocks every flop.
-- The compensator, controller, port registers and the seven SRAMs run on the
-  free clock.
+- The four FFT banks run on the FFT's gated clock and memory A on the
+  averager's. The compensator, controller, port registers and memories S and
+  C run on the free clock.
 - ``core_rst_n`` comes from the top's reset register and is synchronized
   again in ``u_reset_sync``, whose two flops clear asynchronously. In scan
   mode the synchronizer is bypassed.
 
-Placement times the design with ideal clocks. The clock tree comes in the next
-stage, with these aims:
+Clock tree
+~~~~~~~~~~
 
-- SRAM clock pins hang on the register tree, not on a macro tree of their own,
-  so that the SRAMs are clocked with the flops that read them.
-- Clock wires are estimated on M5 and routed on M4 to M6.
-- The tree's insertion delay goes into the partition's timing views, and the
-  top balances its own tree to it.
+Placement times the design with ideal clocks. The tree is built in
+``flow/chain/4_cts.tcl``:
+
+- Clock wires are estimated on M5 and routed on M4 to M6. The tree is bounded
+  to 30 ps of skew and a 60 ps slew at the register pins.
+- The SRAM clock pins come off their nets before the build, since the tree
+  builder would give the SRAMs a macro tree of their own, clocked well ahead
+  of their flops. Afterwards each SRAM takes the nearest leaf buffer of its
+  own clock (free, FFT or averager) whose arrival lies within 10 ps of that
+  tree's median leaf, and gets a copy of that buffer, on the same input,
+  beside its clock pin. The nearest leaf alone is not enough: on the first
+  try S went on an early leaf that also feeds clock gates, 60 ps ahead of its
+  flops. Nor is the leaf's own net: the SRAM pin (25 fF) and its wire took
+  that leaf's flops to 80 ps of slew at TT, against the 60 ps limit.
+- The constraints are read again once the tree stands, so that the port
+  delays count from the registers' mean arrival.
+- Repair follows: slew and load, setup, then hold with a 10 ps margin at the
+  fast corner. Both corners are loaded for it, the SRAM views in each.
+
+In ``finish-2`` the tree has 177 buffers, five levels, and an insertion delay
+of 227 to 239 ps at the slow corner (11.8 ps of skew by the tree builder,
+54.8 ps over all registers with derates, the gated branches included). The
+clock gates sit up to 170 ps earlier in the tree than the registers, so their
+enable paths lose that much, and the skew reports show it. The SRAMs' leaves
+lie within 6 ps of their trees' medians, and the SRAMs' drivers 5 to 30 um
+from their clock pins.
+
+Hold repair adds about 1,500 buffers (2% of the cell area), most of them on
+the scan links between neighbouring flops and at the SRAM inputs, whose hold
+is 50 ps. The tree's insertion delay goes into the partition's timing views,
+and the top balances its own tree to it.
+
+Routing and finishing
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/chain/5_route.tcl`` routes a copy of the design first and stops if it
+will not route clean. It then routes globally, repairs setup and hold on the
+global routes, routes again where cells moved, and routes in detail on M2 to
+M6. The ASAP7 technology LEF has no antenna rules, so the antenna check finds
+nothing. ``flow/chain/6_finish.tcl`` fills every gap in every row with the
+filler of its neighbours' threshold flavour, connects the supplies again, and
+writes the final database, DEF, netlist and SPEF. ``flow/chain/gds.py``
+streams the DEF with the platform's KLayout layer map and the kit's cell
+layouts as instances. The SRAMs have no layout in the kit and stay black
+boxes. ``flow/chain/views.tcl`` writes the partition's Liberty views, a
+session for each corner, from the final database and SPEF, and the LEF
+abstract with M6 open in the bands alone.
+
+Core and die are the same box, so the supply rails of the first and last
+rows, and the via stacks on them, reach up to 23 nm past the south and north
+edges. The top has to keep its own metal that far from the partition's edge.
 
 Power grid
 ----------
@@ -236,28 +303,30 @@ Power grid
 The grid is built from the M6 straps down:
 
 - M1 rails and M2 followpins, 18 nm, on every row.
-- An M5 mesh of VDD/VSS pairs, 0.12 um wide and 0.072 um apart, at a 5.4 um
-  pitch over the whole core, the SRAM columns included. Over the SRAMs the
-  pairs join the macros' M4 supply bars.
-- M6 straps, 0.288 um wide, one VDD and one VSS in every band pitch, at
-  y = 1.8 + 10.8k um and y = 9.0 + 10.8k um, outside the bands. They are the
-  partition's supply pins.
+- An M5 mesh of VSS/VDD pairs, 0.12 um wide and 0.072 um apart, at a 5.4 um
+  pitch over the logic, the first strap of each pair centred 0.3 um into the
+  pitch.
+- Over each SRAM the same pairs at a quarter of that pitch, 1.35 um, which
+  join the macro's M4 supply bars below and the M6 straps above.
+- M6 straps, 0.288 um wide, one VDD and one VSS in every band pitch, centred
+  at y = 1.6875 + 10.35k um and y = 8.6625 + 10.35k um, outside the bands.
+  They are the partition's supply pins.
 
 The partition's share of static IR drop is 0.8% (5.6 mV at the typical
 0.7 V). We estimate the drop as follows, taking 60 mW in all (23 mW of SRAMs at
 3 and 5 mW each, and about 37 mW of logic), which is 86 mA, or
-5.5 uA/um2 on average:
+6.2 uA/um2 on average:
 
-- Each M5 strap feeds a 5.4 um column and is fed by the M6 straps 10.8 um
-  apart. At 3.9 ohm/um (0.12 um wide) and 30 uA/um the worst point between
-  two feeds drops 3.9 x 30e-6 x 10.8^2 / 8 = 1.7 mV.
-- An M2 rail is fed by M5 every 5.4 um and carries 1.5 uA/um at 46 ohm/um:
+- Each M5 strap feeds a 5.4 um column and is fed by the M6 straps 10.35 um
+  apart. At 3.9 ohm/um (0.12 um wide) and 33 uA/um the worst point between
+  two feeds drops 3.9 x 33e-6 x 10.35^2 / 8 = 1.7 mV.
+- An M2 rail is fed by M5 every 5.4 um and carries 1.7 uA/um at 46 ohm/um:
   0.3 mV.
 
-The sum, with vias, stays near 2 to 3 mV, half the share. The SRAM columns
-draw more (8.6 mA for F0/F1), but over them each M5 pair is fed by four M6
-straps and by the macro's own M4 bars. The sign-off drop analysis replaces
-this estimate once the design is routed.
+The sum, with vias, stays near 2 to 3 mV, half the share. The SRAMs draw
+more, and at the core's pitch only three M5 pairs cross one: the first
+sign-off put 8.8 mV (1.25%) on VSS and 6.9 mV on VDD at S, which draws
+6.1 mW. Hence the denser pairs over the SRAMs.
 
 Budgets
 -------

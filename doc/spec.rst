@@ -287,8 +287,12 @@ Vote
 
 The vote counts each tone t over the eight peak maps and masks it when the
 count is at least the vote threshold (CONTROL bits [7:4]; 0 masks every
-tone). Each masked tone's mirror is masked too. The mask is registered, shown
-in MASK0 to MASK2, and broadcast to all chains through one register a column.
+tone). Each masked tone's mirror is masked too. The count runs east along the
+spine, each column adding its two chains, and the east end compares it with
+the threshold, adds the mirrors and registers the mask. The mask returns west
+through one register a column, so the columns take it in different cycles, at
+most 9 cycles after a peak map changes and thousands of cycles before any
+chain smooths. MASK0 to MASK2 show the copy at the west end.
 
 Chain internal interfaces
 -------------------------
