@@ -212,7 +212,9 @@ Register map
 ------------
 
 Addresses are word addresses. An unmapped address reads 0 and ignores writes,
-and a write to a read-only register is ignored. Every write is in effect in
+a write to a read-only register is ignored, and bits outside a register's
+fields read 0. A CONTROL write that changes the vote threshold changes the mask
+at once, without waiting for a packet. Every write is in effect in
 every chain before ``csr_ack`` rises.
 
 .. list-table::
@@ -326,8 +328,8 @@ taken.
 
 A core reset alone returns every core-domain register to its reset value: the
 sequencer, every chain, the vote and mask, the register file and its flags.
-``corrected_valid`` is low from the first cycle of the reset until the first
-valid sample that enters after it, and samples arriving during the reset are
+``corrected_valid`` and ``corrected_data`` are 0 from the second edge of the
+reset until the first valid sample that enters after it, and samples arriving during the reset are
 dropped. A request that is pending at the register port is not acknowledged
 while the core is in reset. It is performed within 64 cycles after the core
 domain leaves reset, unless the

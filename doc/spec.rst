@@ -274,8 +274,8 @@ The rules below settle the cases that the timeline leaves open.
 - An LTF mark with no packet in training is ignored and sets no flag.
 - With both marks on one sample, an idle sequencer starts a packet, and one
   waiting for the LTF mark takes the sample as an LTF mark.
-- A detect mark on sample 1,536 restarts the packet, and with no LTF mark the
-  packet aborts on sample 1,537.
+- A detect mark on sample 1,536 restarts the packet, and a sample 1,536 with
+  neither mark aborts it.
 - Clearing CONTROL bit 0 during a packet lets it time out, which sets the
   error flag.
 - There is no watchdog on ``status_done``: a chain that never finishes holds

@@ -99,7 +99,7 @@ Runs
 ----
 
 The runs are listed in the design description. The times are wall-clock
-seconds of the Verilator build on this machine.
+seconds of the Verilator build, measured with other jobs on the machine.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ seconds of the Verilator build on this machine.
        on every chain, false peaks at -10 dBFS), every sample and result,
        and the figures
      - O1, O2, O3
-     - 5.0
+     - 6.1
    * - ``+test=resets``
      - core reset in mid-traffic and mid-packet with a detect mark on edge 7
        (dropped), one with a sample and detect mark on edge 8 (taken), a
@@ -123,7 +123,7 @@ seconds of the Verilator build on this machine.
        write with a read at the third edge after the release, and a core reset
        between a jammed packet and a clean one
      - L1, L4
-     - 2.5
+     - 3.1
    * - ``+test=registers``
      - ID and reset values, four patterns in every read-write register, writes
        to every read-only register and to a spread of unmapped addresses,
@@ -132,7 +132,7 @@ seconds of the Verilator build on this machine.
        timing-mark error so that the error meets the clearing read in every
        relative cycle
      - L4
-     - 2.9
+     - 3.8
    * - ``+test=override``
      - per-chain override values, 60 random writes of OVERRIDE and
        OVERRIDE_EN while streaming (full-scale coefficients reach both
@@ -142,24 +142,24 @@ seconds of the Verilator build on this machine.
        vote threshold 0, where no tone is used and ESTIMATE and TONES keep
        their values
      - L2
-     - 2.0
+     - 2.7
    * - ``+test=jammer``
      - all of ``tests/cases/jammer``, the shadow of the mask and of a peak map
        read across a packet's update, and vote thresholds 0 to 9 on the last
        peak maps
      - L5
-     - 3.5
+     - 4.3
    * - ``+test=marks``
      - all of ``tests/cases/marks``: detect at periods 0 to 4, a restart, LTF
        marks one sample late, off the grid, past the time-out, missing, a period
        early and twice
      - L2
-     - 8.0
+     - 10.8
    * - ``+test=deepfade``
      - ``tests/cases/deepfade``, chain 3 with two STF tones at about 1 LSB,
        against the A0 estimate of the model
      - L3
-     - 1.1 to 1.9
+     - 1.6
 
 The requirements' sample latency (8 cycles), the coefficient deadline (4,480
 cycles) and the stream rate are checked in every run that streams, and the
@@ -214,10 +214,11 @@ Decisions where the documents are silent
 Running
 -------
 
-``make -f tests/bench.mk bench`` builds the bench in Verilator (about six
+``make -f tests/bench.mk bench`` builds the bench in Verilator (about seven
 minutes) and runs every run of the design description, printing each run's
-last line and time. It fails when a run lacks ``BENCH PASS``. The four-state
-runs of the same bench are in ``tools/sim.mk``.
+last line and time. It fails when a run lacks ``BENCH PASS``.
+``make -f tools/sim.mk bench-four-state`` runs the same bench in the four-state
+simulator.
 
 Each check was seen to fail. On the real RTL, the DET_THRESHOLD reset value
 before it was changed to 0x400, and a bench fault that cut the LTF of the
@@ -237,13 +238,21 @@ Results
    :header-rows: 1
 
    * - run
-     - result
+     - Verilator
+     - four-state
    * - workload
      - pass, cycles_per_sample 7.000, latency_cycles 7, coef_cycles 3,899
+     - bench passes, RTL assertions fail at power-up
    * - resets, registers, override, jammer, marks, deepfade
      - pass
+     - bench passes, RTL assertions fail at power-up
 
-Together the runs take about 26 seconds.
+Every estimate of every packet equals the model's, so the 2 LSB tolerance is
+not used. Together the Verilator runs take 32 seconds. In the four-state
+runs, assertions in the averager, the chain controller, the ratio estimator,
+the reciprocal and the top column fail on the first five ``core_clk`` edges,
+while the reset has not yet reached them, and the simulator then exits with
+an error although the bench passes.
 
 Gaps
 ----

@@ -313,7 +313,7 @@ def test_sequencer_rules():
     assert run([100], [100 + 1280]) == [("done", 1380)]
     assert run([100], [100 + 1281]) == [("abort", 1381)]
     assert run([100], [100 + 900]) == [("abort", 1000)]
-    assert run([100], []) == [("abort", 100 + 1537)]
+    assert run([100], []) == [("abort", 100 + 1536)]
     assert run([100, 300], [300 + 1024]) == [("done", 1324)]
     assert run([100], [1124, 1124 + 512]) == [("done", 1124)]
     assert run([100], [1000, 1124]) == [("abort", 1000)]

@@ -61,7 +61,7 @@ def sequence(detect, ltf):
         elif detect[n]:
             restarts.append(detect_at)
             detect_at = n
-        elif offset > LAST_LTF:
+        elif offset >= LAST_LTF:
             events.append({"kind": "abort", "detect": detect_at, "at": n, "reason": "timeout",
                            "restarts": restarts})
             state = "idle"
@@ -72,7 +72,7 @@ def sequence(detect, ltf):
 class Top:
     """Register state of the top and its chains across packets."""
 
-    def __init__(self, threshold=0x4000, vote_threshold=2, estimator=None, refit=False):
+    def __init__(self, threshold=0x400, vote_threshold=2, estimator=None, refit=False):
         self.threshold = threshold
         self.vote_threshold = vote_threshold
         self.estimator = estimator
