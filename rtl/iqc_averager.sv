@@ -198,12 +198,12 @@ module iqc_averager (
   assign busy = start | running | (stage != 4'd0) | stf_finished | ltf_finished;
 
   // ASSERTIONS
-  marks_exclusive: assert property (@(posedge clk) disable iff (rst) !(stf_start && ltf_start));
-  mark_on_sample: assert property (@(posedge clk) disable iff (rst) start |-> sample_valid);
+  marks_exclusive: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(stf_start && ltf_start));
+  mark_on_sample: assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> sample_valid);
   // Within a run the clock never stops, so ticks are cycles here.
-  sample_spacing: assert property (@(posedge clk) disable iff (rst)
+  sample_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     take && !start |-> !($past(take, 1) || $past(take, 2) || $past(take, 3) || $past(take, 4) ||
                          $past(take, 5) || $past(take, 6)));
-  idle_memory: assert property (@(posedge clk) disable iff (rst) !busy |-> !a_ce);
+  idle_memory: assert property (@(posedge clk) disable iff (rst !== 1'b0) !busy |-> !a_ce);
 
 endmodule

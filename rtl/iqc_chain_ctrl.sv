@@ -198,9 +198,9 @@ module iqc_chain_ctrl (
 
   // ASSERTIONS
   // The sequencer accepts an LTF mark only where the STF results are complete.
-  ltf_mark_waiting: assert property (@(posedge clk) disable iff (rst)
+  ltf_mark_waiting: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ltf_mark && !restart |-> phase == WAIT_LTF)
     else $error("seq_ltf_start outside WAIT_LTF");
-  marks_exclusive: assert property (@(posedge clk) disable iff (rst) !(stf_mark && ltf_mark));
+  marks_exclusive: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(stf_mark && ltf_mark));
 
 endmodule

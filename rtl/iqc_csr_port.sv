@@ -100,10 +100,10 @@ module iqc_csr_port (
   end
 
   // ASSERTIONS
-  request_or_acknowledge : assert property (@(posedge clk) disable iff (rst)
+  request_or_acknowledge : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(core_req && csr_ack));
 
-  acknowledge_after_request : assert property (@(posedge clk) disable iff (rst)
+  acknowledge_after_request : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $rose(csr_ack) |-> $past(core_req));
 
 endmodule

@@ -226,10 +226,10 @@ module iqc_detector (
                 power_valid | finished;
 
   // ASSERTIONS
-  bin_order: assert property (@(posedge clk) disable iff (rst)
+  bin_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     rd_valid |-> rd_bin == iqc_pkg::tone_bin(iqc_pkg::stf_tone_k(int'(read_tone))));
-  no_stray_return: assert property (@(posedge clk) disable iff (rst)
+  no_stray_return: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     rd_data_valid && !restart |-> receiving);
-  idle_memory: assert property (@(posedge clk) disable iff (rst) !busy |-> !s_ce);
+  idle_memory: assert property (@(posedge clk) disable iff (rst !== 1'b0) !busy |-> !s_ce);
 
 endmodule

@@ -284,22 +284,22 @@ module iqc_fft_control #(
 
   // CHECKS
   // No butterfly of a stage is read while an earlier stage still writes.
-  stage_order: assert property (@(posedge clk) disable iff (rst)
+  stage_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_now && write_now |-> read_stage == write_stage);
 
-  load_spacing: assert property (@(posedge clk) disable iff (rst || clear)
+  load_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0 || clear !== 1'b0)
     load_valid |-> !(|load_stage[LOAD_STAGES-2:0]));
 
-  load_mode: assert property (@(posedge clk) disable iff (rst)
+  load_mode: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     load_valid |-> !(load_replicate && load_accumulate));
 
-  load_idle: assert property (@(posedge clk) disable iff (rst || clear)
+  load_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || clear !== 1'b0)
     load_valid |-> !transform_active && !(|result_pending));
 
-  read_idle: assert property (@(posedge clk) disable iff (rst || clear)
+  read_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || clear !== 1'b0)
     rd_valid |-> !transform_active && !(|load_stage) && !load_valid);
 
-  start_idle: assert property (@(posedge clk) disable iff (rst || clear)
+  start_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || clear !== 1'b0)
     start |-> !transform_active);
 
 endmodule

@@ -94,7 +94,7 @@ module iqc_fft_crossbar (
     assign bank_wdata[64*bank +: 64] = {{8{word[47]}}, word[47:24], {8{word[23]}}, word[23:0]};
 
     // Never two accesses to one bank in a cycle.
-    one_user: assert property (@(posedge clk) disable iff (rst)
+    one_user: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       $onehot0(users));
   end
 

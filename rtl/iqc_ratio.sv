@@ -546,7 +546,7 @@ module iqc_ratio #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst && !clear) begin
+    if (rst === 1'b0 && clear === 1'b0) begin
       assert ($onehot0(lane_gain_re) && $onehot0(lane_gain_im) && $onehot0(lane_gain_power)
               && $onehot0(lane_accumulate))
         else $error("two lanes handed over one sum in the same cycle");

@@ -489,7 +489,7 @@ module iqc_ratio_lane #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst && !clear) begin
+    if (rst === 1'b0 && clear === 1'b0) begin
       assert (!recip_load || power == '0 || power[35:32] != 4'd0)
         else $error("lane %0d: denominator power not normalized", LANE);
       assert (gain_mode || slot != 4'd6 || !valid[1] || recip_done)

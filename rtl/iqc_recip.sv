@@ -184,10 +184,10 @@ module iqc_recip (
   // CHECKS
   // For a normalized divisor the result lies in [2^14, 2^15].
   always_ff @(posedge clk) begin
-    if (!rst && !clear) begin
+    if (rst === 1'b0 && clear === 1'b0) begin
       assert (!(load && steps_left != 0)) else $error("reciprocal loaded while busy");
     end
-    if (!rst && done && divisor_reg[17]) begin
+    if (rst === 1'b0 && done && divisor_reg[17]) begin
       assert (result >= 16'd16384 && result <= 16'd32768)
         else $error("reciprocal of %0d out of range: %0d", divisor_reg, result);
     end

@@ -285,13 +285,13 @@ module iqc_regfile
   end
 
   // ASSERTIONS
-  acknowledge_after_access : assert property (@(posedge clk) disable iff (rst)
+  acknowledge_after_access : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $rose(core_ack) |-> $past(access, ACK_WAIT + 1));
 
-  one_access_per_request : assert property (@(posedge clk) disable iff (rst)
+  one_access_per_request : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     access |-> !core_ack);
 
-  return_while_waiting : assert property (@(posedge clk) disable iff (rst)
+  return_while_waiting : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_valid |-> ack_wait != '0);
 
 endmodule

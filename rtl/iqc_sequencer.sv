@@ -120,10 +120,10 @@ module iqc_sequencer (
   end
 
   // ASSERTIONS
-  command_exclusive : assert property (@(posedge clk) disable iff (rst)
+  command_exclusive : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0({seq_stf_start, seq_ltf_start, seq_abort}));
 
-  count_bounded : assert property (@(posedge clk) disable iff (rst)
+  count_bounded : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     state == WAIT_LTF |-> sample_number <= 11'd1536);
 
 endmodule

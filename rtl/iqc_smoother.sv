@@ -394,16 +394,16 @@ module iqc_smoother (
                 total_valid | factor_pending | write_enable | finished;
 
   // ASSERTIONS
-  bin_order: assert property (@(posedge clk) disable iff (rst)
+  bin_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     rd_valid |-> rd_bin == iqc_pkg::tone_bin(iqc_pkg::ltf_tone_k(int'(read_tone))));
-  mask_order: assert property (@(posedge clk) disable iff (rst)
+  mask_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     accept |-> int'(mask_tone) == iqc_pkg::ltf_mask_tone(int'(return_tone)));
-  no_stray_return: assert property (@(posedge clk) disable iff (rst)
+  no_stray_return: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     rd_data_valid && !restart |-> receiving);
-  flip_in_range: assert property (@(posedge clk) disable iff (rst)
+  flip_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     arrived && arrived_flip |-> arrived_i != 24'h800000 && arrived_q != 24'h800000);
-  factor_slot: assert property (@(posedge clk) disable iff (rst)
+  factor_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     new_factor |-> !factor_pending || write_factor);
-  idle_memory: assert property (@(posedge clk) disable iff (rst) !busy |-> !c_ce);
+  idle_memory: assert property (@(posedge clk) disable iff (rst !== 1'b0) !busy |-> !c_ce);
 
 endmodule

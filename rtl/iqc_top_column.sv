@@ -334,7 +334,7 @@ module iqc_top_column
   end
 
   // ASSERTIONS
-  one_bus_strobe : assert property (@(posedge clk) disable iff (rst)
+  one_bus_strobe : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(bus_write && bus_read));
 
 endmodule

@@ -152,7 +152,7 @@ module iqc_top_readback
   end
 
   // ASSERTIONS
-  one_source : assert property (@(posedge clk) disable iff (rst)
+  one_source : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     capture |-> $onehot0(select));
 
 endmodule

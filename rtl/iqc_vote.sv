@@ -54,7 +54,7 @@ module iqc_vote
     return 1'b1;
   endfunction
 
-  mask_mirrored : assert property (@(posedge clk) disable iff (rst)
+  mask_mirrored : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     mirrored(mask));
 
 endmodule
