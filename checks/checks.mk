@@ -102,7 +102,7 @@ ci-signoff-chain:
 	signoff run signoff/iqc_chain.toml --only lock,design,bench -j 4 --out $(CI_DIR)/signoff/iqc_chain
 
 ci-signoff-top:
-	signoff run signoff/iqc_top.toml --only lock,design,bench -j 4 --out $(CI_DIR)/signoff/iqc_top
+	signoff run signoff/iqc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/signoff/iqc_top
 
 ci-units:
 	$(MAKE) -C tests/unit all
@@ -124,5 +124,7 @@ ci-equivalence:
 ci-early-chain: $(CHECK_CHAIN_PLACED)
 	signoff run signoff/iqc_chain.toml --early $(CHECK_CHAIN_PLACED) -j 4 --out $(CI_DIR)/signoff/iqc_chain.early
 
-ci-early-top: $(CI_TOP_EARLY)
+# CI places the partition only, so the top reads views of the placed partition.
+ci-early-top:
+	$(MAKE) --no-print-directory $(CI_TOP_EARLY) CHAIN_VIEW_STAGE=3_place
 	signoff run signoff/iqc_top.toml --early $(CI_TOP_EARLY) -j 4 --out $(CI_DIR)/signoff/iqc_top.early
