@@ -2,23 +2,48 @@
 BUILD := build
 CHAIN := $(BUILD)/iqc_chain
 RTL := rtl/iqc_pkg.sv $(filter-out rtl/iqc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_ONLY_RTL := rtl/iqc_top%.sv rtl/iqc_regfile.sv rtl/iqc_vote.sv rtl/iqc_sequencer.sv rtl/iqc_csr_port.sv
+CHAIN_RTL := $(filter-out $(TOP_ONLY_RTL),$(RTL))
 CHAIN_SDC := constraints/iqc_chain.sdc
 CHAIN_UNITS := iqc_chain_ctrl iqc_averager iqc_fft iqc_detector iqc_smoother iqc_ratio iqc_compensator
 CHAIN_FLOW := flow/kit.tcl flow/lib.tcl flow/chain/config.tcl
+CHAIN_FINAL := $(CHAIN)/final/iqc_chain
+PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+
+# The top reads the partition's views from its finished layout.
+CHAIN_VIEW_STAGE := 6_finish
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish views check test equivalence clean
-all: place
+.PHONY: all synth floorplan pdn place cts route finish views gds picture check test equivalence clean
+all: gds
 
 # PARTITION STAGES
 synth: $(CHAIN)/synth/iqc_chain.v
 floorplan: $(CHAIN)/1_floorplan.odb
 pdn: $(CHAIN)/2_pdn.odb
 place: $(CHAIN)/3_place.odb
+cts: $(CHAIN)/4_cts.odb
+route: $(CHAIN)/5_route.odb
+finish: $(CHAIN)/6_finish.odb
+gds: $(CHAIN_FINAL).gds
 
-cts route finish views:
-	@echo "$@: this stage has no script yet" >&2
-	@false
+# GDS
+# Cell layouts of the three flavours come in as instances. The SRAMs have no
+# layout in the kit and stay black boxes.
+$(CHAIN_FINAL).gds: $(CHAIN)/6_finish.odb flow/chain/gds.py
+	python3 flow/chain/gds.py --def $(CHAIN_FINAL).def --top iqc_chain --tech $(PLATFORM)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+		$(PLATFORM)/lef/fakeram7_128x64.lef $(PLATFORM)/lef/fakeram_256x64.lef) \
+		$(addprefix --gds ,$(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)) \
+		--black-box 'fakeram.*' --out $@ > $(CHAIN)/logs/gds.log 2>&1 || (tail -5 $(CHAIN)/logs/gds.log; false)
+	@tail -1 $(CHAIN)/logs/gds.log
+
+# PICTURE
+picture: $(CHAIN)/6_finish.odb flow/chain/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(CHAIN) PICTURE=$(CHAIN)/chain_routed.png \
+		openroad -exit flow/chain/picture.tcl > $(CHAIN)/logs/picture.log 2>&1
+	convert $(CHAIN)/chain_routed.png -resize 1000x -colors 24 doc/images/chain_routed.png
 
 # CHECKS
 check: $(CHAIN)/3_place.def
@@ -32,4 +57,6 @@ clean:
 include tools/flow.mk
 include flow/top/top.mk
 include checks/checks.mk
-include flow/top/top.mk
+
+# The views' rules come with the top's make file.
+views: $(CHAIN_VIEWS)

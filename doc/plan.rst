@@ -96,7 +96,7 @@ Placement
 ~~~~~~~~~
 
 We give the placer no regions. On the placement of the frozen RTL
-(``finish-2``) it put the units as below (share of each unit's cell area).
+(``finish-5``) it put the units as below (share of each unit's cell area).
 The canyons are 50% and 46% full (their rows less the halos), and the spine
 half 48%.
 
@@ -200,7 +200,7 @@ Taps, spares and scan
   global placement on a square grid whose half-diagonal stays under the 20 um
   reach, made finer until the groups make up 2.5% of the cell area, which
   leaves room for the cells that the clock tree and repair add. A grid point
-  over a macro moves to the nearest row. The placement of ``finish-2`` has
+  over a macro moves to the nearest row. The placement of ``finish-5`` has
   84 groups (2.64% of the cell area) and no row position over 10.4 um from a
   group.
 - The spare gates are under ``dont_touch``. The spare flops stay free, because
@@ -214,7 +214,7 @@ Taps, spares and scan
   alternating direction, from ``scan_in[k]`` to ``scan_out[k]``. SDFH has QN
   only, so every stage inverts. No chain may end on the first stage of a
   synchronizer, and none does, because the partition has no synchronizer
-  apart from the reset one. The placement of ``finish-2`` has four chains of
+  apart from the reset one. The placement of ``finish-5`` has four chains of
   1,375 and 1,376 flops.
 - Placement repair buffers ``scan_en`` into a tree. In the finished layout it
   has 325 buffers and inverters, hold buffers included, over 14 levels, with
@@ -262,19 +262,24 @@ Placement times the design with ideal clocks. The tree is built in
 - The constraints are read again once the tree stands, so that the port
   delays count from the registers' mean arrival.
 - Repair follows: slew and load, setup, then hold with a 10 ps margin at the
-  fast corner. Both corners are loaded for it, the SRAM views in each.
+  fast corner. Both corners are loaded for it, the SRAM views in each. Hold
+  is repaired again on the global routes and once more on the extracted
+  wires after detailed routing.
 
-In ``finish-2`` the tree has 177 buffers, five levels, and an insertion delay
-of 227 to 239 ps at the slow corner (11.8 ps of skew by the tree builder,
-54.8 ps over all registers with derates, the gated branches included). The
-clock gates sit up to 170 ps earlier in the tree than the registers, so their
-enable paths lose that much, and the skew reports show it. The SRAMs' leaves
-lie within 6 ps of their trees' medians, and the SRAMs' drivers 5 to 30 um
-from their clock pins.
+In ``finish-5`` the tree has 199 buffers over seven levels and an insertion
+delay of 280 to 286 ps at the slow corner (6.4 ps of skew by the tree builder,
+50.7 ps over all registers with derates, the gated branches included). The
+clock gates sit up to 154 ps earlier in the tree than the last registers, so
+their enable paths lose that much, and the skew reports show it. Each SRAM's
+leaf lies within 1 ps of its tree's median, and its driver 6 to 22 um from
+the SRAM's own buffer.
 
-Hold repair adds about 1,500 buffers (2% of the cell area), most of them on
-the scan links between neighbouring flops and at the SRAM inputs, whose hold
-is 50 ps. The tree's insertion delay goes into the partition's timing views,
+Hold repair adds about 2,300 buffers in all: 1,300 after the tree, 540 on the
+global routes and 440 after detailed routing. The worst hold ends before
+repair are scan links between neighbouring flops and SRAM inputs, whose hold
+is 50 ps.
+From placement to the finished layout the cell area grows by 4.5%, tree
+included. The tree's insertion delay goes into the partition's timing views,
 and the top balances its own tree to it.
 
 Routing and finishing
@@ -282,9 +287,9 @@ Routing and finishing
 
 ``flow/chain/5_route.tcl`` routes a copy of the design first and stops if it
 will not route clean. It then routes globally, repairs setup and hold on the
-global routes, routes again where cells moved, and routes in detail on M2 to
-M6. The ASAP7 technology LEF has no antenna rules, so the antenna check finds
-nothing. ``flow/chain/6_finish.tcl`` fills every gap in every row with the
+global routes, routes again where cells moved, routes in detail on M2 to M6,
+and repairs hold once more on the extracted wires. The ASAP7 technology LEF
+has no antenna rules, so the antenna check finds nothing. ``flow/chain/6_finish.tcl`` fills every gap in every row with the
 filler of its neighbours' threshold flavour, connects the supplies again, and
 writes the final database, DEF, netlist and SPEF. ``flow/chain/gds.py``
 streams the DEF with the platform's KLayout layer map and the kit's cell
@@ -310,7 +315,9 @@ The grid is built from the M6 straps down:
   join the macro's M4 supply bars below and the M6 straps above.
 - M6 straps, 0.288 um wide, one VDD and one VSS in every band pitch, centred
   at y = 1.6875 + 10.35k um and y = 8.6625 + 10.35k um, outside the bands.
-  They are the partition's supply pins.
+  They are the partition's supply pins. The grid generator also makes pins
+  of the rails and M5 straps where they meet the die edge, and the grid stage
+  removes those, so that the abstract offers the top its M6 straps alone.
 
 The partition's share of static IR drop is 0.8% (5.6 mV at the typical
 0.7 V). We estimate the drop as follows, taking 60 mW in all (23 mW of SRAMs at

@@ -104,11 +104,12 @@ def read_def(path):
             continue
         shapes = []
         for port in re.split(r"\+\s+PORT", record)[1:] or [record]:
-            layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
             place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)
-            if layer and place:
+            if not place:
+                continue
+            px, py = int(place.group(2)), int(place.group(3))
+            for layer in re.finditer(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
                 x0, y0, x1, y1 = (int(v) for v in layer.groups()[1:])
-                px, py = int(place.group(2)), int(place.group(3))
                 shapes.append((layer.group(1), px + x0, py + y0, px + x1, py + y1))
         pins[unescape(match.group(1))] = {"net": unescape(match.group(2)), "shapes": shapes,
                                           "use": (re.search(r"\+\s+USE\s+(\S+)", record) or [None, "SIGNAL"])[1]}
@@ -210,7 +211,7 @@ def main():
             macro_area += w * h
         elif name.startswith("spare_"):
             spare_area += w * h
-        elif not master.startswith("TAPCELL"):
+        elif not master.startswith(("TAPCELL", "FILLER")):
             cell_area += w * h
     utilization = (cell_area + spare_area + macro_area) / (width * height)
     limit_low, limit_high = UTILIZATION
@@ -221,6 +222,7 @@ def main():
     # MACROS
     halo = float(config["macro_halo"]) * dbu
     macros = {name: value for name, value in components.items() if value[0].startswith("fakeram")}
+    row_depth = 2 * sizes["fakeram7_128x64"][1] + float(config.get("tier_gap", 0.0))
     boxes = {}
     problems = []
     for prefix, (orient, edge) in MACRO_PLAN.items():
@@ -237,7 +239,7 @@ def main():
             problems.append(f"{prefix} is not on the west edge")
         if edge == "east" and abs(x + w - die[2]) > 1:
             problems.append(f"{prefix} is not on the east edge")
-        if y + h > die[1] + 43.2 * dbu + 1:
+        if y + h > die[1] + row_depth * dbu + 1:
             problems.append(f"{prefix} reaches above the macro row")
     report.item("macros", not problems and len(macros) == len(MACRO_PLAN),
                 "; ".join(problems) if problems else f"{len(macros)} macros in their columns, pins toward the canyons")

@@ -1,17 +1,46 @@
 source flow/kit.tcl
 
-proc read_libraries {} {
-    global libs macro_libs layout_dont_use
-    foreach lib [concat $libs(slow) $macro_libs] {
-        read_liberty $lib
+# With more than one corner each gets its own libraries. The SRAMs' one view
+# serves every corner, and the timer refuses a library name twice, so each
+# corner after the first reads a copy under a name of its own.
+proc read_libraries {{corners slow}} {
+    global libs macro_libs layout_dont_use build
+    if {[llength $corners] == 1} {
+        foreach lib [concat $libs($corners) $macro_libs] {
+            read_liberty $lib
+        }
+        set_dont_use $layout_dont_use
+        return
+    }
+    run_hook corners
+    define_corners {*}$corners
+    file mkdir $build/libs
+    foreach corner $corners {
+        foreach lib $libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+        foreach lib $macro_libs {
+            if {$corner ne [lindex $corners 0]} {
+                set name [file rootname [file tail $lib]]
+                set source [open $lib]
+                set text [read $source]
+                close $source
+                regsub {library\s*\(\s*"?(\w+)"?\s*\)} $text "library (\\1_$corner)" text
+                set lib $build/libs/${name}_$corner.lib
+                set copy [open $lib w]
+                puts -nonewline $copy $text
+                close $copy
+            }
+            read_liberty -corner $corner $lib
+        }
     }
     set_dont_use $layout_dont_use
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners slow}} {
     global build sdc rc_file threads
     set_thread_count $threads
-    read_libraries
+    read_libraries $corners
     read_db $build/$stage.odb
     read_sdc $sdc
     source $rc_file
@@ -67,7 +96,8 @@ proc port_names {pattern} {
     return [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
 }
 
-# Cell counts and area by unit and by threshold flavour, taps and macros apart.
+# Cell counts and area by unit and by threshold flavour, taps, fillers and
+# macros apart.
 proc report_cells {stage} {
     global build
     set units {}
@@ -77,7 +107,7 @@ proc report_cells {stage} {
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
-        if {[$master isBlock] || [string match TAPCELL* $name]} {
+        if {[$master isBlock] || [string match TAPCELL* $name] || [$master getType] eq "CORE_SPACER"} {
             continue
         }
         set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]

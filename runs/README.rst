@@ -29,3 +29,7 @@ their last stage, with ``top-`` in front for the top, and counted from 1.
 A blank field was not measured in that run. Placement times the design with
 ideal clocks and estimated wires, so its slack leaves out the clock tree and
 routing.
+
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each design, written by ``signoff run --record``. The sign-off's ``record``
+check holds later runs to them.

@@ -18,3 +18,32 @@ top-place-6,placement,-549.4,-529845,14.3,,,,,,top-place-first.rst,top; register
 top-place-7,placement,-536.5,-567453,4.5,0.107,,31133,4153,83.0,top-place-first.rst,top; from make; spare cells held after legalization
 top-place-8,placement,-785.5,-723023,14.7,0.107,,29143,3641,84.0,top-place-timing.rst,top; partition views of 159.408 x 97.2 um; functional mode -785.5 and -58234; 30% of gcells over capacity
 top-place-9,placement,-579.3,-622045,17.0,0.107,,29519,3668,84.0,top-place-timing.rst,top; vote and clock root centred on the middle gap; functional mode -507.1 and -64563; 30% of gcells over capacity
+cts-1,clock tree,16.4,0.0,10.0,,,,,,cts-route-first.rst,place-7 placement on the first die; SRAM clock pins on the nearest leaf put S on an early one 60 ps ahead of its flops; seven slew faults after hold repair
+cts-2,clock tree,14.7,0.0,10.0,,,35871,5254,,cts-route-first.rst,SRAMs on the nearest leaf within 10 ps of their tree's median; slew repaired after hold repair; high effort
+route-1,routing,11.8,0.0,10.1,0,5,,,,cts-route-first.rst,on cts-2; slack on global routes after repair; five violations where the stacked SRAMs meet
+route-2,routing,,,,,,,,,cts-route-first.rst,upper SRAMs 1.08 um higher; detailed routing stopped with 356 SRAM pins off the M4 tracks
+finish-1,fill,19.4,0.0,9.4,0,0,,,,cts-route-first.rst,upper SRAMs 0.96 um higher; first routed and filled layout and GDS on the first die and synth-3
+synth-4,synthesis,1,,,,,30725,4245,51.9,resize-freeze.rst,frozen RTL; estimate of the synthesis; utilization on the new die of 149.472 x 93.15 um by checks/utilization.py
+route-3,routing,17.2,0.0,9.2,0,9,,,,resize-freeze.rst,new die; nine violations between north pins and M5 VSS straps
+finish-2,fill,16.6,0.0,5.6,0,0,35682,5250,58.3,resize-freeze.rst,pins keep a track clear of the supply pairs; routed and filled layout and GDS; first sign-off in signoff-chain-1.rst
+finish-3,fill,37.8,0.0,11.9,0,0,,,,signoff-chain-1.rst,each SRAM on a clock buffer of its own; hold repaired again on extracted wires
+finish-4,fill,19.5,0.0,12.4,0,0,36106,5290,58.8,signoff-chain-1.rst,M5 pairs four times as dense over the SRAMs; slack clocks electrical and ir signed off on their own
+finish-5,fill,9.8,0.0,12.8,0,0,36095,5285,58.8,signoff-chain-2.rst,supply pins drawn again from the M6 straps alone; second whole sign-off
+top-place-10,placement,-481.2,-544859,16.6,0.104,,20449,2918.7,83.6,top-place-rework.rst,top; first column RTL; functional mode -481.2 and -8570 with -104.2 apart from the scan ports; 7% of the die over what detailed routing can fill and up to 193%
+top-place-11,placement,-426.2,-18553,8.0,0.105,,18358,2582.5,83.4,top-place-rework.rst,top; as top-place-10 placed with the test pins at 0; -182.7 apart from the scan ports
+top-place-12,placement,-521.3,-314196,4.9,,,,,,top-place-rework.rst,top; registered read selects and column reset; functional mode -422.0 and -6820 with -7.3 apart from the scan ports
+top-place-13,placement,-439.9,-15837,8.0,0.102,,18452,2610.2,83.4,top-place-rework.rst,top; as top-place-12 placed with the test pins at 0; -187.5 apart from the scan ports
+top-place-14,placement,60.1,0.0,8.1,0.104,,18707,2628.2,83.4,top-place-rework.rst,top; as top-place-13 with the scan ports untimed in a copy of the constraints
+top-place-15,placement,-22903.6,-37453875,6.4,0.102,,16262,2482.8,83.3,top-place-rework.rst,top; local reset registers at the outputs and mask copies without reset; scan enable left on one buffer; functional mode -1216.1 and -16912 with -464.7 apart from the scan ports
+top-place-16,placement,-426.3,-5383,8.0,0.105,,16719,2552.4,83.4,top-place-rework.rst,top; as top-place-15 placed with the test pins at 0; only the scan ports fail
+top-place-17,placement,72.1,0.0,8.2,0.105,,16336,2497.9,83.4,top-place-rework.rst,top; as top-place-16 with the scan ports untimed
+top-place-18,placement,-43025.5,-90003984,8.1,0.103,,16146,2479.2,83.3,top-place-rework.rst,top; corrected_data cleared at once again; scan enable left on one buffer; functional mode -1104.4 and -18663 with -487.6 apart from the scan ports
+top-place-19,placement,-397.2,-8756,8.1,0.102,,16315,2491.3,83.3,top-place-rework.rst,top; as top-place-18 placed with the test pins at 0; -232.9 apart from the scan ports
+top-place-20,placement,62.1,0.0,8.1,0.103,,16401,2512.0,83.4,top-place-rework.rst,top; as top-place-19 with the scan ports untimed
+top-place-21,placement,-1392.8,-1445031,8.2,0.102,,18037,2568.7,83.4,top-place-rework.rst,top; write strobes registered in the columns; functional mode -1017.9 and -14817 with -27.7 apart from the scan ports; 2.1% of the die over what detailed routing can fill and up to 146%
+top-place-22,placement,-431.5,-10204,8.1,0.105,,18302,2596.2,83.4,top-place-rework.rst,top; as top-place-21 placed with the test pins at 0; -78.9 apart from the scan ports
+top-place-23,placement,-163.6,-163.6,8.1,0.101,,18029,2566.7,83.4,top-place-rework.rst,top; as top-place-22 with the scan ports untimed; one input valid register misses
+top-place-24,placement,,,,,,,,,top-place-rework.rst,top; partition of 149.472 x 93.15 um; column 1 fills more than its band and placement stops
+top-place-25,placement,-349.0,-352264,13.7,0.101,,24104,3306.9,83.3,top-place-rework.rst,top; as top-place-24 on a copy of the floorplan with column bands of 24 rows; functional mode -313.3 and -5677 with -169.3 apart from the scan ports
+top-place-26,placement,-310.9,-4933,18.2,0.102,,21337,3005.0,83.1,top-place-rework.rst,top; as top-place-25 placed with the test pins at 0; -161.8 apart from the scan ports
+top-place-27,placement,123.8,0.0,18.7,0.102,,21595,3037.7,83.1,top-place-rework.rst,top; as top-place-26 with the scan ports untimed

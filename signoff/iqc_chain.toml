@@ -26,13 +26,19 @@ model = ["tb/models/fakeram_256x64.sv"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement; scan enable also forces the five clock gates open through their test pins"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release synchronized by u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizer, so the port drives the reset directly while the chains shift"
 
 # PORT BUDGETS
 # Every partition port is registered inside, and the top drives and takes

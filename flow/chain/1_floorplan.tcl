@@ -21,7 +21,10 @@ source [file join $platform openRoad make_tracks.tcl]
 
 # MACROS
 # South edge, west to east: F0/F1 pins east, the west canyon, F2/F3 pins west,
-# S/A pins east, the east canyon, C pins west.
+# S/A pins east, the east canyon, C pins west. The upper SRAM of each stack
+# stands a gap above the lower one, because the lowest pin of the upper one
+# cannot be reached on M4 against the top edge of the lower one. The gap is
+# a whole number of M4 tracks, so that the upper pins stay on track.
 set ram_width [ord::dbu_to_microns [[[find_macro *u_sram_f0*] getMaster] getWidth]]
 set ram_height [ord::dbu_to_microns [[[find_macro *u_sram_f0*] getMaster] getHeight]]
 set column(f01) 0.0
@@ -29,13 +32,15 @@ set column(f23) [expr {$ram_width + $west_canyon}]
 set column(sa) [expr {$column(f23) + $ram_width + $stack_gap}]
 set column(c) [expr {$die_width - $ram_width}]
 
+set upper [expr {$ram_height + $tier_gap}]
+
 set placements [list \
     u_sram_f0 $column(f01) 0.0 MY \
-    u_sram_f1 $column(f01) $ram_height MY \
+    u_sram_f1 $column(f01) $upper MY \
     u_sram_f2 $column(f23) 0.0 R0 \
-    u_sram_f3 $column(f23) $ram_height R0 \
+    u_sram_f3 $column(f23) $upper R0 \
     u_sram_s $column(sa) 0.0 MY \
-    u_sram_a $column(sa) $ram_height MY \
+    u_sram_a $column(sa) $upper MY \
     u_sram_c $column(c) 0.0 R0]
 foreach {name x y orient} $placements {
     set inst [find_macro *$name.*]
@@ -80,11 +85,12 @@ if {$count != [llength [get_ports *]]} {
     error "pin groups hold $count of [llength [get_ports *]] ports"
 }
 
-# Pins step over the M5 supply straps, which run up to the north edge.
+# Pins step over the M5 supply straps, which run up to the north edge. The
+# grid's offset is the centre of the first strap of each pair.
 set track 0.048
 set track_offset 0.012
-set strap_low [expr {$mesh_offset - $track}]
-set strap_high [expr {$mesh_offset + 2 * $mesh_width + $mesh_spacing + $track}]
+set strap_low [expr {$mesh_offset - $mesh_width / 2 - $track}]
+set strap_high [expr {$mesh_offset + 1.5 * $mesh_width + $mesh_spacing + $track}]
 set free_share [expr {1.0 - ($strap_high - $strap_low + $track) / $mesh_pitch}]
 set span [expr {($die_width - 2 * $pin_margin - ([llength $groups] - 1) * $pin_group_gap) * $free_share}]
 set pitch [expr {floor($span / $count / $track) * $track}]

@@ -28,12 +28,44 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The M5 mesh runs on over the SRAMs and picks up their M4 supply bars.
-define_pdn_grid -name rams -voltage_domains CORE -macro -cells $macros \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# The M5 mesh runs on over the SRAMs and picks up their M4 supply bars. Over
+# the SRAMs it is four times as dense, because at the core's pitch S dropped
+# 1.25% on VSS against the 0.8% that the partition may lose. The grid has no
+# halo, since the core mesh has to reach the rails beside the SRAMs.
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells $macros -halo {0 0 0 0}
+add_pdn_stripe -grid rams -layer M5 -width $mesh_width -spacing $mesh_spacing \
+    -pitch [expr {$mesh_pitch / $ram_mesh_density}] -offset $mesh_offset
 add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen
+
+# SUPPLY PINS
+# pdngen also makes pins of the rails and the M5 straps where they meet the
+# die edge. The partition's supply pins are its M6 straps alone, so each
+# supply pin is drawn again from its M6 shapes.
+set block [ord::get_db_block]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+foreach name {VDD VSS} {
+    foreach port [[$block findNet $name] getBTerms] {
+        set shapes {}
+        foreach pin [$port getBPins] {
+            set status [$pin getPlacementStatus]
+            foreach box [$pin getBoxes] {
+                if {[$box getTechLayer] eq $m6} {
+                    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $port]
+        foreach shape $shapes {
+            odb::dbBox_create $pin $m6 {*}$shape
+        }
+        $pin setPlacementStatus $status
+    }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 run_hook pdn_checks

@@ -31,16 +31,20 @@ foreach line $lines {
     }
 }
 close $copy
+set ::clock_tree_built [expr {$stage ni {1_floorplan 2_pdn 3_place}}]
 read_sdc $views/iqc_chain.views.sdc
 source $rc_file
 
 # PARASITICS
-set built_tree [expr {$stage ni {1_floorplan 2_pdn 3_place}}]
-if {$built_tree} {
+# The finished layout has the SPEF of its own extraction. Earlier stages are
+# estimated.
+if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-if {$stage in {5_route 6_final}} {
-    extract_parasitics -ext_model_file $rcx_rules
+if {$stage eq "6_finish"} {
+    read_spef $build/final/$design.spef
+} elseif {$stage eq "5_route"} {
+    extract_parasitics -ext_model_file $rcx_rules -for_timing
 } else {
     estimate_parasitics -placement
 }
