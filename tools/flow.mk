@@ -14,14 +14,14 @@ endef
 # Runs a layout stage. It stops at a constraint that matches nothing or any
 # other guess, and fails when a check that the stage's hook names fails.
 define layout_stage
-	$(call logged,FLOW_HOOKS=tools/hooks $(LAYOUT_TOOL) --no-guess --run-record $(CHAIN)/logs/$(1).json \
+	$(call logged,FLOW_BUILD=$(CHAIN) FLOW_HOOKS=tools/hooks $(LAYOUT_TOOL) --no-guess --run-record $(CHAIN)/logs/$(1).json \
 		-exit flow/chain/$(1).tcl,$(CHAIN)/logs/$(1).log)
 endef
 
 # SYNTHESIS
-$(CHAIN)/synth/iqc_chain.v: $(RTL) $(CHAIN_SDC) tools/synth.tcl flow/kit.tcl
+$(CHAIN)/synth/iqc_chain.v: $(CHAIN_RTL) $(CHAIN_SDC) tools/synth.tcl flow/kit.tcl
 	$(call logged,SYNTH_TOP=iqc_chain SYNTH_OUT=$(@D) SYNTH_SDC=$(CHAIN_SDC) SYNTH_THREADS=$(THREADS) \
-		SYNTH_RTL="$(RTL)" SYNTH_KEEP="$(CHAIN_UNITS)" $(SYNTH_TOOL) tools/synth.tcl,$(@D)/synth.log)
+		SYNTH_RTL="$(CHAIN_RTL)" SYNTH_KEEP="$(CHAIN_UNITS)" $(SYNTH_TOOL) tools/synth.tcl,$(@D)/synth.log)
 
 # LAYOUT
 $(CHAIN)/1_floorplan.odb: $(CHAIN)/synth/iqc_chain.v flow/chain/1_floorplan.tcl $(CHAIN_FLOW) $(CHAIN_SDC)
@@ -37,6 +37,17 @@ $(CHAIN)/3_place.def: $(CHAIN)/3_place.odb
 
 $(CHAIN)/3_place.v: $(CHAIN)/3_place.odb
 
+$(CHAIN)/4_cts.odb: $(CHAIN)/3_place.odb flow/chain/4_cts.tcl $(CHAIN_FLOW) $(CHAIN_SDC) tools/hooks/corners.tcl tools/hooks/cts.tcl tools/hooks/cts_checks.tcl
+	$(call layout_stage,4_cts)
+
+$(CHAIN)/5_route.odb: $(CHAIN)/4_cts.odb flow/chain/5_route.tcl $(CHAIN_FLOW) tools/hooks/corners.tcl tools/hooks/route.tcl tools/hooks/route_checks.tcl
+	$(call layout_stage,5_route)
+
+$(CHAIN)/6_finish.odb: $(CHAIN)/5_route.odb flow/chain/6_finish.tcl $(CHAIN_FLOW) tools/hooks/corners.tcl tools/hooks/finish_checks.tcl
+	$(call layout_stage,6_finish)
+
+$(CHAIN)/6_finish.def $(CHAIN)/final/iqc_chain.def $(CHAIN)/final/iqc_chain.v $(CHAIN)/final/iqc_chain.spef: $(CHAIN)/6_finish.odb
+
 # EQUIVALENCE
 # The checker refuses a path through a link and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below.
@@ -50,7 +61,7 @@ equivalence: $(CHAIN)/3_place.v tools/eqcheck/chain.yaml tools/eqcheck/strip_por
 	rm -rf $(EQUIV)
 	mkdir -p $(EQUIV)/in
 	$(SYNTH_TOOL) ref --top iqc_chain $(addprefix --lib ,$(KIT_LIBS)) --remove-port scan_out \
-		--findings $(EQUIV)/in/ref.found -o $(EQUIV)/in/ref.v $(RTL) > $(EQUIV)/ref.log 2>&1
+		--findings $(EQUIV)/in/ref.found -o $(EQUIV)/in/ref.v $(CHAIN_RTL) > $(EQUIV)/ref.log 2>&1
 	python3 tools/eqcheck/strip_ports.py iqc_chain scan_out $(CHAIN)/3_place.v $(EQUIV)/in/net.v
 	cp -r $(CHAIN)/synth/stages $(EQUIV)/in/stages
 	sed "s|@LIBS@|$(EQUIV_LIBS)|" tools/eqcheck/chain.yaml > $(EQUIV)/job.yaml
