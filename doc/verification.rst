@@ -34,8 +34,7 @@ which a quarter of the components are at or next to full scale. Cycles without
 
 Coefficient in effect. The bench keeps, per chain, the set of coefficients
 that may be in effect. It is exact after a reset and after each register
-write, and holds up to 25 candidates (the model's w within the estimate
-tolerance) after a packet. During a change the samples may use the old or the
+write, and holds the model's w after a packet. During a change the samples may use the old or the
 new set, the first sample that only the new set explains marks the switch,
 and from the deadline on only the new set is allowed. A read of ESTIMATE must
 then give a coefficient that the samples allow. An override write may apply
@@ -86,7 +85,7 @@ Comparison rules
    * - corrected samples
      - exact, against the coefficient in effect
    * - ESTIMATE
-     - model value within 2 LSB per component
+     - equal to the model value, bit for bit
    * - coefficient in effect after a packet
      - equal to the ESTIMATE that is read
    * - TONES, peak maps, mask, STATUS flags
@@ -247,8 +246,10 @@ Results
      - pass
      - bench passes, RTL assertions fail at power-up
 
-Every estimate of every packet equals the model's, so the 2 LSB tolerance is
-not used. Together the Verilator runs take 32 seconds. In the four-state
+Every estimate of every packet equals the model's. The comparison was at
+first allowed 2 LSB per component, and a mutant that flips the last bit of a
+product in the estimator's multiply-accumulate survived it, so the estimate is
+now compared bit for bit. Together the Verilator runs take 32 seconds. In the four-state
 runs, assertions in the averager, the chain controller, the ratio estimator,
 the reciprocal and the top column fail on the first five ``core_clk`` edges,
 while the reset has not yet reached them, and the simulator then exits with

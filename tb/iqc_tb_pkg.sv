@@ -31,7 +31,7 @@ package iqc_tb_pkg;
   localparam int STATUS_RESERVED = 25;
 
   localparam longint COEF_DEADLINE = 4480;
-  localparam int ESTIMATE_TOLERANCE = 2;
+  localparam int ESTIMATE_TOLERANCE = 0;
 
   function automatic logic [7:0] chain_addr(input int chain, input logic [7:0] base);
     return base + 8'(16 * chain);
