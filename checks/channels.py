@@ -62,7 +62,7 @@ def main():
     for lower, upper in zip(rows, rows[1:]):
         widths.append((f'spine at y {lower[1]:.1f}', upper[0] - lower[1]))
 
-    wide = [f'{name} {width:.3f} um' for name, width in widths if width > LIMIT_UM + 1e-6 or width < 0]
+    wide = [f'{name} {width:.3f} um' for name, width in widths if width > LIMIT_UM + 1e-6 or width < -1e-6]
     summary = ', '.join(f'{name} {width:.2f}' for name, width in widths)
     if len(columns) * len(rows) != PARTITIONS:
         wide.append(f'{len(columns)} columns and {len(rows)} rows of partitions')
