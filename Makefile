@@ -60,3 +60,13 @@ include checks/checks.mk
 
 # The views' rules come with the top's make file.
 views: $(CHAIN_VIEWS)
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each, then
+# the project's own checks. A level whose misses all stand in signoff/pending
+# ends OPEN with exit 0, so the run goes on to the next step.
+.PHONY: signoff
+signoff: gds top-gds
+	signoff run signoff/iqc_chain.toml --out $(BUILD)/signoff/iqc_chain
+	signoff run signoff/iqc_top.toml --out $(BUILD)/signoff/iqc_top
+	$(MAKE) checks

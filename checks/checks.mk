@@ -126,5 +126,5 @@ ci-early-chain: $(CHECK_CHAIN_PLACED)
 
 # CI places the partition only, so the top reads views of the placed partition.
 ci-early-top:
-	$(MAKE) --no-print-directory $(CHAIN_VIEWS) $(CI_TOP_EARLY) CHAIN_VIEW_STAGE=3_place
+	$(MAKE) --no-print-directory $(CHAIN_VIEWS) $(TOP)/iqc_chain.lef $(CI_TOP_EARLY) CHAIN_VIEW_STAGE=3_place
 	signoff run signoff/iqc_top.toml --early $(CI_TOP_EARLY) -j 4 --out $(CI_DIR)/signoff/iqc_top.early

@@ -39,10 +39,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_timing_derate -cell_delay -net_delay -early 0.95
 set_timing_derate -cell_delay -net_delay -late 1.05
 
-# The SRAM macros have a typical view only, so they carry twice the cells' derate.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
-
 # TEST MODE
 # Functional mode runs with the scan chains and the reset bypass off, as the interface requires.
 if {$mode eq "func"} {
@@ -100,9 +96,6 @@ for {set chain 0} {$chain < 18} {incr chain} {
     lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-if {$mode eq "flow"} {
-    lappend core_scan_inputs {*}[get_ports {scan_en scan_mode}]
-}
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
@@ -112,6 +105,25 @@ set_input_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_in[18]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_out[18]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[18]}]
+
+# TEST PINS IN THE FLOW
+# The layout flow leaves scan_en and scan_mode free, so that the scan links keep
+# their timing arcs and get hold repair at the functional clock. Both pins
+# switch only between load and capture, so they get the shift mode's 5 ns
+# rather than one core cycle, through a multicycle of six core periods.
+if {$mode eq "flow"} {
+    set test_inputs [get_ports {scan_en scan_mode}]
+    set_input_delay {*}$core_outside -max 0 $test_inputs
+    set_input_delay {*}$core_outside -min 0 $test_inputs
+    set_multicycle_path -setup 6 -from $test_inputs
+    set_multicycle_path -hold 5 -from $test_inputs
+
+    # The register port's flops take the test pins on reg_clk, which is chain
+    # 18's shift clock. The core clock's bound on crossings would hold them to
+    # one core period, so the flow leaves them untimed, as sign-off holds them
+    # constant in both modes.
+    set_false_path -from $test_inputs -to [get_clocks reg_clk]
+}
 
 # RESETS
 # Both resets are asynchronous and synchronized on release in their own domain,

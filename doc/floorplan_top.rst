@@ -5,13 +5,12 @@ The top ``iqc_top`` places the eight chain partitions as hard macros in two
 rows of four, around a spine that runs east and west. Column k holds
 ``u_chain<k>`` in the south row at R0 and ``u_chain<k+4>`` in the north row at
 MX, so that every partition's ports, which sit on the north edge of its own
-outline, face the spine. The top's own logic (input and output registers,
-column registers, sequencer, vote, register file and register port) lives in
-the channels: the south, north and west strips, the spine and the gaps
-between the columns. The scripts are in ``flow/top`` and run from ``make``
-through ``flow/top/top.mk``, one stage and checkpoint each: floorplan, power
-grid, placement. Figures below are from run ``top-place-9`` and rest on
-abstract views of the placed partition, so they are estimates.
+outline, face the spine. The top's own logic lives in the channels: the south,
+north and west strips, the spine and the gaps between the columns. The scripts
+are in ``flow/top`` and run from ``make`` through ``flow/top/top.mk``, one
+stage and checkpoint each: floorplan, power grid, placement, clock tree,
+routing, fill and GDS. Figures below are from run ``top-finish-1``, on the
+partition of 149.472 x 93.15 um.
 
 Size
 ----
@@ -27,10 +26,8 @@ script reads, so the die follows the partition when it changes size.
   tracks of both levels in line.
 - Nothing enters from the east, so the east column is flush with the die
   edge and there is no east strip.
-- With the partition at 159.408 x 97.2 um the die is
-  9.936 + 4 x 159.408 + 3 x 9.936 = 677.376 um wide and
-  3 x 9.99 + 2 x 97.2 = 224.37 um tall. The architecture's 600 x 205 um came
-  from the estimated 139 x 87 um partition.
+- The die is 9.936 + 4 x 149.472 + 3 x 9.936 = 637.632 um wide and
+  3 x 9.99 + 2 x 93.15 = 216.27 um tall.
 - Rows stop 0.54 um (two rows) above and below a partition and 1.08 um
   (twenty sites) beside it. The partition's obstructions reach 0.023 um past
   its outline, and no cell should stand against its pin edge.
@@ -41,21 +38,21 @@ script reads, so the die follows the partition when it changes size.
    * - column
      - x (um)
      - south row, y = 9.99 um, R0
-     - north row, y = 117.18 um, MX
+     - north row, y = 113.13 um, MX
    * - 0
      - 9.936
      - ``u_chain0``
      - ``u_chain4``
    * - 1
-     - 179.28
+     - 169.344
      - ``u_chain1``
      - ``u_chain5``
    * - 2
-     - 348.624
+     - 328.752
      - ``u_chain2``
      - ``u_chain6``
    * - 3
-     - 517.968
+     - 488.16
      - ``u_chain3``
      - ``u_chain7``
 
@@ -63,18 +60,31 @@ The partition height is a whole number of M6 band pitches with the band in
 the middle third of each pitch, so the mirrored north row has its bands at the
 same heights as the south row.
 
+Partition abstract
+------------------
+
+The partition's abstract closes M1 to M5 over the whole partition and 23 nm
+past its outline, and so closes M5 over its own pins, which end on its north
+edge. The router could reach a pin only with a via on the pin itself, whose M6
+pad fell into the partition's M6 obstruction, and detailed routing stopped with
+5,781 violations, most of them at the pins (``runs/top-route-first.rst``).
+
+``flow/top/abstract.py`` therefore writes a copy of the abstract into the top's
+build folder, in which M5 stays closed below the pins and between them, and is
+open along each pin's own track from the pin's lower end up. The obstruction
+beside a pin ends 0.036 um from the pin's centre line and is given a design
+rule width of 0.024 um. In the routed partition the metal beside a pin is a
+signal wire of that width on the next track, and the supply pairs keep a track
+clear of every pin, so the narrower rule is what the partition needs. As one
+wide shape the obstruction asked for the wide-metal spacing of 0.072 um and
+closed the pin's track again. The top and its sign-off read this copy.
+
 Channels and unit places
 ------------------------
 
-The channels cover about 28,000 um2. The top's logic was 1,400 um2 after
-synthesis and 3,670 um2 after scan, spares and repair (13% of the channels),
-so the channels are sized by routing and by the 10 um limit, not by cell area.
-
-Each unit is held by a region to a part of a channel. A region fences out
-other cells, so the regions are bands and leave the rest of each channel to
-repair buffers, clock buffers and glue logic. Synthesis keeps the hierarchy
-of the sequencer, vote, register file and register port, so that their logic
-is found by name with their registers.
+The port registers and the west logic are held by regions. A region fences
+out other cells, so each is a band and leaves the rest of its channel to
+repair buffers, clock buffers and glue logic.
 
 .. list-table::
    :header-rows: 1
@@ -85,16 +95,58 @@ is found by name with their registers.
      - south strip under column k, rows 2 to 6 from the die edge
    * - output registers of chains k and k + 4
      - north strip over column k, rows 2 to 6 from the die edge
-   * - column registers (commands, mask, chain reset)
-     - spine along column k, its middle eight rows
-   * - sequencer
-     - west end of the spine, middle eight rows, 40 um long
-   * - vote
-     - spine within 40 um of the middle gap's centre, and the middle gap
-       between columns 1 and 2 in both rows
    * - register file, register port, reset synchronizers
      - west strip within 60 um of the spine, behind 2.16 um of rows kept for
        the buffers of the west pins
+   * - columns and sequencer
+     - free
+
+Synthesis keeps the hierarchy of the columns, the readback, the port
+registers, the sequencer, the vote, the register file and the register port,
+so that each unit's logic is found by name with its registers. Without it only
+the registers carry their unit's name, and the columns' gates, 4,309 of them in
+the spine alone, went where the regions left room, along the partition pins.
+
+The columns are not held to the spine. A band of 24 rows in the middle of the
+spine held them at 40 to 80% of its rows, and the router's check found the
+spine unroutable (47,100 violations foreseen on 21,316 nets, 7% of the die
+over what detailed routing can fill). A band over the whole spine fenced the
+clock and repair buffers out of it and missed setup by 568 ps after the tree.
+Left free, the placer keeps four fifths of the logic of columns 0 to 2 in the
+spine, most of it over the column's own partitions, and puts the rest into a
+neighbouring column or the gaps (cells at placement):
+
+.. list-table:: Column logic by place
+   :header-rows: 1
+
+   * - unit
+     - spine, own column
+     - spine, other columns
+     - gaps and strips
+   * - column 0
+     - 928
+     - 598
+     - 156
+   * - column 1
+     - 1,382
+     - 277
+     - 436
+   * - column 2
+     - 1,624
+     - 80
+     - 409
+   * - column 3
+     - 668
+     - 1,500
+     - 834
+
+Column 3 holds the east end of the vote and spills furthest. Every path along
+the spine still runs between neighbouring columns, and the placed top meets
+setup with 81 ps to spare.
+
+The tree's root buffers stand where the spine meets the middle gap. A soft
+blockage over the middle 24 rows of the spine, 20 um long, keeps the placer off
+them.
 
 Pins
 ----
@@ -105,10 +157,12 @@ Pins
    * - interface
      - edge and layer
      - place
-   * - ``rx_data``, ``rx_valid`` of chains k and k + 4
+   * - ``rx_data``, ``rx_valid`` of chains k and k + 4, then ``scan_in[4k]``
+       to ``scan_in[4k+3]``
      - south, M5
-     - over column k, 4 um in from its ends, about 2.3 um apart
-   * - ``corrected_data``, ``corrected_valid`` of chains k and k + 4
+     - under column k, 4 um in from its ends, about 2.1 um apart
+   * - ``corrected_data``, ``corrected_valid`` of chains k and k + 4, then
+       ``scan_out[4k]`` to ``scan_out[4k+3]``
      - north, M5
      - over column k, as the samples in
    * - ``csr_*``, ``reg_clk``, ``reg_rst_n``
@@ -118,42 +172,66 @@ Pins
        ``scan_mode``
      - west, M4
      - across the spine
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in[16..18]``, ``scan_out[16..18]``
      - west, M4
      - north of the spine
 
-Pins are 0.024 x 0.192 um on the layer's tracks. The floorplan stops if a port
-is left without a place.
+Pins are 0.024 x 0.192 um on the layer's tracks. A column's scan pins come
+last in its run, at its east end, next to the partitions' own scan pins. The
+M7 straps reach the rails through via stacks whose M5 pads stand on the first
+rail inside the die edge, so a pin on the south or north edge keeps 0.356 um
+from a strap's centre line and moves to the next free track. On the first
+routed top 34 pins stood too close to a pad. The floorplan stops if a port is
+left without a place.
 
 Routing
 -------
 
 Signals route on M2 to M7 and clocks on M4 to M7. The partition abstract
-closes M1 to M5 over the whole partition and M6 everywhere but in its nine
-bands, which leaves 9 x 56 = 504 M6 tracks over each partition for the top's
-east-west buses. North-south runs cross the partitions on M7.
+leaves 9 x 56 = 504 M6 tracks over each partition for the top's east-west
+buses, and north-south runs cross the partitions on M7. The spine is the
+tight part: global routing leaves one gcell edge a track short and 5.2% of the
+die, all of it along the partitions' pin edges in the spine, above what
+detailed routing fills with ease (169% at worst, in column 2). Detailed
+routing still ends without violations. The wires come to 490 mm. A forecast
+of the router's check stops the route stage before global routing when a
+placement looks unroutable.
 
-The heaviest east-west cut is just west of the vote. It carries about 1,700
-nets:
+Hold costs more at the top than in the partition. The clock reaches the top's
+registers after about 620 ps at SS, so the 5% derates open 60 ps between the
+early and the late arrival of one register, and every input whose delay counts
+from 0 needs about 60 ps of path at FF. Each sample input carries 4 to 12 hold
+buffers, and the top has 4,589 hold buffers in all, most of them added on the
+global routes, where the clock wires are priced by their layers for the first
+time.
 
-- peak maps of chains 0, 1, 4 and 5 to the vote, 388;
-- the mask to the column registers of columns 0 and 1, 192;
-- the vote's copies of all eight peak maps to the register file, 768;
-- configuration to and status from the chains of columns 2 and 3, about 330.
+The last repair runs on extracted wires after the constraints are read again
+on them, as sign-off reads them, and aims at 15 ps of setup slack
+(``runs/top-route-first.rst``).
 
-Against this stand about 580 horizontal tracks in the spine (M2 between the
-rails, M4 and M6), the same in each strip, and 1,008 band tracks over the two
-partition rows. A trial global route after placement still left 30% of the
-gcells over capacity, most of it where the buses meet at the vote, so the
-readback of the peak maps has to narrow before routing (``runs/top-place-timing.rst``).
+Fill and GDS
+------------
+
+The fill stage fills every gap in every row with the filler of its
+neighbours' threshold flavour and writes the final database, DEF, netlist and
+SPEF. ``flow/top/gds.py`` streams the DEF with the platform's KLayout layer
+map, the kit's cell layouts as instances, and each partition as an instance of
+its own cell, copied shape for shape from the partition's GDS. A cell inside
+the partition that the top also uses is shared where both draw the same
+shapes. The file carries no time stamp, so the same layout always streams to
+the same file, which the sign-off of the level above compares by checksum.
+``make top-picture`` draws ``doc/images/top_routed.png`` from the final DEF,
+with the partitions as outlines.
+
+.. image:: images/top_routed.png
 
 Power grid and bumps
 --------------------
 
 Supply comes from bumps on the die. VDD and VSS bumps each stand on a 40 um
 square lattice, the VSS lattice moved by 20 um in both directions, and the
-array is centred on the die: 34 x 11 positions of a 20 um lattice, of which
-102 are VDD and 85 are VSS. Each bump has a 16 um pad.
+array is centred on the die: 32 x 11 positions of a 20 um lattice, of which
+96 are VDD and 80 are VSS. Each bump has a 16 um pad.
 
 .. list-table::
    :header-rows: 1
@@ -179,22 +257,18 @@ array is centred on the die: 34 x 11 positions of a 20 um lattice, of which
 Each 16 um pad covers the four M9 straps of its own net and none of the other.
 Every via array with V6 cuts (the M6 to M7 connections at the partitions and
 the stacks from the rails) takes a cut pitch of 0.078 um, and M8 to M9 one of
-0.114 um, because the default arrays break the cut spacing rules. Each
-partition is joined by 9 x 15 via arrays a net.
+0.114 um, because the default arrays break the cut spacing rules.
 
 ``flow/top/bumps.tcl`` finds the M9 straps under each pad in the grid and
 writes the sign-off source points, on the centre line of each strap, 5 um
-apart within the pad: 1,224 for VDD and 1,020 for VSS. ``make top-bumps``
+apart within the pad: 1,152 for VDD and 960 for VSS. ``make top-bumps``
 writes the list as ``[power]`` ``sources`` and keeps a copy in
-``flow/top/bumps.toml``, which the top's sign-off configuration can include.
+``flow/top/bumps.toml``, which the top's sign-off configuration includes.
 
 The top's share of static drop is 1.7% of the supply, 11.9 mV at 0.7 V on each
-rail. We count every SRAM active (3 mW for a 128x64, 5 mW for the 256x64, so
-23 mW a partition) and 37 mW of partition logic, 60 mW a partition and 480 mW
-in all, about 690 mA, or 6.7 mA for each VDD bump and 8.1 mA for each VSS
-bump. ``make top-drop`` runs the router's drop analysis on the grid with
-these powers, each partition's drawn at one point of its pins, with M8 and
-M9 at 8.4e-3 and 8.9e-3 kohm/um:
+rail. ``make top-drop`` runs the router's drop analysis on the grid with every
+partition at 60 mW, drawn at one point of its pins, and M8 and M9 at 8.4e-3
+and 8.9e-3 kohm/um, 480 mW in all:
 
 .. list-table::
    :header-rows: 1
@@ -203,51 +277,82 @@ M9 at 8.4e-3 and 8.9e-3 kohm/um:
      - worst drop (mV)
      - share of the supply
    * - VDD
-     - 8.7
-     - 1.24%
+     - 7.3
+     - 1.05%
    * - VSS
-     - 8.0
-     - 1.14%
-
-This leaves the partitions room for about 80 mW each before the top's share
-is used up. The sign-off analysis replaces the estimate once the partition's
-own power is known.
+     - 6.6
+     - 0.94%
 
 Clocks
 ------
 
-``core_clk`` enters at the west edge across the spine. Its trunk runs along
-the spine to the centre of the middle gap, 340 um, where the root buffers
-stand in a 20 um stretch of the spine's middle rows that a soft blockage keeps
-free of other cells. The columns stand 169.344 um apart, symmetric about the
-middle gap, so a balanced tree reaches the eight partition clock pins, in the
-middle of each partition's spine edge, with two arms of 169 um and four of
-85 um, and the top's registers from the same root. The tree allows for each
-partition's insertion delay from its timing view.
+``core_clk`` enters at the west edge across the spine. The tree builder runs
+its trunk along the spine to the middle of the die, where it splits east and
+west, and balances the eight partition clock pins against the top's
+registers. It takes each partition's insertion delay from the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its timing view,
+206 and 256 ps at the slow corner for a sharp clock edge, so the partition pins
+are clocked about that much ahead of the top's registers.
 
-``reg_clk`` clocks only the register port's 78 flops in the west strip and
-gets a tree of its own there.
+.. list-table:: Clock trees at the slow corner
+   :header-rows: 1
 
-The trees are built in the next stage. With the channels at 13% cell area
-there is room for them everywhere but in the vote's part of the middle gap.
+   * - clock
+     - buffers
+     - latency (ps)
+     - registers apart, derates included (ps)
+     - slew at a register (ps)
+   * - ``core_clk``
+     - 487
+     - 366 at the partition pins, up to 646 at the top's registers
+     - 121
+     - 50
+   * - ``reg_clk``
+     - 18
+     - 158 to 161
+     - 36
+     - 26
+
+The trees are bounded to 30 ps of skew by the tree builder and 50 ps of slew
+at the register pins. Clock wires are estimated on M5. Hold is repaired at the
+fast corner with a 10 ps margin, with each corner's own partition view loaded.
+
+Timing modes in the flow
+------------------------
+
+The constraints know three modes. Sign-off times the functional mode, with
+``scan_en`` and ``scan_mode`` held at 0, and shift mode, with both held at 1.
+The layout flow reads the flow mode, in which both pins are free, so that the
+scan links keep their timing arcs and get hold repair at the functional
+clock. In the flow mode the two pins get the shift mode's budget through a
+multicycle of six core periods, and no timing to the ``reg_clk`` flops of
+chain 18. Given half a core period instead, ``scan_en`` to 3,744 scan enable
+pins across the die and ``scan_mode`` through the reset bypass decided what
+repair worked on. Each stage from placement on is timed again in the
+functional and the shift mode, a session each.
 
 Scan and spares
 ---------------
 
 - Every plain flop of the top becomes the scan flop of the same drive after
-  the floorplan (2,759). The two reset synchronizers keep their asynchronously
-  cleared flops and stay off the chains.
+  the floorplan (3,514). The ten reset synchronizer flops, two at the west end
+  and two in each column, keep their asynchronously cleared flops and stay off
+  the chains.
 - After the first global placement the flops are traced to their clock port
-  through buffers and clock gates. The ``core_clk`` flops form chains 16 and 17
-  of equal length, and the ``reg_clk`` flops chain 18. Each clock's flops run
-  in 20 um bands across the die, south to north and back. No chain ends on a
-  synchronizer's first stage, and a buffer at the pin drives each
-  ``scan_out``. The columns' partition chains are joined in the RTL.
+  through buffers and clock gates. Every chain starts and ends at the west
+  edge. Chain 16 runs east through the south strip and back west through the
+  lower part of the spine, chain 17 east through the upper part of the spine
+  and back west through the north strip, and the spine is split where the two
+  come out at 1,804 flops each. Chain 18 holds the 78 ``reg_clk`` flops. No
+  chain ends on a synchronizer's first stage, and a buffer at the pin drives
+  each ``scan_out``. The columns' partition chains are joined in the RTL.
+- ``scan_en`` is buffered by placement repair into a tree of 351 buffers over
+  25 levels, with at most 33 loads on a net, for 3,744 scan enable pins.
 - Spare groups are those of the partition (one each of NAND2, NOR2, INV, AND2,
-  OR2, OR4, NOR4, AOI22, OAI22, XOR2, AO22 and SDFH, with a tie cell). The top's
-  rows are long narrow channels, so each new group goes to the row position
-  farthest from the groups so far, until every row position is within 20 um
-  of each kind of spare cell. That takes 177 groups, 7.7% of the cell area, well
-  over the 2% share. A group in a unit's region joins the unit's region. The
-  spare cells are fixed once legalized, and the spare flops take
-  ``core_clk`` and sit on chains 16 and 17.
+  OR2, OR4, NOR4, AOI22, OAI22, XOR2, AO22 and SDFH, with a tie cell). The
+  top's rows are long narrow channels, so each new group goes to the row
+  position farthest from the groups so far, until every row position is
+  within 20 um of each kind of spare cell. That takes 172 groups, 9.0% of the
+  final cell area, well over the 2% share. A group in a unit's region joins
+  the unit's region. The spare cells are fixed once legalized, and the spare
+  flops take ``core_clk`` and sit on chains 16 and 17.

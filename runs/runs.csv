@@ -47,3 +47,12 @@ top-place-24,placement,,,,,,,,,top-place-rework.rst,top; partition of 149.472 x 
 top-place-25,placement,-349.0,-352264,13.7,0.101,,24104,3306.9,83.3,top-place-rework.rst,top; as top-place-24 on a copy of the floorplan with column bands of 24 rows; functional mode -313.3 and -5677 with -169.3 apart from the scan ports
 top-place-26,placement,-310.9,-4933,18.2,0.102,,21337,3005.0,83.1,top-place-rework.rst,top; as top-place-25 placed with the test pins at 0; -161.8 apart from the scan ports
 top-place-27,placement,123.8,0.0,18.7,0.102,,21595,3037.7,83.1,top-place-rework.rst,top; as top-place-26 with the scan ports untimed
+top-place-28,placement,79.0,0.0,14.7,,,20509,2946.9,82.9,top-place-columns.rst,top; partition of 149.472 x 93.15 um; column bands of 24 rows and no vote region; column scan ports over their columns and the top's chains out and back from the west edge; the routability check fails
+top-cts-1,clock tree,20.7,0.0,10.0,,,21277,2954.9,82.9,top-place-columns.rst,top; on top-place-28; each corner reads its own partition view (the fast corner had read the slow one and missed by 93.4)
+top-place-29,placement,78.6,0.0,5.3,,,19926,2995.9,82.9,top-place-columns.rst,top; column logic kept as modules and held in the bands of 24 rows; 4.7 after the tree; the routability check fails
+top-place-30,placement,-314.1,-38097,11.2,,,22485,3215.1,83.1,top-place-columns.rst,top; column bands over all 33 rows of the spine; -568.0 after the tree
+top-place-31,placement,74.2,0.0,3.9,,,20946,2919.4,82.9,top-place-columns.rst,top; no column regions; 35.5 after the tree; the routability check passes
+top-route-1,routing,,,,,,,,,top-route-first.rst,top; on top-place-31; crosstalk cures of the layout tool put 11958 buffers on 10327 nets at global routing; stopped
+top-route-2,routing,5.8,0.0,8.7,0,5781,22613,2987.6,82.9,top-route-first.rst,top; cures off; the abstract closes M5 over the partition pins and detailed routing stops
+top-route-3,routing,5.2,0.0,10.0,0,34,26068,3287.2,83.2,top-route-first.rst,top; abstract opened over the pin tracks with a design rule width of 0.024 um; 34 edge pins against supply via stacks
+top-finish-1,fill,15.8,0.0,10.2,1,0,22895,3031.4,83.0,top-route-first.rst,top; route stage reads the constraints again on extracted wires and its last repair aims at 15 ps; routed and filled layout and GDS with the partitions as instances

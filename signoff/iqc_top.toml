@@ -1,10 +1,16 @@
 include = ["signoff/iqc_top.limits.toml", "flow/top/bumps.toml"]
 design = "designs/iqc_top.json"
+patience = 3
 
 [files]
 synth = "build/iqc_top/synth/iqc_top.v"
 def = "build/iqc_top/final/iqc_top.def"
 gds = "build/iqc_top/final/iqc_top.gds"
+
+# Each partition draws what its own whole sign-off run measured on the top's
+# workload bench.
+[power]
+macro_mw.iqc_chain = 41.6
 
 [[mode]]
 name = "func"
@@ -22,9 +28,11 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The layout reads the abstract with the M5 tracks of the partition's pins
+# opened, which flow/top/abstract.py writes from the partition's own.
 [[macro]]
 name = "iqc_chain"
-lef = "build/iqc_chain/views/iqc_chain.lef"
+lef = "build/iqc_top/iqc_chain.lef"
 gds = "build/iqc_chain/final/iqc_chain.gds"
 lib = { slow = "build/iqc_chain/views/iqc_chain_slow.lib", fast = "build/iqc_chain/views/iqc_chain_fast.lib", typical = "build/iqc_chain/views/iqc_chain_typical.lib" }
 

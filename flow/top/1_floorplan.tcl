@@ -1,5 +1,4 @@
-source flow/lib.tcl
-source flow/top/config.tcl
+source flow/top/lib.tcl
 
 # NETLIST
 set_thread_count $threads
@@ -74,20 +73,15 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $column_halo -halo_width_y $row_halo
 
 # UNIT PLACES
-# Each top unit keeps to a band of its channel, because the placer fences
-# every other cell out of a region, and repair buffers and glue logic need the
-# rest. Synthesis keeps the larger units' hierarchy, so that their logic is
-# found by name with their registers.
+# The port registers keep to a band of their strip near the pins, and the
+# register file and register port to the west strip beside the spine. The
+# placer fences every other cell out of a region. Column logic stays free,
+# because a band in the spine left no room to route it. Synthesis keeps the
+# units' hierarchy, so that their logic is found by name with their registers.
 proc rows {count} {
     global row_height
     return [expr {$count * $row_height}]
 }
-set centre [expr {($column_high(1) + $column_low(2)) / 2.0}]
-set vote_low [expr {$centre - $vote_reach}]
-set vote_high [expr {$centre + $vote_reach}]
-set sequencer_high [expr {$gap + $sequencer_reach}]
-set band_low [expr {$spine_low + [rows [expr {int(($strip / $row_height - $spine_unit_rows) / 2)}]]}]
-set band_high [expr {$band_low + [rows $spine_unit_rows]}]
 lassign $port_register_rows near far
 
 set boxes [dict create]
@@ -96,22 +90,7 @@ for {set column 0} {$column < 4} {incr column} {
     set high $column_high($column)
     dict set boxes inputs$column [list [list $low [rows $near] $high [rows $far]]]
     dict set boxes outputs$column [list [list $low [expr {$die_height - [rows $far]}] $high [expr {$die_height - [rows $near]}]]]
-    if {$column == 0} {
-        set low $sequencer_high
-    }
-    if {$column == 1} {
-        set high $vote_low
-    }
-    if {$column == 2} {
-        set low $vote_high
-    }
-    dict set boxes column$column [list [list $low $band_low $high $band_high]]
 }
-dict set boxes sequencer [list [list $gap $band_low $sequencer_high $band_high]]
-dict set boxes vote [list \
-    [list $vote_low $spine_low $vote_high $spine_high] \
-    [list $column_high(1) $strip $column_low(2) $spine_low] \
-    [list $column_high(1) $spine_high $column_low(2) [expr {$die_height - $strip}]]]
 dict set boxes west [list [list $west_pin_room [expr {$spine_low - $west_reach}] $gap [expr {$spine_high + $west_reach}]]]
 
 proc unit_of {name} {
@@ -121,15 +100,6 @@ proc unit_of {name} {
     }
     if {[regexp {^gen_output\[(\d)\]\.} $plain -> chain]} {
         return outputs[expr {$chain % 4}]
-    }
-    if {[regexp {^gen_column\[(\d)\]\.} $plain -> column]} {
-        return column$column
-    }
-    if {[regexp {^u_sequencer[./]} $plain]} {
-        return sequencer
-    }
-    if {[regexp {^u_vote[./]} $plain]} {
-        return vote
     }
     if {[regexp {^(u_regfile|u_csr_port|u_core_reset_sync|u_reg_reset_sync)[./]|^release_delay|^reg_release} $plain]} {
         return west
@@ -160,15 +130,20 @@ dict for {unit count} $members {
 
 # CLOCK ROOT
 # The tree's root buffers stand where the spine meets the middle gap. A soft
-# blockage keeps the placer off these rows and leaves them to the tree.
+# blockage keeps the placer off the spine's middle rows there and leaves them
+# to the tree.
+set centre [expr {($column_high(1) + $column_low(2)) / 2.0}]
+set root_low [expr {$spine_low + [rows [expr {int(($strip / $row_height - $clock_root_rows) / 2)}]]}]
 create_blockage -soft -region [list \
-    [expr {$centre - $clock_root_reach}] $band_low \
-    [expr {$centre + $clock_root_reach}] $band_high]
+    [expr {$centre - $clock_root_reach}] $root_low \
+    [expr {$centre + $clock_root_reach}] [expr {$root_low + [rows $clock_root_rows]}]]
 
 # PINS
 # Samples enter on the south edge and leave on the north edge, over the column
-# of their chain. Everything else is on the west edge: the register port south
-# of the spine, clocks, resets and timing marks at the spine, and scan to the north.
+# of their chain. The column's scan chains start under it and end over it,
+# next to the partition's own scan pins at the east end of its pin row. The
+# rest is on the west edge: the register port south of the spine, clocks,
+# resets and timing marks at the spine, and the top's own scan chains north of it.
 set edge_layer [$tech findLayer $edge_pin_layer]
 set edge_track [ord::dbu_to_microns [$edge_layer getPitch]]
 set edge_offset [ord::dbu_to_microns [lindex [[$block findTrackGrid $edge_layer] getGridX] 0]]
@@ -190,6 +165,23 @@ proc on_track {value track offset} {
     return [expr {$offset + round(($value - $offset) / $track) * $track}]
 }
 
+# The M7 straps reach the rails through via stacks, whose M5 pads stand at the
+# first rail inside the die edge. A pin on the south or north edge keeps clear
+# of them by the wide-metal spacing, and moves to the next free track.
+proc off_straps {x track} {
+    global m7_pitch m7_width
+    set step [expr {$m7_pitch / 2.0}]
+    set keep [expr {$m7_width / 2.0 + 0.072 + 0.012}]
+    set moved $x
+    for {set i 1} {1} {incr i} {
+        set near [expr {$m7_pitch / 4.0 + round(($moved - $m7_pitch / 4.0) / $step) * $step}]
+        if {abs($moved - $near) >= $keep} {
+            return $moved
+        }
+        set moved [expr {$x + ($i % 2 ? 1 : -1) * (($i + 1) / 2) * $track}]
+    }
+}
+
 proc chain_ports {prefix chain} {
     set ports {}
     for {set bit 0} {$bit < 32} {incr bit} {
@@ -199,15 +191,23 @@ proc chain_ports {prefix chain} {
     return $ports
 }
 
+proc scan_ports {prefix column} {
+    set ports {}
+    for {set bit [expr {4 * $column}]} {$bit < 4 * $column + 4} {incr bit} {
+        lappend ports "${prefix}\[$bit\]"
+    }
+    return $ports
+}
+
 set placed 0
 for {set column 0} {$column < 4} {incr column} {
     set low [expr {$column_low($column) + $pin_margin}]
     set high [expr {$column_high($column) - $pin_margin}]
-    foreach {prefix y} [list rx [expr {$pin_length / 2}] corrected [expr {$die_height - $pin_length / 2}]] {
-        set ports [concat [chain_ports $prefix $column] [chain_ports $prefix [expr {$column + 4}]]]
+    foreach {prefix scan y} [list rx scan_in [expr {$pin_length / 2}] corrected scan_out [expr {$die_height - $pin_length / 2}]] {
+        set ports [concat [chain_ports $prefix $column] [chain_ports $prefix [expr {$column + 4}]] [scan_ports $scan $column]]
         foreach port $ports x [spread $ports $low $high] {
             place_pin -pin_name $port -layer $edge_pin_layer -pin_size [list $pin_width $pin_length] \
-                -location [list [on_track $x $edge_track $edge_offset] $y]
+                -location [list [off_straps [on_track $x $edge_track $edge_offset] $edge_track] $y]
             incr placed
         }
     }
@@ -217,7 +217,12 @@ set spine_ports {timing_pkt_detect timing_ltf_start core_rst_n core_clk scan_en 
 set south_ports [concat \
     [port_names {csr_wdata[*]}] [port_names {csr_addr[*]}] csr_write csr_req \
     [port_names {csr_rdata[*]}] csr_ack reg_clk reg_rst_n]
-set north_ports [concat [port_names {scan_in[*]}] [port_names {scan_out[*]}]]
+set north_ports {}
+foreach prefix {scan_in scan_out} {
+    foreach chain {16 17 18} {
+        lappend north_ports "${prefix}\[$chain\]"
+    }
+}
 set west_groups [list \
     $south_ports $pin_margin [expr {$spine_low - $pin_margin}] \
     $spine_ports $spine_low $spine_high \

@@ -1,5 +1,4 @@
-source flow/lib.tcl
-source flow/top/config.tcl
+source flow/top/lib.tcl
 open_stage 1_floorplan
 set block [ord::get_db_block]
 set die [$block getDieArea]

@@ -1,5 +1,4 @@
-source flow/lib.tcl
-source flow/top/config.tcl
+source flow/top/lib.tcl
 open_stage 2_pdn
 
 # SETTINGS

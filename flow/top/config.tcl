@@ -17,8 +17,9 @@ set partition_views build/iqc_chain/views
 if {[info exists ::env(PARTITION_VIEWS)]} {
     set partition_views $::env(PARTITION_VIEWS)
 }
-lappend macro_lefs $partition_views/iqc_chain.lef
-lappend macro_libs $partition_views/iqc_chain_slow.lib
+# The top reads a copy of the abstract whose pin edge is opened, written into
+# the build folder by abstract.py.
+lappend macro_lefs $build/$partition.lef
 
 # FLOORPLAN
 # Strips, spine and gaps take the widest whole number of rows or sites under
@@ -29,12 +30,10 @@ set column_halo 1.08
 
 # UNIT PLACES
 set port_register_rows {2 6}
-set spine_unit_rows 8
-set sequencer_reach 40.0
-set vote_reach 40.0
 set west_pin_room 2.16
 set west_reach 60.0
 set clock_root_reach 10.0
+set clock_root_rows 24
 
 # PINS
 set pin_width 0.024
@@ -75,3 +74,13 @@ set spare_area_share 0.022
 set spare_reach 20.0
 set scan_chains {16 core_clk 17 core_clk 18 reg_clk}
 set setup_margin 0.0
+set routed_setup_margin 15.0
+
+# CLOCK TREE
+set clock_wire_layer M5
+set max_skew 30
+set clock_slew 50
+set hold_margin 10
+
+# FILL
+set fill_masters {FILLER FILLERxp5}

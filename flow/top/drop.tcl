@@ -1,12 +1,9 @@
-source flow/lib.tcl
-source flow/top/config.tcl
+source flow/top/lib.tcl
 
 # DESIGN
 # The drop is taken at the typical corner, as sign-off takes it.
 set_thread_count $threads
-foreach lib [concat $libs(typical) [lrange $macro_libs 0 end-1] $partition_views/iqc_chain_typical.lib] {
-    read_liberty $lib
-}
+read_libraries typical
 read_db $build/2_pdn.odb
 read_sdc $sdc
 source $rc_file

@@ -47,10 +47,16 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN ORDER
-# Flops run in bands across the die, south to north in one band and back in the
-# next, and each clock's run is cut into its chains of equal length. No chain
-# may end on a synchronizer's first stage.
+# Every chain starts and ends at the west edge, so each one runs east and comes
+# back. With two chains on a clock, the first runs east through the south strip
+# and back through the lower part of the spine, the second east through the
+# upper part of the spine and back through the north strip, and the spine is
+# split where the two come out equal. A lone chain runs in bands across the die,
+# south to north in one band and back in the next. Spine runs go in bands too.
+# No chain may end on a synchronizer's first stage.
 set band [um 20.0]
+set spine_low [[[$block findInst u_chain0] getBBox] yMax]
+set spine_high [[[$block findInst u_chain4] getBBox] yMin]
 
 proc new_net {block name} {
     set net [$block findNet $name]
@@ -60,19 +66,52 @@ proc new_net {block name} {
     return $net
 }
 
-dict for {clock chains} $chains_of {
+proc by_bands {flops band direction} {
     set keyed {}
-    foreach flop $flops($clock) {
+    foreach flop $flops {
         lassign $flop inst x y
-        set column [expr {$x / $band}]
+        set column [expr {$direction * ($x / $band)}]
         lappend keyed [list $inst $column [expr {$column % 2 ? -$y : $y}]]
     }
-    set order [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
-    set per_chain [expr {([llength $order] + [llength $chains] - 1) / [llength $chains]}]
+    return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+}
 
-    foreach chain $chains {
-        set members [lrange $order 0 [expr {$per_chain - 1}]]
-        set order [lrange $order $per_chain end]
+proc by_x {flops direction} {
+    set keyed [lmap flop $flops {list [lindex $flop 0] [expr {$direction * [lindex $flop 1]}]}]
+    return [lmap entry [lsort -integer -index 1 $keyed] {lindex $entry 0}]
+}
+
+dict for {clock chains} $chains_of {
+    if {[llength $chains] == 2} {
+        set below {}
+        set spine {}
+        set above {}
+        foreach flop $flops($clock) {
+            set y [lindex $flop 2]
+            if {$y < $spine_low} {
+                lappend below $flop
+            } elseif {$y >= $spine_high} {
+                lappend above $flop
+            } else {
+                lappend spine $flop
+            }
+        }
+        set spine [lsort -integer -index 2 $spine]
+        set lower [expr {max(0, min([llength $spine], ([llength $flops($clock)] + 1) / 2 - [llength $below]))}]
+        set orders [list \
+            [concat [by_x $below 1] [by_bands [lrange $spine 0 [expr {$lower - 1}]] $band -1]] \
+            [concat [by_bands [lrange $spine $lower end] $band 1] [by_x $above -1]]]
+    } else {
+        set order [by_bands $flops($clock) $band 1]
+        set per_chain [expr {([llength $order] + [llength $chains] - 1) / [llength $chains]}]
+        set orders {}
+        foreach chain $chains {
+            lappend orders [lrange $order 0 [expr {$per_chain - 1}]]
+            set order [lrange $order $per_chain end]
+        }
+    }
+
+    foreach chain $chains members $orders {
         if {[string match *.meta* [[lindex $members end] getName]]} {
             set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
         }

@@ -1,0 +1,55 @@
+source flow/top/lib.tcl
+set ::clock_tree_built 1
+open_stage 4_cts {slow fast}
+
+# SETTINGS
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+run_hook route
+
+# CONGESTION
+file mkdir $build/reports
+run_hook routability
+
+# GLOBAL ROUTE
+global_route -verbose -congestion_report_file $build/reports/5_route.overflow.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -verbose -congestion_report_file $build/reports/5_route.overflow.rpt
+estimate_parasitics -global_routing
+report_stage 5_groute
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules, so the check finds nothing.
+check_antennas -report_file $build/reports/5_route.antenna.rpt
+
+# DETAILED ROUTE
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $build/reports/5_route.drc.rpt
+
+# REPAIR ON EXTRACTED WIRES
+# The port delays count from the register nearest the mean arrival, and the
+# register is picked by its arrival when the constraints are read. Read at the
+# start of the stage, before any wires, the pick differed from sign-off's, and
+# the sample inputs that met here missed there by 5.9 ps. They are read again
+# on the extracted wires, as sign-off reads them.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_sdc $sdc
+run_hook routed_repair
+
+# RESULTS
+run_hook route_checks
+save_stage 5_route
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_stage 5_route
+report_cells 5_route
+report_clock_skew > $build/reports/5_route.skew.rpt
