@@ -1,0 +1,1 @@
+source tools/hooks/cts_checks.tcl

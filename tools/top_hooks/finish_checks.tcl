@@ -1,0 +1,1 @@
+source tools/hooks/finish_checks.tcl

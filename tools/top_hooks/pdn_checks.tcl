@@ -1,0 +1,1 @@
+source tools/hooks/pdn_checks.tcl

@@ -1,0 +1,1 @@
+source tools/hooks/place_checks.tcl

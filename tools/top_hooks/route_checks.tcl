@@ -1,0 +1,1 @@
+source tools/hooks/route_checks.tcl
