@@ -9,7 +9,7 @@ outline, face the spine. The top's own logic lives in the channels: the south,
 north and west strips, the spine and the gaps between the columns. The scripts
 are in ``flow/top`` and run from ``make`` through ``flow/top/top.mk``, one
 stage and checkpoint each: floorplan, power grid, placement, clock tree,
-routing, fill and GDS. Figures below are from run ``top-finish-1``, on the
+routing, fill and GDS. Figures below are from run ``top-finish-2``, on the
 partition of 149.472 x 93.15 um.
 
 Size
@@ -112,7 +112,7 @@ spine held them at 40 to 80% of its rows, and the router's check found the
 spine unroutable (47,100 violations foreseen on 21,316 nets, 7% of the die
 over what detailed routing can fill). A band over the whole spine fenced the
 clock and repair buffers out of it and missed setup by 568 ps after the tree.
-Left free, the placer keeps four fifths of the logic of columns 0 to 2 in the
+Left free, the placer keeps 82 to 95% of the logic of columns 0 to 2 in the
 spine, most of it over the column's own partitions, and puts the rest into a
 neighbouring column or the gaps (cells at placement):
 
@@ -124,25 +124,25 @@ neighbouring column or the gaps (cells at placement):
      - spine, other columns
      - gaps and strips
    * - column 0
-     - 928
-     - 598
-     - 156
+     - 1,007
+     - 678
+     - 87
    * - column 1
-     - 1,382
-     - 277
-     - 436
-   * - column 2
-     - 1,624
-     - 80
-     - 409
-   * - column 3
-     - 668
      - 1,500
-     - 834
+     - 349
+     - 386
+   * - column 2
+     - 1,738
+     - 75
+     - 407
+   * - column 3
+     - 692
+     - 1,428
+     - 927
 
 Column 3 holds the east end of the vote and spills furthest. Every path along
 the spine still runs between neighbouring columns, and the placed top meets
-setup with 81 ps to spare.
+setup with 92 ps to spare.
 
 The tree's root buffers stand where the spine meets the middle gap. A soft
 blockage over the middle 24 rows of the spine, 20 um long, keeps the placer off
@@ -190,20 +190,21 @@ Routing
 Signals route on M2 to M7 and clocks on M4 to M7. The partition abstract
 leaves 9 x 56 = 504 M6 tracks over each partition for the top's east-west
 buses, and north-south runs cross the partitions on M7. The spine is the
-tight part: global routing leaves one gcell edge a track short and 5.2% of the
+tight part: global routing leaves one gcell edge a track short and 4.6% of the
 die, all of it along the partitions' pin edges in the spine, above what
-detailed routing fills with ease (169% at worst, in column 2). Detailed
-routing still ends without violations. The wires come to 490 mm. A forecast
+detailed routing fills with ease (167% at worst, in column 2). Detailed
+routing still ends without violations. The wires come to 495 mm. A forecast
 of the router's check stops the route stage before global routing when a
 placement looks unroutable.
 
 Hold costs more at the top than in the partition. The clock reaches the top's
-registers after about 620 ps at SS, so the 5% derates open 60 ps between the
-early and the late arrival of one register, and every input whose delay counts
-from 0 needs about 60 ps of path at FF. Each sample input carries 4 to 12 hold
-buffers, and the top has 4,589 hold buffers in all, most of them added on the
-global routes, where the clock wires are priced by their layers for the first
-time.
+registers after about 640 ps at SS and 390 ps at FF, and the 5% derates open
+10% of that between the early and the late arrival of one register. Every
+input whose delay counts from 0 therefore needs about 50 ps of path at FF.
+Each sample input carries 3 to 10 hold buffers. The top has 3,955 hold
+buffers in all, half of them from the clock tree stage and half from repair on
+the global routes, where the clock wires are priced by their layers for the
+first time.
 
 The last repair runs on extracted wires after the constraints are read again
 on them, as sign-off reads them, and aims at 15 ps of setup slack
@@ -243,7 +244,7 @@ array is centred on the die: 32 x 11 positions of a 20 um lattice, of which
      - rails on every row of the channels, 0.018 um
      - M7 by stacked vias
    * - M7
-     - straps 0.544 um wide, VDD at 2.7 + 10.8k um and VSS 5.4 um east of it
+     - straps 0.544 um wide, VSS at 1.35 + 5.4k um and VDD 2.7 um east of it
      - the partitions' M6 supply straps, and M8
    * - M8
      - straps 1.6 um wide, VDD at 2.5 + 10k um and VSS at 7.5 + 10k um, die edge
@@ -266,9 +267,11 @@ writes the list as ``[power]`` ``sources`` and keeps a copy in
 ``flow/top/bumps.toml``, which the top's sign-off configuration includes.
 
 The top's share of static drop is 1.7% of the supply, 11.9 mV at 0.7 V on each
-rail. ``make top-drop`` runs the router's drop analysis on the grid with every
-partition at 60 mW, drawn at one point of its pins, and M8 and M9 at 8.4e-3
-and 8.9e-3 kohm/um, 480 mW in all:
+rail. Each partition draws the 41.6 mW that its own sign-off measured on the
+top's workload, and sign-off feeds it over the partition's M6 supply straps.
+The drop then lies mostly along those straps, between the top's M7 straps that
+cross them, which is why M7 has a strap of each net every 5.4 um
+(``runs/top-grid-drop.rst``). Sign-off's analysis of the finished top:
 
 .. list-table::
    :header-rows: 1
@@ -277,11 +280,15 @@ and 8.9e-3 kohm/um, 480 mW in all:
      - worst drop (mV)
      - share of the supply
    * - VDD
-     - 7.3
-     - 1.05%
+     - 9.4
+     - 1.35%
    * - VSS
-     - 6.6
-     - 0.94%
+     - 9.5
+     - 1.35%
+
+``make top-drop`` runs the layout tool's drop analysis on the grid, with every
+partition at 60 mW. It read 1.05% for the grid with straps every 10.8 um,
+where sign-off read 2.24%, so we hold the grid to sign-off's figure.
 
 Clocks
 ------
@@ -303,15 +310,15 @@ are clocked about that much ahead of the top's registers.
      - registers apart, derates included (ps)
      - slew at a register (ps)
    * - ``core_clk``
-     - 487
-     - 366 at the partition pins, up to 646 at the top's registers
-     - 121
+     - 338
+     - 374 at the partition pins, up to 667 at the top's registers
+     - 142
      - 50
    * - ``reg_clk``
-     - 18
-     - 158 to 161
-     - 36
-     - 26
+     - 17
+     - 158 to 159
+     - 34
+     - 25
 
 The trees are bounded to 30 ps of skew by the tree builder and 50 ps of slew
 at the register pins. Clock wires are estimated on M5. Hold is repaired at the
@@ -346,13 +353,15 @@ Scan and spares
   come out at 1,804 flops each. Chain 18 holds the 78 ``reg_clk`` flops. No
   chain ends on a synchronizer's first stage, and a buffer at the pin drives
   each ``scan_out``. The columns' partition chains are joined in the RTL.
-- ``scan_en`` is buffered by placement repair into a tree of 351 buffers over
-  25 levels, with at most 33 loads on a net, for 3,744 scan enable pins.
+- ``scan_en`` is buffered by placement repair into a tree of 317 buffers and
+  inverters over 30 levels, with at most 35 loads on a net, for 3,744 scan
+  enable pins: 3,686 scan flops, 50 clock gates and the eight partitions.
 - Spare groups are those of the partition (one each of NAND2, NOR2, INV, AND2,
   OR2, OR4, NOR4, AOI22, OAI22, XOR2, AO22 and SDFH, with a tie cell). The
   top's rows are long narrow channels, so each new group goes to the row
   position farthest from the groups so far, until every row position is
   within 20 um of each kind of spare cell. That takes 172 groups, 9.0% of the
-  final cell area, well over the 2% share. A group in a unit's region joins
+  final cell area, well over the 2% share, and leaves no row position more
+  than 14.2 um from a group. A group in a unit's region joins
   the unit's region. The spare cells are fixed once legalized, and the spare
   flops take ``core_clk`` and sit on chains 16 and 17.

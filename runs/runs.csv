@@ -56,3 +56,4 @@ top-route-1,routing,,,,,,,,,top-route-first.rst,top; on top-place-31; crosstalk 
 top-route-2,routing,5.8,0.0,8.7,0,5781,22613,2987.6,82.9,top-route-first.rst,top; cures off; the abstract closes M5 over the partition pins and detailed routing stops
 top-route-3,routing,5.2,0.0,10.0,0,34,26068,3287.2,83.2,top-route-first.rst,top; abstract opened over the pin tracks with a design rule width of 0.024 um; 34 edge pins against supply via stacks
 top-finish-1,fill,15.8,0.0,10.2,1,0,22895,3031.4,83.0,top-route-first.rst,top; route stage reads the constraints again on extracted wires and its last repair aims at 15 ps; routed and filled layout and GDS with the partitions as instances
+top-finish-2,fill,17.6,0.0,10.0,1,0,22529,3043.5,83.0,top-grid-drop.rst,top; M7 straps every 5.4 um for the drop at sign-off; routed and filled layout and GDS; signed off in signoff-top-1.rst

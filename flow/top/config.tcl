@@ -45,7 +45,7 @@ set edge_pin_layer M5
 # POWER GRID
 set rail_width 0.018
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 5.4
 set m8_width 1.6
 set m8_pitch 10.0
 set m9_width 1.6
