@@ -30,8 +30,8 @@ gds: $(CHAIN_FINAL).gds
 # GDS
 # Cell layouts of the three flavours come in as instances. The SRAMs have no
 # layout in the kit and stay black boxes.
-$(CHAIN_FINAL).gds: $(CHAIN)/6_finish.odb flow/chain/gds.py
-	python3 flow/chain/gds.py --def $(CHAIN_FINAL).def --top iqc_chain --tech $(PLATFORM)/KLayout/asap7.lyt \
+$(CHAIN_FINAL).gds: $(CHAIN)/6_finish.odb flow/gds.py
+	python3 flow/gds.py --def $(CHAIN_FINAL).def --top iqc_chain --tech $(PLATFORM)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 		$(PLATFORM)/lef/fakeram7_128x64.lef $(PLATFORM)/lef/fakeram_256x64.lef) \
 		$(addprefix --gds ,$(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)) \

@@ -215,7 +215,7 @@ Fill and GDS
 
 The fill stage fills every gap in every row with the filler of its
 neighbours' threshold flavour and writes the final database, DEF, netlist and
-SPEF. ``flow/top/gds.py`` streams the DEF with the platform's KLayout layer
+SPEF. ``flow/gds.py`` streams the DEF with the platform's KLayout layer
 map, the kit's cell layouts as instances, and each partition as an instance of
 its own cell, copied shape for shape from the partition's GDS. A cell inside
 the partition that the top also uses is shared where both draw the same

@@ -291,7 +291,7 @@ global routes, routes again where cells moved, routes in detail on M2 to M6,
 and repairs hold once more on the extracted wires. The ASAP7 technology LEF
 has no antenna rules, so the antenna check finds nothing. ``flow/chain/6_finish.tcl`` fills every gap in every row with the
 filler of its neighbours' threshold flavour, connects the supplies again, and
-writes the final database, DEF, netlist and SPEF. ``flow/chain/gds.py``
+writes the final database, DEF, netlist and SPEF. ``flow/gds.py``
 streams the DEF with the platform's KLayout layer map and the kit's cell
 layouts as instances. The SRAMs have no layout in the kit and stay black
 boxes. ``flow/chain/views.tcl`` writes the partition's Liberty views, a

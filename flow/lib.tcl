@@ -37,6 +37,20 @@ proc read_libraries {{corners slow}} {
     set_dont_use $layout_dont_use
 }
 
+proc open_netlist {} {
+    global threads tech_lef cell_lefs macro_lefs netlist design sdc rc_file
+    set_thread_count $threads
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_libraries
+    read_verilog $netlist
+    link_design $design
+    read_sdc $sdc
+    source $rc_file
+}
+
 proc open_stage {stage {corners slow}} {
     global build sdc rc_file threads
     set_thread_count $threads
@@ -61,6 +75,52 @@ proc run_hook {name} {
     if {[file exists $hook]} {
         uplevel #0 [list source $hook]
     }
+}
+
+# Each threshold flavour has its own implant, so the fillers of every flavour
+# are offered and a gap takes the one of its neighbours' flavour.
+proc fill_cells {} {
+    global flavours fill_masters
+    set cells {}
+    foreach flavour $flavours {
+        foreach master $fill_masters {
+            lappend cells ${master}_ASAP7_75t_$flavour
+        }
+    }
+    return $cells
+}
+
+# Every plain flop becomes the scan flop of the same drive, under the same name
+# and in the same group. The asynchronously cleared reset synchronizer flops
+# have no scan twin and stay.
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set scan_enable [$block findNet scan_en]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour]} {
+            continue
+        }
+        set name [$inst getName]
+        set group [$inst getGroup]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$inst findITerm $pin] connect $net
+            }
+        }
+        [$inst findITerm SE] connect $scan_enable
+        if {$group ne "NULL"} {
+            $group addInst $inst
+        }
+        incr swapped
+    }
+    return $swapped
 }
 
 proc um {value} {
@@ -131,4 +191,102 @@ proc report_cells {stage} {
         puts $out [format "flavour %-4s %6d %5.1f%%" $flavour $number [expr {100.0 * $number / $count}]]
     }
     close $out
+}
+
+# SPARE CELLS
+# A group is one of each gate that a metal fix may need and a scan flop, all
+# tied off through the group's own tie cell. ASAP7 has no two-input multiplexer,
+# so the group's AO22 serves as one, with its select inverted by the group's INV.
+set spare_kinds {NAND2x1 NOR2x1 INVx1 AND2x2 OR2x2 OR4x1 NOR4xp25 AOI22x1 OAI22x1 XOR2x1 AO22x1 SDFHx1}
+set spare_tie TIELOx1
+
+proc spare_master {kind} {
+    return [[ord::get_db] findMaster ${kind}_ASAP7_75t_R]
+}
+
+# Returns the number of groups that a share of the cell area asks for, a
+# group's width in DBU, its area, and the cell area without taps in um2.
+proc spare_budget {share} {
+    global spare_kinds spare_tie
+    set tie_master [spare_master $spare_tie]
+    set group_width [$tie_master getWidth]
+    foreach kind $spare_kinds {
+        incr group_width [[spare_master $kind] getWidth]
+    }
+    set group_area [expr {[ord::dbu_to_microns $group_width] * [ord::dbu_to_microns [$tie_master getHeight]]}]
+
+    set cell_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isCore] && ![string match TAPCELL* [$master getName]]} {
+            set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+    }
+    set needed [expr {int(ceil($share * $cell_area / $group_area))}]
+    return [list $needed $group_width $group_area $cell_area]
+}
+
+# A group that falls in a unit's region joins the unit's group, or the
+# legalizer would push it out of the region.
+proc region_group {block x y} {
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return [lindex [$region getGroups] 0]
+            }
+        }
+    }
+    return {}
+}
+
+# Places a group at each site, given as its west end on a row in DBU, and
+# returns the number of groups.
+proc place_spares {sites} {
+    global spare_kinds spare_tie
+    set block [ord::get_db_block]
+    set tie_master [spare_master $spare_tie]
+    set scan_enable [$block findNet scan_en]
+    set clock [$block findNet core_clk]
+    set group 0
+    foreach site $sites {
+        lassign $site x y
+        set unit_group [region_group $block $x $y]
+        set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
+        set tied [odb::dbNet_create $block spare_${group}_low]
+        [$tie findITerm L] connect $tied
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        set x [expr {$x + [$tie_master getWidth]}]
+        foreach kind $spare_kinds {
+            set master [spare_master $kind]
+            set inst [odb::dbInst_create $block $master spare_${group}_$kind]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isSpecial] || ![$iterm isInputSignal]} {
+                    continue
+                }
+                switch [[$iterm getMTerm] getName] {
+                    CLK { $iterm connect $clock }
+                    SE { $iterm connect $scan_enable }
+                    SI { }
+                    default { $iterm connect $tied }
+                }
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            if {$unit_group ne ""} {
+                $unit_group addInst $inst
+            }
+            set x [expr {$x + [$master getWidth]}]
+        }
+        if {$unit_group ne ""} {
+            $unit_group addInst $tie
+        }
+        incr group
+    }
+    global_connect
+
+    # Repair may not take the gates out. The flops stay free, because the clock
+    # tree builder refuses a flop under dont_touch.
+    set_dont_touch [get_cells -filter "ref_name !~ SDFH*" spare_*]
+    return $group
 }

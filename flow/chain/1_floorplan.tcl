@@ -2,16 +2,7 @@ source flow/lib.tcl
 source flow/chain/config.tcl
 
 # NETLIST
-set_thread_count $threads
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-read_libraries
-read_verilog $netlist
-link_design $design
-read_sdc $sdc
-source $rc_file
+open_netlist
 
 # DIE AND ROWS
 initialize_floorplan -site $site \
@@ -121,30 +112,6 @@ if {$x > $die_width - $pin_margin + $pin_group_gap} {
 }
 
 # SCAN FLOPS
-# Every plain flop becomes the scan flop of the same drive, under the same name.
-# The asynchronously cleared reset synchronizer flops have no scan twin and stay.
-set scan_enable [$block findNet scan_en]
-set swapped 0
-foreach inst [$block getInsts] {
-    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour]} {
-        continue
-    }
-    set name [$inst getName]
-    set nets {}
-    foreach pin {D CLK QN} {
-        dict set nets $pin [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
-    set inst [odb::dbInst_create $block $master $name]
-    dict for {pin net} $nets {
-        if {$net ne "NULL"} {
-            [$inst findITerm $pin] connect $net
-        }
-    }
-    [$inst findITerm SE] connect $scan_enable
-    incr swapped
-}
-puts "scan flops: $swapped"
+puts "scan flops: [swap_scan_flops]"
 
 save_stage 1_floorplan

@@ -5,15 +5,8 @@ open_stage 5_route {slow fast}
 
 # FILL
 # Every gap in every row gets a filler, so that the wells and the supply
-# rails run unbroken from end cap to end cap. Each threshold flavour has its
-# own implant, so a gap takes the filler of its neighbours' flavour.
-set fill_cells {}
-foreach flavour $flavours {
-    foreach master $fill_masters {
-        lappend fill_cells ${master}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_cells
+# rails run unbroken from end cap to end cap.
+filler_placement [fill_cells]
 check_placement
 
 # SUPPLY

@@ -1,16 +1,7 @@
 source flow/top/lib.tcl
 
 # NETLIST
-set_thread_count $threads
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-read_libraries
-read_verilog $netlist
-link_design $design
-read_sdc $sdc
-source $rc_file
+open_netlist
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [$db getTech]
@@ -239,33 +230,6 @@ if {$placed != [llength [get_ports *]]} {
 }
 
 # SCAN FLOPS
-# Every plain flop becomes the scan flop of the same drive, under the same name.
-# The asynchronously cleared reset synchronizer flops have no scan twin and stay.
-set scan_enable [$block findNet scan_en]
-set swapped 0
-foreach inst [$block getInsts] {
-    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour]} {
-        continue
-    }
-    set name [$inst getName]
-    set group [$inst getGroup]
-    set nets {}
-    foreach pin {D CLK QN} {
-        dict set nets $pin [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
-    dict for {pin net} $nets {
-        if {$net ne "NULL"} {
-            [$inst findITerm $pin] connect $net
-        }
-    }
-    [$inst findITerm SE] connect $scan_enable
-    if {$group ne "NULL"} {
-        $group addInst $inst
-    }
-    incr swapped
-}
-puts "scan flops: $swapped"
+puts "scan flops: [swap_scan_flops]"
 
 save_stage 1_floorplan

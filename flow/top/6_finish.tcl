@@ -3,15 +3,9 @@ set ::clock_tree_built 1
 open_stage 5_route {slow fast}
 
 # FILL
-# Every gap in every row gets a filler of its neighbours' threshold flavour,
-# so that wells and rails run unbroken from end cap to end cap.
-set fill_cells {}
-foreach flavour $flavours {
-    foreach master $fill_masters {
-        lappend fill_cells ${master}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_cells
+# Every gap in every row gets a filler, so that the wells and the supply
+# rails run unbroken from end cap to end cap.
+filler_placement [fill_cells]
 check_placement
 
 # SUPPLY

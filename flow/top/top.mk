@@ -80,8 +80,8 @@ $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef: $(TOP)/6_finish.odb
 
 # GDS
 # Cells and partitions come in as instances, each partition from its own GDS.
-$(TOP_FINAL).gds: $(TOP)/6_finish.odb flow/top/gds.py $(CHAIN_FINAL).gds $(TOP)/iqc_chain.lef
-	python3 flow/top/gds.py --def $(TOP_FINAL).def --top iqc_top --tech $(PLATFORM)/KLayout/asap7.lyt \
+$(TOP_FINAL).gds: $(TOP)/6_finish.odb flow/gds.py $(CHAIN_FINAL).gds $(TOP)/iqc_chain.lef
+	python3 flow/gds.py --def $(TOP_FINAL).def --top iqc_top --tech $(PLATFORM)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 		$(TOP)/iqc_chain.lef) \
 		$(addprefix --gds ,$(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)) \

@@ -4,12 +4,11 @@ module averager_tb;
   localparam int MAX_CASES = 16;
   localparam int LOAD_LATENCY = 4;   // cycles from a sample to its load
 
-  // CLOCK AND GATE
-  logic clk = 1'b0;
+  `include "unit_harness.svh"
+
+  // CLOCK GATE
   logic gate_open = 1'b1;
   logic gated_clk;
-
-  always #5 clk = ~clk;
 
   assign gated_clk = clk & gate_open;
 
@@ -93,10 +92,7 @@ module averager_tb;
   task automatic read_vectors(input string path);
     int handle;
     int items;
-    handle = $fopen(path, "r");
-    if (handle == 0) begin
-      $fatal(1, "cannot open %s", path);
-    end
+    handle = open_vectors(path);
     items = $fscanf(handle, "%d", case_count);
     for (int c = 0; c < case_count; c++) begin
       items = $fscanf(handle, "%d %d", case_kind[c], case_length[c]);
@@ -112,30 +108,11 @@ module averager_tb;
         end
       end
     end
-    $fclose(handle);
-    if (items < 1) begin
-      $fatal(1, "%s ends early", path);
-    end
-  endtask
-
-  // RESULTS
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit condition, input string what);
-    if (condition) begin
-      passed++;
-    end else begin
-      failed++;
-      if (failed <= 20) begin
-        $display("FAIL at cycle %0d: %s", cycle, what);
-      end
-    end
+    close_vectors(handle, items, path);
   endtask
 
   // RUN STATE
   // The driver sets these when it marks a sample, the checker follows them.
-  int          cycle = 0;
   bit          run_active = 1'b0;
   int          run_case;
   int          run_loads;
@@ -144,10 +121,6 @@ module averager_tb;
   bit          expect_idle = 1'b0;
   logic [63:0] bank [512];
   int          runs_done = 0;
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-  end
 
   function automatic logic [63:0] extend(input logic [31:0] word);
     return {{16{word[31]}}, word[31:16], {16{word[15]}}, word[15:0]};
@@ -311,12 +284,8 @@ module averager_tb;
 
   // SCENARIO
   initial begin
-    string path;
     int expected_runs;
-    if (!$value$plusargs("vectors=%s", path)) begin
-      path = "averager.txt";
-    end
-    read_vectors(path);
+    read_vectors(vector_path("averager"));
 
     repeat (4) drive(1'b0, '0, 1'b0, 1'b0, 1'b0);
     rst = 1'b0;
@@ -372,11 +341,7 @@ module averager_tb;
 
     check(runs_done == expected_runs, $sformatf("%0d runs done, expected %0d", runs_done,
                                                 expected_runs));
-    $display("averager: %0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "averager bench failed");
-    end
-    $finish;
+    finish_bench("averager");
   end
 
 endmodule

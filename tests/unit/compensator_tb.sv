@@ -3,10 +3,7 @@ module compensator_tb;
 
   localparam int MAX_CYCLES = 16384;
 
-  // CLOCK
-  logic clk = 1'b0;
-
-  always #5 clk = ~clk;
+  `include "unit_harness.svh"
 
   // DUT
   logic        rst = 1'b1;
@@ -41,10 +38,7 @@ module compensator_tb;
   task automatic read_vectors(input string path);
     int handle;
     int items;
-    handle = $fopen(path, "r");
-    if (handle == 0) begin
-      $fatal(1, "cannot open %s", path);
-    end
+    handle = open_vectors(path);
     items = $fscanf(handle, "%d", cycle_count);
     if (cycle_count > MAX_CYCLES) begin
       $fatal(1, "%0d cycles of vectors, at most %0d", cycle_count, MAX_CYCLES);
@@ -54,36 +48,16 @@ module compensator_tb;
                        vector_sample[n], vector_coefficient[n], vector_known[n],
                        vector_out_valid[n], vector_out[n]);
     end
-    $fclose(handle);
-    if (items < 1) begin
-      $fatal(1, "%s ends early", path);
-    end
+    close_vectors(handle, items, path);
   endtask
 
   // RESULTS
-  int passed = 0;
-  int failed = 0;
   int outputs = 0;
   int saturated = 0;
 
-  task automatic check(input bit condition, input string what);
-    if (condition) begin
-      passed++;
-    end else begin
-      failed++;
-      if (failed <= 20) begin
-        $display("FAIL: %s", what);
-      end
-    end
-  endtask
-
   // RUN
   initial begin
-    string path;
-    if (!$value$plusargs("vectors=%s", path)) begin
-      path = "compensator.txt";
-    end
-    read_vectors(path);
+    read_vectors(vector_path("compensator"));
 
     for (int n = 0; n < cycle_count; n++) begin
       @(posedge clk);
@@ -95,10 +69,10 @@ module compensator_tb;
       @(negedge clk);
       if (vector_known[n]) begin
         check(corrected_valid == vector_out_valid[n],
-              $sformatf("cycle %0d: corrected_valid %0d, expected %0d", n, corrected_valid,
+              $sformatf("vector %0d: corrected_valid %0d, expected %0d", n, corrected_valid,
                         vector_out_valid[n]));
         check(corrected == vector_out[n],
-              $sformatf("cycle %0d: corrected %h, expected %h", n, corrected, vector_out[n]));
+              $sformatf("vector %0d: corrected %h, expected %h", n, corrected, vector_out[n]));
         if (corrected_valid) begin
           outputs++;
           if (corrected[31:16] == 16'h8000 || corrected[31:16] == 16'h7fff ||
@@ -112,11 +86,7 @@ module compensator_tb;
     check(outputs > 4000 && saturated > 100, $sformatf("%0d outputs, %0d at a limit", outputs,
                                                        saturated));
     $display("compensator: %0d samples out, %0d at a limit", outputs, saturated);
-    $display("compensator: %0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "compensator bench failed");
-    end
-    $finish;
+    finish_bench("compensator");
   end
 
 endmodule

@@ -8,7 +8,8 @@ module fft_tb;
   localparam int FIRST_READ = 4;
   localparam int DONE_LIMIT = 2420;
 
-  logic         clk = 1'b0;
+  `include "unit_harness.svh"
+
   logic         rst;
   logic         clear;
   logic         load_valid;
@@ -28,8 +29,6 @@ module fft_tb;
   logic [27:0]  bank_addr;
   logic [255:0] bank_wdata;
   logic [255:0] bank_rdata;
-
-  always #1 clk = ~clk;
 
   iqc_fft u_dut (
     .clk             (clk),
@@ -79,21 +78,7 @@ module fft_tb;
   logic [35:0] trace [TRACE_CYCLES];
   string       names [CASES];
 
-  // SCOREBOARD
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit ok, input string what);
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      $display("FAIL %s", what);
-    end
-  endtask
-
   // MONITOR
-  int          cycle = 0;
   int          start_cycle;
   int          done_cycle;
   int          load_cycle;
@@ -106,7 +91,6 @@ module fft_tb;
   bit          idle_ok;
 
   always @(posedge clk) begin
-    cycle <= cycle + 1;
     if (start) begin
       start_cycle <= cycle;
     end
@@ -285,11 +269,7 @@ module fft_tb;
     end
 
     check(idle_ok, "banks idle whenever the unit is not busy");
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "FFT unit bench failed");
-    end
-    $finish;
+    finish_bench("fft");
   end
 
 endmodule

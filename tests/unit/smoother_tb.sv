@@ -4,13 +4,13 @@ module smoother_tb;
   localparam int MAX_CASES = 24;
   localparam int BASE_CYCLES = 423;     // start to done, less the read latency
   localparam int CYCLE_LIMIT = 440;
+  localparam int DONE_WAIT = 600;
 
-  // CLOCK AND GATE
-  logic clk = 1'b0;
+  `include "unit_harness.svh"
+
+  // CLOCK GATE
   logic gate_open = 1'b1;
   logic gated_clk;
-
-  always #5 clk = ~clk;
 
   assign gated_clk = clk & gate_open;
 
@@ -61,10 +61,7 @@ module smoother_tb;
   task automatic read_vectors(input string path);
     int handle;
     int items;
-    handle = $fopen(path, "r");
-    if (handle == 0) begin
-      $fatal(1, "cannot open %s", path);
-    end
+    handle = open_vectors(path);
     items = $fscanf(handle, "%d", case_count);
     for (int c = 0; c < case_count; c++) begin
       items = $fscanf(handle, "%h", case_mask[c]);
@@ -75,58 +72,8 @@ module smoother_tb;
         items = $fscanf(handle, "%h", case_words[c][n]);
       end
     end
-    $fclose(handle);
-    if (items < 1) begin
-      $fatal(1, "%s ends early", path);
-    end
+    close_vectors(handle, items, path);
   endtask
-
-  // RESULTS
-  int passed = 0;
-  int failed = 0;
-  int cycle = 0;
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-  end
-
-  task automatic check(input bit condition, input string what);
-    if (condition) begin
-      passed++;
-    end else begin
-      failed++;
-      if (failed <= 20) begin
-        $display("FAIL at cycle %0d: %s", cycle, what);
-      end
-    end
-  endtask
-
-  // FFT READ PORT
-  // Each read returns the bin's word after read_latency cycles, garbage
-  // otherwise.
-  int         read_latency = 4;
-  int         read_latency_choice [3] = '{1, 4, 7};
-  int         spectrum;
-  logic       pipe_valid [16] = '{default: 1'b0};
-  logic [8:0] pipe_bin [16];
-
-  always @(posedge clk) begin
-    pipe_valid[0] <= rd_valid;
-    pipe_bin[0] <= rd_bin;
-    for (int n = 1; n < 16; n++) begin
-      pipe_valid[n] <= pipe_valid[n-1];
-      pipe_bin[n] <= pipe_bin[n-1];
-    end
-  end
-
-  always_comb begin
-    rd_data_valid = pipe_valid[read_latency - 1];
-    if (rd_data_valid) begin
-      rd_data = case_bins[spectrum][pipe_bin[read_latency - 1]];
-    end else begin
-      rd_data = 64'hdead_beef_dead_beef;
-    end
-  end
 
   // MEMORY C
   // A start clears the write counts, after the checker has read them.
@@ -146,146 +93,29 @@ module smoother_tb;
     end
   end
 
-  // RUN STATE
-  bit run_active = 1'b0;
-  int run_case;
-  int run_start;
-  int previous_case;
-  int previous_start;
-  bit expect_idle = 1'b0;
-  int runs_done = 0;
-  int worst_cycles = 0;
-
-  // CHECKER
-  always @(negedge clk) begin
-    if (!rst) begin
-      if (expect_idle) begin
-        check(!busy && !rd_valid && !c_ce && !done, "activity while idle");
-      end
-
-      if (done) begin
-        int c;
-        int cycles;
-        c = (run_start == cycle) ? previous_case : run_case;
-        cycles = cycle - ((run_start == cycle) ? previous_start : run_start);
-        check(run_active || run_start == cycle, "done outside a run");
-        for (int w = 0; w < 256; w++) begin
-          check(memory_c[w] == case_words[c][w],
-                $sformatf("C word %0d is %h, expected %h (case %0d)", w, memory_c[w],
-                          case_words[c][w], c));
-          check(writes[w] == 1, $sformatf("C word %0d written %0d times", w, writes[w]));
-        end
-        check(cycles <= CYCLE_LIMIT && cycles == BASE_CYCLES + read_latency,
-              $sformatf("%0d cycles from start to done", cycles));
-        if (cycles > worst_cycles) begin
-          worst_cycles = cycles;
-        end
-        runs_done++;
-        if (run_start != cycle) begin
-          run_active = 1'b0;
-          expect_idle = 1'b1;
-        end
-      end else if (run_active) begin
-        check(busy, "busy low during a run");
-      end
-    end
-  end
-
-  // DRIVER
-  task automatic step();
-    @(posedge clk);
-    #1;
-    start = 1'b0;
-    clear = 1'b0;
-  endtask
-
-  task automatic begin_run(input int c);
-    previous_case = run_case;
-    previous_start = run_start;
-    run_case = c;
-    run_start = cycle;
-    run_active = 1'b1;
-    expect_idle = 1'b0;
-    spectrum = c;
+  // CASE HOOKS
+  task automatic apply_case(input int c);
     mask = case_mask[c];
-    start = 1'b1;
   endtask
 
-  task automatic wait_done();
-    for (int k = 0; k < 600 && !done; k++) begin
-      step();
+  function automatic bit memory_enabled();
+    return c_ce;
+  endfunction
+
+  task automatic check_result(input int c);
+    for (int w = 0; w < 256; w++) begin
+      check(memory_c[w] == case_words[c][w],
+            $sformatf("C word %0d is %h, expected %h (case %0d)", w, memory_c[w],
+                      case_words[c][w], c));
+      check(writes[w] == 1, $sformatf("C word %0d written %0d times", w, writes[w]));
     end
-    check(done, "no done");
   endtask
 
-  // One run, started after a gap, in the cycle after the last done or in the
-  // done cycle itself.
-  task automatic run(input int c, input int mode);
-    if (mode == 0) begin
-      repeat (5) step();
-    end else if (mode == 1) begin
-      step();
-    end
-    begin_run(c);
-    step();
-    wait_done();
-  endtask
+  `include "spectrum_runs.svh"
 
-  task automatic clear_run(input int c, input int after);
-    repeat (3) step();
-    begin_run(c);
-    repeat (after) step();
-    clear = 1'b1;
-    step();
-    run_active = 1'b0;
-    expect_idle = 1'b1;
-    repeat (20) step();
-  endtask
-
-  // SCENARIO
   initial begin
-    string path;
-    int expected_runs;
-    if (!$value$plusargs("vectors=%s", path)) begin
-      path = "smoother.txt";
-    end
-    read_vectors(path);
-    run_case = 0;
-    run_start = -1;
-
-    repeat (4) step();
-    rst = 1'b0;
-    expect_idle = 1'b1;
-    repeat (3) step();
-    expected_runs = 0;
-
-    foreach (read_latency_choice[k]) begin
-      read_latency = read_latency_choice[k];
-      for (int c = 0; c < case_count; c++) begin
-        run(c, c % 3);
-        expected_runs++;
-      end
-      step();
-      expect_idle = 1'b1;
-
-      clear_run(0, 40);
-      clear_run(1, 2 + read_latency);
-      clear_run(2, 420);
-      run(case_count - 1, 0);
-      run(3, 2);
-      expected_runs += 2;
-      step();
-    end
-    repeat (10) step();
-
-    check(runs_done == expected_runs, $sformatf("%0d runs done, expected %0d", runs_done,
-                                                expected_runs));
-    $display("smoother: worst %0d cycles from start to done", worst_cycles);
-    $display("smoother: %0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "smoother bench failed");
-    end
-    $finish;
+    read_vectors(vector_path("smoother"));
+    run_cases("smoother", 420);
   end
 
 endmodule

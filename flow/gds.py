@@ -24,11 +24,11 @@ def copy_shapes(source, target):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Streams the routed top to GDS, with the kit's cells and the hardened blocks as instances.")
+    parser = argparse.ArgumentParser(description="Streams a routed DEF to GDS, with the kit's cells and any hardened blocks as instances.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--tech", required=True, help="KLayout technology file, whose LEF/DEF layer map is used")
-    parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cells, macros and block abstracts")
+    parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cells, macros and any block abstracts")
     parser.add_argument("--gds", action="append", default=[], help="cell layouts")
     parser.add_argument("--block", action="append", default=[], help="NAME=GDS of a hardened block, copied in unchanged")
     parser.add_argument("--black-box", default="", help="cells that may stay empty, as a regular expression")
@@ -42,6 +42,7 @@ def main():
     tech.load(args.tech)
     options = tech.load_layout_options
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
+    # Cells come in as their LEF abstracts, without a search for their layouts.
     options.lefdef_config.macro_resolution_mode = 1
     layout = db.Layout()
     layout.read(args.def_file, options)
@@ -60,20 +61,20 @@ def main():
 
     # BLOCKS
     # Each block's cell is rebuilt from its own GDS, shape for shape. Its
-    # children reuse the top's cells of the same name where they draw the
+    # children reuse the level's cells of the same name where they draw the
     # same shapes, and come in under the block's prefix where they differ.
     for entry in args.block:
         name, path = entry.split("=", 1)
         target = layout.cell(name)
         if target is None:
-            sys.exit(f"gds: the top has no instance of block {name}")
+            sys.exit(f"gds: {args.top} has no instance of block {name}")
         block_layout = db.Layout()
         block_layout.read(path)
         source = block_layout.cell(name)
         if source is None:
             sys.exit(f"gds: {path} has no cell {name}")
         if abs(block_layout.dbu - layout.dbu) > 1e-9:
-            sys.exit(f"gds: {path} has a database unit of {block_layout.dbu}, the top {layout.dbu}")
+            sys.exit(f"gds: {path} has a database unit of {block_layout.dbu}, {args.top} {layout.dbu}")
 
         mapped = {}
         for index in sorted(source.called_cells()):
@@ -106,7 +107,7 @@ def main():
     orphans = [cell.name for cell in merged.each_cell() if cell.name != args.top and cell.parent_cells() == 0]
     if missing or orphans:
         sys.exit(f"gds: no layout for {missing[:5]}; cells outside the top: {orphans[:5]}")
-    # Without a time stamp the same layout streams to the same file, which
+    # Without a time stamp the same layout streams to the same file, which the
     # sign-off of the level above compares by checksum.
     save = db.SaveLayoutOptions()
     save.gds2_write_timestamps = False
