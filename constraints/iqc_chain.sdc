@@ -64,7 +64,7 @@ foreach inputs [list $sample_inputs $command_inputs $mask_inputs $config_inputs 
 
 set sample_outputs [get_ports {corrected_data[*] corrected_valid}]
 set peak_outputs [get_ports {peak_map[*] peak_any}]
-set status_outputs [get_ports {status_estimate[*] status_tones[*] status_done status_no_tone}]
+set status_outputs [get_ports {status_estimate[*] status_tones[*] status_done status_no_tone status_gain_range}]
 set scan_outputs [get_ports {scan_out[*]}]
 foreach outputs [list $sample_outputs $peak_outputs $status_outputs $scan_outputs] {
     set_output_delay {*}$outside -max $budget $outputs

@@ -12,9 +12,14 @@ file and the register port. Both levels close on ASAP7 at 1.12 GHz (892.9 ps)
 at SS, 0.63 V, 100 C.
 
 The block meets its image rejection for gain errors up to 1.5 dB, phase errors
-up to 15 degrees, composite input levels of -25 to -10 dBFS and a residual
-carrier offset within 20 kHz at its input. The reference model note gives the
-rejection measured over these ranges and beyond them.
+up to 15 degrees, composite input levels of -25 to -10 dBFS and a carrier
+offset within 20 kHz at its input. The offset at the input can reach the
+802.11 tolerance of 20 ppm at each end, 40 ppm between the ends, which is
+about 285 kHz at 7.125 GHz. Beyond 20 kHz the estimate degrades with the
+offset. Where a training sum collapses, a check on the common gain keeps the
+previous coefficient, which in the model happens for every packet from 75 to
+180 kHz and from 200 to 300 kHz. The reference model note gives the rejection
+measured over these ranges and beyond them.
 
 The estimator follows the thesis "I/Q mismatch estimation with CW jamming"
 (FD-IQME in section 3.1, peak avoidance in 3.5, the smooth filter in 3.6 and
@@ -46,7 +51,7 @@ holds eight 20 MHz subchannels with centres c in {-224, -160, -96, -32, 32, 96,
   gamma(k) s(m). The 160 MHz duplicate rotation gamma(k) is +1 for k < -192,
   -1 for -192 <= k < 0, +1 for 0 <= k < 64 and -1 for k >= 64.
 - Each LTF tone belongs to its nearest STF tone in the same subchannel, the
-  one with |m| = min(6, max(1, floor((|l| + 2) / 4))) and the sign of l. An
+  one with \|m\| = min(6, max(1, floor((\|l\| + 2) / 4))) and the sign of l. An
   LTF tone is masked when that STF tone is masked.
 
 The sign tables sigma (96 bits), Lt (416 bits) and the sign products
@@ -191,11 +196,28 @@ with R from S, H from C and m from C, the ratio is
     rho(k) = (R(k) - g S(k) H(k)) / ((conj(g) conj(S(-k)) - g m(k) S(k)) conj(H(-k)))
 
 where g is the common complex gain, fitted over the used tones in a first pass
-as g = sum R(k) conj(S(k) H(k)) / sum |S(k) H(k)|^2. The coefficient w is the
+as g = sum R(k) conj(S(k) H(k)) / sum \|S(k) H(k)\|^2. The coefficient w is the
 mean of rho over the used tones. With no tone used, w keeps its value and
 ``status_no_tone`` is raised with ``status_done``. The fixed-point form, the
 lane structure, the digit-recurrence reciprocal and the cycles a tone are given
 in the section on ratio estimator arithmetic.
+
+Because R sums five STF periods and H two LTF symbols, \|g\| is about 3.68 for
+every level and channel. A carrier offset moves it, as do a jammer that the
+vote leaves unmasked and an LTF mark a period early. Near 156.25 kHz
+the signal turns by half a cycle between the two LTF symbols, their sum
+cancels together with its image, and H holds only noise. Near 250 kHz the
+five STF periods cancel in the same way. The estimate is then random. When
+\|g\| lies outside 3.0 to 4.5, w keeps its value and ``status_gain_range`` is
+raised with ``status_done``. With no tone used the no-tone outcome holds and
+``status_gain_range`` stays low. The check cannot see every such packet:
+
+- near 190 kHz \|g\| passes back through its nominal value while the estimate
+  is poor
+- within about 3 kHz of 156.25 kHz H is noise and \|g\| random, and at low SNR
+  it falls inside the window for up to a third of the packets
+
+The note "Reference model" gives the shares.
 
 Sizing of the estimator
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,7 +393,7 @@ writer and the ratio estimator by the chain controller's phase.
    * - estimate[31:0], tones[6:0]
      - out
      - held until the next write
-   * - done, no_tone
+   * - done, no_tone, gain_range
      - out
      - one-cycle strobes
    * - busy

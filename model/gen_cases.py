@@ -9,7 +9,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from iqc_model import chain, packet
+from iqc_model import chain, compensator, packet
 from iqc_model.packet import ChainImpairment, Jammer, PacketPlan, Stream
 from iqc_model.tones import STF_K, STF_TONES
 from iqc_model.top import BUSY_SAMPLES, Top
@@ -120,12 +120,26 @@ def case_deepfade(rng):
                        name=f"chain 3 faded to zero at STF tones {faded} and {95 - faded} (k = {STF_K[faded]} and {-STF_K[faded]})")]
 
 
+def case_offset(rng):
+    def plan(cfo, period, name):
+        return PacketPlan(chains(rng, level=-15.0, snr=30.0), cfo_hz=cfo, detect_period=period,
+                          data_symbols=0, gap=80, name=name)
+    return [
+        plan(0.0, 2, "no carrier offset"),
+        plan(156.25e3, 1, "LTF symbols cancel at +156.25 kHz"),
+        plan(20e3, 3, "largest offset of the specification, +20 kHz"),
+        plan(-20e3, 0, "largest offset of the specification, -20 kHz"),
+        plan(-230e3, 4, "STF average near its zero at -230 kHz"),
+    ]
+
+
 CASES = {
     "short": (case_short, 11),
     "workload": (case_workload, 12),
     "jammer": (case_jammer, 13),
     "marks": (case_marks, 14),
     "deepfade": (case_deepfade, 15),
+    "offset": (case_offset, 16),
 }
 
 
@@ -207,7 +221,10 @@ def params_text(name, stream, outcomes, estimator):
             line = f"  chain {c}: w {word_text(outcome['words'][c])}, tones {outcome['tones'][c]}, " \
                    f"peaks {tone_list(outcome['peak_maps'][c])}"
             result = outcome["results"][c] if outcome["results"] else None
-            if result is not None and "irr" in result:
+            if result is not None and result["gain_range"]:
+                line += f", image rejection {result['irr_kept']:.1f} dB, gain outside the window: " \
+                        f"estimate {word_text(result['word'])} ({result['irr']:.1f} dB) dropped"
+            elif result is not None and "irr" in result:
                 line += f", image rejection {result['irr']:.1f} dB"
                 if "irr_unmasked" in result:
                     line += f" ({result['irr_unmasked']:.1f} dB without avoidance)"
@@ -229,6 +246,9 @@ def annotate(stream, outcomes):
             alpha, beta = packet.imbalance(plan.chains[c].gain_db, plan.chains[c].phase_deg)
             if result["w"] is not None:
                 result["irr"] = packet.image_rejection(alpha, beta, result["w"])
+            if result["gain_range"]:
+                kept = compensator.coefficient_value(outcome["words"][c])
+                result["irr_kept"] = packet.image_rejection(alpha, beta, kept)
             if outcome["mask"]:
                 unmasked = chain.estimate(result["stf"], chain.ltf_stage(
                     stream.samples[c][event["ltf"]:event["ltf"] + 1024], 0), 0)

@@ -9,7 +9,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from iqc_model import chain, packet
+from iqc_model import chain, packet, ratio
 from iqc_model.packet import ChainImpairment, Jammer
 from iqc_model.tones import STF_K
 from iqc_model.vote import vote
@@ -40,6 +40,7 @@ class Trial:
     def __init__(self, rng, gain_db=1.0, phase_deg=10.0, snr_db=30.0, level_dbfs=-15.0,
                  cfo_hz=None, jammers=(), taps=4):
         self.rng = rng
+        self.gain_db, self.phase_deg, self.snr_db = gain_db, phase_deg, snr_db
         self.impairment = ChainImpairment(
             gain_db=gain_db, phase_deg=phase_deg, snr_db=snr_db, level_dbfs=level_dbfs,
             channel=packet.random_channel(rng, taps=taps) if taps > 1 else np.ones(1, dtype=complex),
@@ -197,6 +198,93 @@ def sweep_offset(rng, count):
                   "limit median", "limit 10%"], rows)
 
 
+def gain_magnitude(result):
+    """|g| = |NG| / DG of the fixed-point gain pass."""
+    R, H, mg = ratio.memory_operands(list(result["stf"]["s_words"]), list(result["ltf"]["c_words"]))
+    trace = ratio.estimate_trace(R, H, mg, result["mask"])
+    return abs(complex(*trace["ng"])) / trace["dg"] if trace["dg"] else 0.0
+
+
+def kept_rejection(rng, trial, count):
+    """Rejection with the gain window: a flagged packet keeps the coefficient of a packet in range."""
+    previous = Trial(rng, gain_db=trial.gain_db, phase_deg=trial.phase_deg, snr_db=trial.snr_db).run("fixed")
+    result = trial.run("fixed")
+    count["flagged"] += result["gain_range"]
+    count["previous"] += previous["gain_range"]
+    w = result["w"]
+    if result["gain_range"]:
+        w = previous["w"] if not previous["gain_range"] else 0j
+    return result["irr"], packet.image_rejection(trial.alpha, trial.beta, w)
+
+
+def sweep_range(rng, count):
+    """Carrier offset over the 802.11 tolerance, with and without the gain window."""
+    rows = []
+    for cfo in (0, 10, 20, 30, 40, 50, 60, 75, 100, 125, 140, 150, 156.25, 160, 170, 180, 185, 190,
+                195, 200, 210, 225, 250, 275, 300):
+        tally = {"flagged": 0, "previous": 0}
+        pairs = [kept_rejection(rng, Trial(rng, cfo_hz=cfo * 1e3 * rng.choice([-1, 1])), tally)
+                 for _ in range(count)]
+        if tally["previous"]:
+            raise RuntimeError(f"a packet within 20 kHz left the gain window at {cfo} kHz")
+        rows.append([f"{cfo:g}", *summary([p[0] for p in pairs]), *summary([p[1] for p in pairs]),
+                     f"{100 * tally['flagged'] / count:.0f}"])
+    return table(["offset kHz", "without median", "without 10%", "with median", "with 10%", "flagged %"], rows)
+
+
+def sweep_cancel(rng, count):
+    """Offsets around the cancellation of the LTF sum, over noise."""
+    rows = []
+    for snr in (15, 20, 25, 30, 40):
+        for cfo in (150, 153, 156.25, 159.5, 162.5):
+            tally = {"flagged": 0, "previous": 0}
+            pairs = [kept_rejection(rng, Trial(rng, snr_db=snr, cfo_hz=cfo * 1e3 * rng.choice([-1, 1])), tally)
+                     for _ in range(count)]
+            rows.append([snr, f"{cfo:g}", *summary([p[0] for p in pairs]), *summary([p[1] for p in pairs]),
+                         f"{100 * tally['flagged'] / count:.0f}"])
+    return table(["SNR dB", "offset kHz", "without median", "without 10%", "with median", "with 10%",
+                  "flagged %"], rows)
+
+
+def sweep_window(rng, count):
+    """|g| over the ranges of the specification, where the gain window must never flag."""
+    def spec_trial(**fixed):
+        options = {"gain_db": rng.uniform(-1.5, 1.5), "phase_deg": rng.uniform(-15, 15),
+                   "snr_db": rng.uniform(15, 40), "level_dbfs": rng.uniform(-25, -10),
+                   "cfo_hz": rng.uniform(-RANGE_HZ, RANGE_HZ), "taps": int(rng.integers(1, 7))}
+        options.update(fixed)
+        return Trial(rng, **options)
+
+    def jammers(sjr):
+        return [Jammer(STF_K[rng.integers(0, 96)] * packet.RATE / 512, sjr, rng.uniform(0, 6.3))
+                for _ in range(int(rng.integers(1, 3)))]
+
+    rows = []
+    for label, make in (
+            ("all ranges at random", lambda: spec_trial()),
+            ("20 kHz, SNR 15 dB", lambda: spec_trial(cfo_hz=RANGE_HZ * rng.choice([-1, 1]), snr_db=15.0)),
+            ("-25 dBFS, SNR 15 dB", lambda: spec_trial(level_dbfs=-25.0, snr_db=15.0)),
+            ("1.5 dB, 15 degrees", lambda: spec_trial(gain_db=1.5 * rng.choice([-1, 1]),
+                                                      phase_deg=15.0 * rng.choice([-1, 1]))),
+            ("jammers, SJR 0 dB", lambda: spec_trial(jammers=jammers(0.0), level_dbfs=rng.uniform(-18, -10))),
+            ("jammers, SJR -15 dB", lambda: spec_trial(jammers=jammers(-15.0)))):
+        gains = []
+        flagged = unmasked = 0
+        while len(gains) < count:
+            trial = make()
+            result = trial.run("fixed")
+            tones = [int(np.argmin(np.abs(STF_K * packet.RATE / 512 - j.frequency)))
+                     for j in trial.impairment.jammers]
+            if any(not (result["mask"] >> t) & 1 for t in tones):
+                unmasked += 1
+                continue
+            gains.append(gain_magnitude(result))
+            flagged += result["gain_range"]
+        rows.append([label, count, unmasked, f"{min(gains):.2f}", f"{np.median(gains):.2f}",
+                     f"{max(gains):.2f}", flagged])
+    return table(["range", "packets", "jammers missed", "least", "median", "most", "flagged"], rows)
+
+
 SWEEPS = {
     "imbalance": sweep_imbalance,
     "snr": sweep_snr,
@@ -206,6 +294,9 @@ SWEEPS = {
     "jammer": sweep_jammer,
     "offset": sweep_offset,
     "detector": sweep_detector,
+    "range": sweep_range,
+    "cancel": sweep_cancel,
+    "window": sweep_window,
 }
 
 

@@ -296,6 +296,35 @@ def test_jammer_masked_by_vote():
     assert outcome["tones"] == [94] * 8
 
 
+def test_gain_window_bounds():
+    gain_outside = chain.fixed_ratio.gain_outside
+    # One shift apart, |g| = 8 |n| / d, so n = 24 and 36 in units of 2^11 are |g| = 3.0 and 4.5.
+    d = 1 << 17
+    for top, outside in ((23, True), (24, False), (30, False), (36, False), (37, True)):
+        assert gain_outside(top << 11, 0, d, 1, 0) == outside, top
+        assert gain_outside(0, -(top << 11) - 1, d, 1, 0) == outside, top
+    # equal shifts and two apart reach the window too, others never do
+    assert not gain_outside(17 << 11, 0, d, 0, 0) and gain_outside(19 << 11, 0, d, 0, 0)
+    assert not gain_outside(60 << 11, 0, d, 2, 0) and gain_outside(47 << 11, 0, d, 2, 0)
+    for shifts in ((3, 0), (0, 1), (43, 39)):
+        assert gain_outside(30 << 11, 0, d, *shifts)
+
+
+def test_gain_window_keeps_coefficient():
+    rng = np.random.default_rng(8)
+    stream = packet.Stream()
+    for cfo in (0.0, 156.25e3, -20e3):
+        plans = [packet.ChainImpairment(gain_db=1.0, phase_deg=8.0, snr_db=40.0, level_dbfs=-15.0,
+                                        channel=packet.random_channel(rng)) for _ in range(8)]
+        stream.append(packet.PacketPlan(plans, cfo_hz=cfo, detect_period=2, data_symbols=0), rng)
+    stream.pad(64)
+    outcomes = Top(threshold=0x400, vote_threshold=2).run(stream)
+    assert [outcome["flags"] for outcome in outcomes] == [0, 0xff00, 0]
+    assert outcomes[1]["words"] == outcomes[0]["words"] and outcomes[1]["tones"] == outcomes[0]["tones"]
+    assert all(not result["no_tone"] and result["gain_range"] for result in outcomes[1]["results"])
+    assert outcomes[2]["words"] != outcomes[0]["words"]
+
+
 # SEQUENCER
 def test_ltf_offsets():
     accepted = [n for n in range(3000) if ltf_offset_accepted(n)]

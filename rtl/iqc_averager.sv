@@ -197,13 +197,31 @@ module iqc_averager (
   assign ltf_done = ltf_finished;
   assign busy = start | running | (stage != 4'd0) | stf_finished | ltf_finished;
 
-  // ASSERTIONS
-  marks_exclusive: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(stf_start && ltf_start));
-  mark_on_sample: assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> sample_valid);
+  // CHECKS
+  // The checks start at the edge after the first reset, because a random start state can hold rst
+  // low before it. A concurrent check reads its disable after the edge, so reset_seen trails the
+  // reset edge by one cycle.
+`ifndef SYNTHESIS
+  logic reset_edge = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_edge <= 1'b1;
+    end
+    reset_seen <= reset_edge;
+  end
+
+  marks_exclusive: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
+    !(stf_start && ltf_start));
+  mark_on_sample: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
+    start |-> sample_valid);
   // Within a run the clock never stops, so ticks are cycles here.
-  sample_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  sample_spacing: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     take && !start |-> !($past(take, 1) || $past(take, 2) || $past(take, 3) || $past(take, 4) ||
                          $past(take, 5) || $past(take, 6)));
-  idle_memory: assert property (@(posedge clk) disable iff (rst !== 1'b0) !busy |-> !a_ce);
+  idle_memory: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
+    !busy |-> !a_ce);
+`endif
 
 endmodule

@@ -24,6 +24,7 @@ module iqc_chain (
   output logic [6:0]  status_tones,
   output logic        status_done,
   output logic        status_no_tone,
+  output logic        status_gain_range,
 
   input  logic        scan_en,
   input  logic        scan_mode,
@@ -98,6 +99,7 @@ module iqc_chain (
   logic        ratio_start;
   logic        ratio_done;
   logic        ratio_no_tone;
+  logic        ratio_gain_range;
   logic [31:0] ratio_estimate;
   logic [6:0]  ratio_tones;
   logic        detect_phase;
@@ -127,6 +129,7 @@ module iqc_chain (
     .ratio_start        (ratio_start),
     .ratio_done         (ratio_done),
     .ratio_no_tone      (ratio_no_tone),
+    .ratio_gain_range   (ratio_gain_range),
     .ratio_estimate     (ratio_estimate),
     .ratio_tones        (ratio_tones),
     .detect_phase       (detect_phase),
@@ -140,7 +143,8 @@ module iqc_chain (
     .status_estimate    (status_estimate),
     .status_tones       (status_tones),
     .status_done        (status_done),
-    .status_no_tone     (status_no_tone)
+    .status_no_tone     (status_no_tone),
+    .status_gain_range  (status_gain_range)
   );
 
   // CLOCK GATES
@@ -403,22 +407,23 @@ module iqc_chain (
   logic [63:0] c_rdata;
 
   iqc_ratio u_ratio (
-    .clk      (ratio_clk),
-    .rst      (rst),
-    .clear    (clear),
-    .start    (ratio_start),
-    .mask     (mask),
-    .s_ce     (ratio_s_ce),
-    .s_addr   (ratio_s_addr),
-    .s_rdata  (s_rdata),
-    .c_ce     (ratio_c_ce),
-    .c_addr   (ratio_c_addr),
-    .c_rdata  (c_rdata),
-    .estimate (ratio_estimate),
-    .tones    (ratio_tones),
-    .done     (ratio_done),
-    .no_tone  (ratio_no_tone),
-    .busy     (ratio_busy)
+    .clk        (ratio_clk),
+    .rst        (rst),
+    .clear      (clear),
+    .start      (ratio_start),
+    .mask       (mask),
+    .s_ce       (ratio_s_ce),
+    .s_addr     (ratio_s_addr),
+    .s_rdata    (s_rdata),
+    .c_ce       (ratio_c_ce),
+    .c_addr     (ratio_c_addr),
+    .c_rdata    (c_rdata),
+    .estimate   (ratio_estimate),
+    .tones      (ratio_tones),
+    .done       (ratio_done),
+    .no_tone    (ratio_no_tone),
+    .gain_range (ratio_gain_range),
+    .busy       (ratio_busy)
   );
 
   // MEMORY S

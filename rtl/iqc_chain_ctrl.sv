@@ -25,6 +25,7 @@ module iqc_chain_ctrl (
   output logic        ratio_start,
   input  logic        ratio_done,
   input  logic        ratio_no_tone,
+  input  logic        ratio_gain_range,
   input  logic [31:0] ratio_estimate,
   input  logic [6:0]  ratio_tones,
 
@@ -44,7 +45,8 @@ module iqc_chain_ctrl (
   output logic [31:0] status_estimate,
   output logic [6:0]  status_tones,
   output logic        status_done,
-  output logic        status_no_tone
+  output logic        status_no_tone,
+  output logic        status_gain_range
 );
 
   typedef enum logic [3:0] {
@@ -165,9 +167,11 @@ module iqc_chain_ctrl (
   end
 
   // STATUS
+  // An estimate whose gain left the window is dropped like a packet with no
+  // tone, and the coefficient in effect stays.
   logic estimate_written;
 
-  assign estimate_written = packet_finished && !ratio_no_tone;
+  assign estimate_written = packet_finished && !ratio_no_tone && !ratio_gain_range;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -175,9 +179,11 @@ module iqc_chain_ctrl (
       status_tones <= '0;
       status_done <= 1'b0;
       status_no_tone <= 1'b0;
+      status_gain_range <= 1'b0;
     end else begin
       status_done <= packet_finished;
       status_no_tone <= packet_finished && ratio_no_tone;
+      status_gain_range <= packet_finished && ratio_gain_range;
       if (estimate_written) begin
         status_estimate <= ratio_estimate;
         status_tones <= ratio_tones;
@@ -196,11 +202,27 @@ module iqc_chain_ctrl (
     end
   end
 
-  // ASSERTIONS
+  // CHECKS
+  // The checks start at the edge after the first reset, because a random start state can hold rst
+  // low before it. A concurrent check reads its disable after the edge, so reset_seen trails the
+  // reset edge by one cycle.
+`ifndef SYNTHESIS
+  logic reset_edge = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_edge <= 1'b1;
+    end
+    reset_seen <= reset_edge;
+  end
+
   // The sequencer accepts an LTF mark only where the STF results are complete.
-  ltf_mark_waiting: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  ltf_mark_waiting: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     ltf_mark && !restart |-> phase == WAIT_LTF)
     else $error("seq_ltf_start outside WAIT_LTF");
-  marks_exclusive: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(stf_mark && ltf_mark));
+  marks_exclusive: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
+    !(stf_mark && ltf_mark));
+`endif
 
 endmodule

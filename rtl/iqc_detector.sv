@@ -225,11 +225,26 @@ module iqc_detector (
   assign busy = start | reading | receiving | arrived | products_valid | squares_valid |
                 power_valid | finished;
 
-  // ASSERTIONS
-  bin_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // CHECKS
+  // The checks start at the edge after the first reset, because a random start state can hold rst
+  // low before it. A concurrent check reads its disable after the edge, so reset_seen trails the
+  // reset edge by one cycle.
+`ifndef SYNTHESIS
+  logic reset_edge = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_edge <= 1'b1;
+    end
+    reset_seen <= reset_edge;
+  end
+
+  bin_order: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     rd_valid |-> rd_bin == iqc_pkg::tone_bin(iqc_pkg::stf_tone_k(int'(read_tone))));
-  no_stray_return: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_stray_return: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     rd_data_valid && !restart |-> receiving);
-  idle_memory: assert property (@(posedge clk) disable iff (rst !== 1'b0) !busy |-> !s_ce);
+  idle_memory: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) !busy |-> !s_ce);
+`endif
 
 endmodule

@@ -283,23 +283,38 @@ module iqc_fft_control #(
   assign busy = transform_active | (|load_stage) | (|result_pending);
 
   // CHECKS
+  // The checks start at the edge after the first reset, because a random start state can hold rst
+  // low before it. A concurrent check reads its disable after the edge, so reset_seen trails the
+  // reset edge by one cycle.
+`ifndef SYNTHESIS
+  logic reset_edge = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_edge <= 1'b1;
+    end
+    reset_seen <= reset_edge;
+  end
+
   // No butterfly of a stage is read while an earlier stage still writes.
-  stage_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  stage_order: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     read_now && write_now |-> read_stage == write_stage);
 
-  load_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0 || clear !== 1'b0)
+  load_spacing: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0 || clear !== 1'b0)
     load_valid |-> !(|load_stage[LOAD_STAGES-2:0]));
 
-  load_mode: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  load_mode: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     load_valid |-> !(load_replicate && load_accumulate));
 
-  load_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || clear !== 1'b0)
+  load_idle: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0 || clear !== 1'b0)
     load_valid |-> !transform_active && !(|result_pending));
 
-  read_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || clear !== 1'b0)
+  read_idle: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0 || clear !== 1'b0)
     rd_valid |-> !transform_active && !(|load_stage) && !load_valid);
 
-  start_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || clear !== 1'b0)
+  start_idle: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0 || clear !== 1'b0)
     start |-> !transform_active);
+`endif
 
 endmodule

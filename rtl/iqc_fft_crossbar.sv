@@ -92,10 +92,6 @@ module iqc_fft_crossbar (
     assign bank_we[bank] = we;
     assign bank_addr[7*bank +: 7] = row;
     assign bank_wdata[64*bank +: 64] = {{8{word[47]}}, word[47:24], {8{word[23]}}, word[23:0]};
-
-    // Never two accesses to one bank in a cycle.
-    one_user: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      $onehot0(users));
   end
 
   // READ DATA
@@ -156,5 +152,27 @@ module iqc_fft_crossbar (
       y_word <= read_word[y_bank[2]];
     end
   end
+
+  // CHECKS
+  // The checks start at the edge after the first reset, because a random start state can hold rst
+  // low before it. A concurrent check reads its disable after the edge, so reset_seen trails the
+  // reset edge by one cycle.
+`ifndef SYNTHESIS
+  logic reset_edge = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_edge <= 1'b1;
+    end
+    reset_seen <= reset_edge;
+  end
+
+  // Never two accesses to one bank in a cycle.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_check
+    one_user: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
+      $onehot0(g_bank[bank].users));
+  end
+`endif
 
 endmodule

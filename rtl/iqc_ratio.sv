@@ -17,6 +17,7 @@ module iqc_ratio #(
   output logic [6:0]  tones,
   output logic        done,
   output logic        no_tone,
+  output logic        gain_range,
   output logic        busy
 );
 
@@ -142,6 +143,7 @@ module iqc_ratio #(
   logic signed [17:0] q_dif;
   logic signed [5:0] r_shift;
   logic [14:0] magnitude;
+  logic gain_outside;                  // |g| outside the window, formed in SHIFTS
 
   assign lanes_busy = |lane_busy;
 
@@ -155,10 +157,12 @@ module iqc_ratio #(
       result_step <= 1'b0;
       done <= 1'b0;
       no_tone <= 1'b0;
+      gain_range <= 1'b0;
     end else begin
       pass_start <= 1'b0;
       done <= 1'b0;
       no_tone <= 1'b0;
+      gain_range <= 1'b0;
       unique case (state)
         IDLE: begin
           if (start) begin
@@ -220,6 +224,7 @@ module iqc_ratio #(
           if (lane_special[0]) begin
             state <= IDLE;
             done <= 1'b1;
+            gain_range <= gain_outside;
           end
         end
         default: begin
@@ -419,6 +424,49 @@ module iqc_ratio #(
     end
   end
 
+  // GAIN WINDOW
+  // |g| = |NG| / DG is about 3.68 without carrier offset. Outside 3.0 to 4.5
+  // the chain drops the estimate, which catches the LTF sum cancelling near
+  // 156 kHz and the STF average near 250 kHz. The terms are registered once
+  // while lane 0 divides, because the sums and shifts hold still from
+  // GAIN_NORM until the ratio pass clears them.
+  logic [5:0] window_re;
+  logic [5:0] window_im;
+  logic signed [6:0] window_exponent;
+  logic [6:0] window_magnitude;        // max + 3/8 min of the top bits of n
+  logic [1:0] window_shift;            // 2 - (gain_shift - power_shift)
+  logic window_exponent_ok;
+  logic [8:0] window_scaled;
+  logic [5:0] window_d;
+  logic [6:0] window_low;
+  logic [7:0] window_high;
+
+  assign window_re = gain_top_re[16:11] ^ {6{gain_top_re[17]}};
+  assign window_im = gain_top_im[16:11] ^ {6{gain_top_im[17]}};
+  assign window_exponent = 7'(gain_shift) - 7'(power_shift);
+
+  always_ff @(posedge clk) begin
+    if (window_re >= window_im) begin
+      window_magnitude <= 7'(window_re) + 7'(window_im[5:2]) + 7'(window_im[5:3]);
+    end else begin
+      window_magnitude <= 7'(window_im) + 7'(window_re[5:2]) + 7'(window_re[5:3]);
+    end
+    window_exponent_ok <= window_exponent >= 7'sd0 && window_exponent <= 7'sd2;
+    window_shift <= 2'd2 - window_exponent[1:0];
+  end
+
+  assign window_scaled = 9'(window_magnitude) << window_shift;
+  assign window_d = power[39:34];
+  assign window_low = 7'(window_d) + 7'(window_d[5:1]);
+  assign window_high = {1'b0, window_d, 1'b0} + 8'(window_d[5:2]);
+
+  always_ff @(posedge clk) begin
+    if (state == SHIFTS) begin
+      gain_outside <= !window_exponent_ok || window_scaled < 9'(window_low)
+                      || window_scaled > 9'(window_high);
+    end
+  end
+
   // R SHIFT
   // R is scaled by 2^(h_shift + gain_shift - power_shift - inverse_shift + 2),
   // clipped to +-20, beyond which every R saturates or vanishes alike.
@@ -545,8 +593,22 @@ module iqc_ratio #(
   end
 
   // CHECKS
+  // The checks start at the edge after the first reset, because a random start state can hold rst
+  // low before it. A concurrent check reads its disable after the edge, so reset_seen trails the
+  // reset edge by one cycle.
+`ifndef SYNTHESIS
+  logic reset_edge = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst === 1'b0 && clear === 1'b0) begin
+    if (rst === 1'b1) begin
+      reset_edge <= 1'b1;
+    end
+    reset_seen <= reset_edge;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst === 1'b0 && clear === 1'b0) begin
       assert ($onehot0(lane_gain_re) && $onehot0(lane_gain_im) && $onehot0(lane_gain_power)
               && $onehot0(lane_accumulate))
         else $error("two lanes handed over one sum in the same cycle");
@@ -554,5 +616,6 @@ module iqc_ratio #(
         else $error("ratio accumulated outside the ratio pass");
     end
   end
+`endif
 
 endmodule

@@ -488,8 +488,22 @@ module iqc_ratio_lane #(
   assign busy = buffer_valid || gain_tone || gain_previous || (|valid);
 
   // CHECKS
+  // The checks start at the edge after the first reset, because a random start state can hold rst
+  // low before it. A concurrent check reads its disable after the edge, so reset_seen trails the
+  // reset edge by one cycle.
+`ifndef SYNTHESIS
+  logic reset_edge = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst === 1'b0 && clear === 1'b0) begin
+    if (rst === 1'b1) begin
+      reset_edge <= 1'b1;
+    end
+    reset_seen <= reset_edge;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst === 1'b0 && clear === 1'b0) begin
       assert (!recip_load || power == '0 || power[35:32] != 4'd0)
         else $error("lane %0d: denominator power not normalized", LANE);
       assert (gain_mode || slot != 4'd6 || !valid[1] || recip_done)
@@ -498,5 +512,6 @@ module iqc_ratio_lane #(
         else $error("lane %0d: tone written over a full buffer", LANE);
     end
   end
+`endif
 
 endmodule

@@ -182,15 +182,30 @@ module iqc_recip (
   end
 
   // CHECKS
+  // The checks start at the edge after the first reset, because a random start state can hold rst
+  // low before it. A concurrent check reads its disable after the edge, so reset_seen trails the
+  // reset edge by one cycle.
+`ifndef SYNTHESIS
+  logic reset_edge = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_edge <= 1'b1;
+    end
+    reset_seen <= reset_edge;
+  end
+
   // For a normalized divisor the result lies in [2^14, 2^15].
   always_ff @(posedge clk) begin
-    if (rst === 1'b0 && clear === 1'b0) begin
+    if (reset_seen && rst === 1'b0 && clear === 1'b0) begin
       assert (!(load && steps_left != 0)) else $error("reciprocal loaded while busy");
     end
-    if (rst === 1'b0 && done && divisor_reg[17]) begin
+    if (reset_seen && rst === 1'b0 && done && divisor_reg[17]) begin
       assert (result >= 16'd16384 && result <= 16'd32768)
         else $error("reciprocal of %0d out of range: %0d", divisor_reg, result);
     end
   end
+`endif
 
 endmodule

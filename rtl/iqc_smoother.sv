@@ -393,17 +393,32 @@ module iqc_smoother (
   assign busy = start | reading | receiving | arrived | (flush != 2'd0) | window_valid |
                 total_valid | factor_pending | write_enable | finished;
 
-  // ASSERTIONS
-  bin_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // CHECKS
+  // The checks start at the edge after the first reset, because a random start state can hold rst
+  // low before it. A concurrent check reads its disable after the edge, so reset_seen trails the
+  // reset edge by one cycle.
+`ifndef SYNTHESIS
+  logic reset_edge = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_edge <= 1'b1;
+    end
+    reset_seen <= reset_edge;
+  end
+
+  bin_order: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     rd_valid |-> rd_bin == iqc_pkg::tone_bin(iqc_pkg::ltf_tone_k(int'(read_tone))));
-  mask_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  mask_order: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     accept |-> int'(mask_tone) == iqc_pkg::ltf_mask_tone(int'(return_tone)));
-  no_stray_return: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_stray_return: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     rd_data_valid && !restart |-> receiving);
-  flip_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  flip_in_range: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     arrived && arrived_flip |-> arrived_i != 24'h800000 && arrived_q != 24'h800000);
-  factor_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  factor_slot: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     new_factor |-> !factor_pending || write_factor);
-  idle_memory: assert property (@(posedge clk) disable iff (rst !== 1'b0) !busy |-> !c_ce);
+  idle_memory: assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) !busy |-> !c_ce);
+`endif
 
 endmodule

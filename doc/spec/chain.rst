@@ -198,8 +198,10 @@ no peak map and fails an assertion.
 
 At the end of RATIO, ``status_done`` rises for one cycle. If the ratio
 estimator found no usable tone, ``status_no_tone`` rises with it, and
-``status_estimate`` and ``status_tones`` keep their values. Otherwise both load
-the estimator's results.
+``status_estimate`` and ``status_tones`` keep their values. If the common gain
+was outside its window, ``status_gain_range`` rises with it, and the two also
+keep their values, so the coefficient in effect stays. Otherwise both load
+the estimator's results. The two flags never rise together.
 
 Restart and abort
 -----------------
@@ -309,15 +311,18 @@ Testbench
 
 The chain testbench ``tests/unit/chain_tb.sv`` runs one chain of a case from
 the reference model (``make -C tests/unit chain``, with ``CHAIN_RUNS`` listing
-case and chain pairs). It acts as the sequencer on the case's marks, gives the
-chain the mask of the expect file after each commit, and checks the following:
+case and chain pairs). The default runs take chain 5 of ``marks``, whose early
+LTF mark leaves the gain window, and chains 0 and 6 of ``offset``, of which
+chain 6 misses the window at 156.25 kHz. The bench acts as the sequencer on
+the case's marks, gives the chain the mask of the expect file after each
+commit, and checks the following:
 
 - the first sample after reset is the one sampled at edge 3
 - every corrected sample against the compensator arithmetic with the
   coefficient in effect, and its latency of exactly 4 edges
 - the committed peak map and ``peak_any``, ``status_estimate``,
-  ``status_tones`` and ``status_no_tone`` of every outcome against the expect
-  file, after both completed and aborted packets
+  ``status_tones``, ``status_no_tone`` and ``status_gain_range`` of every
+  outcome against the expect file, after both completed and aborted packets
 - that each packet is done before the sequencer would take marks again
 - the override path, and the reset values after a core reset, including the
   pending map inside the gated detector

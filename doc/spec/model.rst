@@ -33,8 +33,8 @@ residual image.
      - held five-tap filter, mg, memory C
      - ``smooth(bins, mask)``, ``memory_c(y_re, y_im, mg)``
    * - ``ratio``
-     - fixed-point ratio estimator
-     - ``estimate_words(s_words, c_words, mask, previous)``
+     - fixed-point ratio estimator and its gain window
+     - ``estimate_words(s_words, c_words, mask, previous)``, ``gain_outside(...)``
    * - ``compensator``
      - z = r - w conj(r) with the RTL rounding
      - ``compensate(r, w)``, ``compensate_iq(a, b, w_i, w_q)``
@@ -104,7 +104,9 @@ against 32,768. The image rejection after correction is
    * - phase error
      - +-15 degrees
    * - carrier offset
-     - +-20 kHz, which is +-3.4 ppm at 5.9 GHz and +-3.9 ppm at 5.15 GHz
+     - +-20 kHz, which is +-3.4 ppm at 5.9 GHz and +-3.9 ppm at 5.15 GHz,
+       for the full rejection, and up to +-40 ppm (285 kHz at 7.125 GHz)
+       where the gain window is studied
    * - composite level
      - -25 to -10 dBFS
    * - SNR
@@ -128,7 +130,8 @@ chain 0 last, each with I in the upper 16 bits.
 
 ``expect.hex`` has 26 lines per packet outcome, in the order of the outcomes.
 An outcome is a packet that completed or aborted. A detect mark that restarts
-a packet adds no outcome. Every line shows the state after the outcome.
+a packet adds no outcome. Every line shows the state after the outcome, so a
+chain whose gain left its window shows the estimate and tone count it kept.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +152,9 @@ a packet adds no outcome. Every line shows the state after the outcome.
      - 24
      - the mask
    * - 1
-     - 2
-     - flags: bit 0 no tone used, bit 1 packet aborted
+     - 2 or 4
+     - flags: bit 0 no tone used, bit 1 packet aborted, bit 8 + c the gain
+       window of chain c (four digits only when one of these is set)
 
 An aborted packet repeats the state before it, as the interface requires.
 ``params.txt`` lists the register settings the case assumes (DET_THRESHOLD and
@@ -187,11 +191,17 @@ avoidance.
      - 9
      - detect at periods 0 to 4, a restart, and LTF marks one sample late,
        early off the grid, late past the timeout, missing, a period early
-       (accepted, poor estimate) and twice
+       (accepted, and every chain's gain leaves its window) and twice
    * - ``deepfade``
      - 3,328
      - 1
      - chain 3 faded to about 1 LSB at STF tones 10 and 85
+   * - ``offset``
+     - 16,464
+     - 5
+     - carrier offsets of 0, +156.25, +20, -20 and -230 kHz, SNR 30 dB; the
+       gain window flags chains 0 to 5 and 7 at 156.25 kHz and every chain at
+       -230 kHz
 
 Every case uses DET_THRESHOLD 0x400 and vote threshold 2. In ``deepfade``,
 chain 3 reaches 36.0 dB with both faded tones in the mean and 56.1 dB without
@@ -264,6 +274,93 @@ offset kHz  float median  float 10%  fixed median  fixed 10%
 100         28.0          18.3       28.0          18.3
 200         8.4           0.7        8.4           1.1
 ==========  ============  =========  ============  =========
+
+Carrier offset over the 802.11 range (``python3 model/study.py range``,
+offset of either sign, fixed-point estimator). "without" is the packet's own
+estimate. "with" applies the gain window: a flagged packet keeps the estimate
+of an earlier packet of the same chain with an offset drawn from +-20 kHz, as
+the chain would.
+
+==========  ==============  ===========  ===========  ========  =========
+offset kHz  without median  without 10%  with median  with 10%  flagged %
+==========  ==============  ===========  ===========  ========  =========
+0           52.0            44.0         52.0         44.0      0
+10          45.2            36.9         45.2         36.9      0
+20          41.3            33.9         41.3         33.9      0
+30          38.0            30.2         38.0         30.2      0
+40          33.5            24.8         33.5         24.8      0
+50          34.3            25.0         34.3         25.0      0
+60          31.1            23.0         32.5         23.0      9
+75          28.7            20.9         44.3         34.2      100
+100         27.6            19.3         45.6         34.0      100
+125         18.1            10.0         43.3         35.2      100
+140         19.4            12.4         46.3         34.6      100
+150         17.0            11.0         46.7         36.1      100
+156.25      2.5             -1.2         44.9         31.2      97
+160         16.7            11.2         45.6         37.0      100
+170         13.8            5.6          44.4         35.9      100
+180         9.5             3.3          43.6         34.1      100
+185         9.0             2.3          43.7         33.3      99
+190         12.3            2.2          12.3         2.2       0
+195         11.3            3.6          31.8         3.6       53
+200         10.7            3.1          43.2         35.8      100
+210         10.0            5.5          47.6         34.7      100
+225         8.8             5.0          43.9         35.7      100
+250         0.6             -2.1         44.8         36.6      100
+275         2.8             -1.9         45.3         35.2      100
+300         -0.4            -3.7         46.4         33.0      100
+==========  ==============  ===========  ===========  ========  =========
+
+Around the cancellation of the LTF sum (``python3 model/study.py cancel``),
+with the columns of the table above.
+
+======  ==========  ==============  ===========  ===========  ========  =========
+SNR dB  offset kHz  without median  without 10%  with median  with 10%  flagged %
+======  ==========  ==============  ===========  ===========  ========  =========
+15      150         10.0            4.9          35.6         28.8      100
+15      153         6.2             0.9          35.4         26.4      100
+15      156.25      1.1             -2.4         31.7         0.9       67
+15      159.5       7.8             2.5          36.2         26.3      99
+15      162.5       10.4            4.8          34.4         25.8      100
+20      150         13.2            7.1          40.4         30.1      100
+20      153         10.1            4.1          39.9         32.0      100
+20      156.25      0.2             -1.8         36.7         -0.1      79
+20      159.5       12.0            6.3          40.0         29.0      100
+20      162.5       13.6            9.1          38.9         31.4      100
+25      150         14.3            9.5          43.1         33.9      100
+25      153         13.4            9.4          45.8         34.9      100
+25      156.25      1.4             -1.0         42.8         29.3      95
+25      159.5       14.0            9.1          42.6         34.0      100
+25      162.5       15.6            9.6          42.1         34.5      100
+30      150         16.3            10.4         43.6         34.1      100
+30      153         15.3            10.6         43.7         34.1      100
+30      156.25      1.4             -1.4         43.9         31.4      96
+30      159.5       15.7            9.6          46.4         35.6      100
+30      162.5       15.3            8.7          43.2         35.8      100
+40      150         18.6            12.2         49.4         35.9      100
+40      153         17.5            12.5         44.8         36.1      100
+40      156.25      2.2             -2.0         47.5         36.6      100
+40      159.5       18.0            9.5          46.4         37.3      100
+40      162.5       16.0            8.5          48.0         35.4      100
+======  ==========  ==============  ===========  ===========  ========  =========
+
+Gain over the specification's ranges (``python3 model/study.py window``).
+Gain, phase, level, SNR, an offset within 20 kHz and a channel of one to six
+taps are drawn from their ranges, and a row fixes some of them or adds one or
+two jammers on STF tones. A packet whose jammer the detector missed is outside
+the ranges and is drawn again. The columns give the least, median and largest
+\|g\| and the number of packets whose gain left the window.
+
+====================  =======  ==============  =====  ======  ====  =======
+range                 packets  jammers missed  least  median  most  flagged
+====================  =======  ==============  =====  ======  ====  =======
+all ranges at random  100      0               3.55   3.69    3.79  0
+20 kHz, SNR 15 dB     100      0               3.63   3.72    3.85  0
+-25 dBFS, SNR 15 dB   100      0               3.61   3.68    3.78  0
+1.5 dB, 15 degrees    100      0               3.61   3.67    3.77  0
+jammers, SJR 0 dB     100      0               3.63   3.69    3.82  0
+jammers, SJR -15 dB   100      10              3.63   3.69    3.79  0
+====================  =======  ==============  =====  ======  ====  =======
 
 Second fit of g (``python3 model/study.py refit``, gain 1.5 dB, phase 15
 degrees). The bias is ``|mean(w_est - w)| / |w|``. The second pass fits g again
@@ -354,6 +451,24 @@ Findings
   and it is not in g. It comes from the inter-carrier leakage of the offset
   in the LTF channel estimate, where one tone spacing is 312.5 kHz, and a
   second fit of g does not remove it.
+- Beyond 20 kHz the rejection falls steadily, to 28.7 dB at 75 kHz and
+  17.0 dB at 150 kHz, and collapses where a training sum cancels: to 2.5 dB
+  at 156.25 kHz (the two LTF symbols) and 0.6 dB at 250 kHz (the five STF
+  periods). The gain window (R1) never flags within the specification's
+  ranges, where \|g\| stays between 3.55 and 3.85, and flags every packet
+  from 75 to 180 kHz and from 200 to 300 kHz, which then keep about 44 dB.
+- The window starts to flag at about 60 kHz. Between 30 and 60 kHz the new
+  estimate, 31 to 38 dB, is written although the kept one would be better,
+  because a narrower window would come too close to the spread of \|g\| at
+  20 kHz and the error of its arithmetic.
+- Two gaps remain. Near 190 kHz \|g\| passes back through its nominal value,
+  the window flags no packet there and half of them at 195 kHz, and the
+  estimate reaches about 12 dB. At exactly 156.25 kHz H is noise and \|g\|
+  random, and the window flags 67% of packets at SNR 15 dB, 79% at 20 dB and
+  96% at 30 dB, against 99 to 100% at 3 kHz either side. The coherence
+  \|NG\|^2 / (DG sum \|R\|^2), near 1 for a real channel and near 1/96 for
+  noise, is a candidate for the second gap. It needs a third sum in the gain
+  pass and has not been tried.
 - We keep a single pass. The fit of g biases w by less than -45 dB of ``|w|``
   at 40 dB SNR, and the second pass changes no row by more than its scatter.
 - The 10th percentile stays near 36 dB even at 40 dB SNR. With no offset it
@@ -403,7 +518,8 @@ plain loop version of the butterfly and within 4 LSB against the DFT,
 including full-scale inputs, the averager layout, the detector's floor and
 strict compare, the smoother's hold, ends, saturation and memory C layout,
 the vote's mirror and its threshold 0, the compensator's rounding and
-saturation, the fixed-point ratio against the floating-point one, whole
-packets through one chain and the top, and the sequencer's acceptance,
+saturation, the fixed-point ratio against the floating-point one, the edges
+of the gain window, whole packets through one chain and the top, a stream in
+which every chain keeps its coefficient at 156.25 kHz, and the sequencer's acceptance,
 abort, restart and ignore rules. The last test reads every ``stim.hex`` back,
 runs the model on it and compares the result with ``expect.hex``.

@@ -4,10 +4,11 @@ Ratio estimator arithmetic
 The ratio estimator ``iqc_ratio`` turns the STF tones in S and the smoothed
 channel in C into the image coefficient w. It makes two passes over the used
 tones. The gain pass sums R conj(S H) and \|S H\|^2, from which we form the
-inverse common gain q = 1/g and the phase factor phi = conj(g)/g. The ratio pass
-divides the image part of each tone by its denominator and sums the ratios.
-The sum over the tone count is the estimate. Dividing the formula of the
-specification through by g gives the form that we compute::
+inverse common gain q = 1/g and the phase factor phi = conj(g)/g, and check
+\|g\| against a window. The ratio pass divides the image part of each tone
+by its denominator and sums the ratios. The sum over the tone count is the
+estimate. Dividing the formula of the specification through by g gives the
+form that we compute::
 
     rho(k) = (q R(k) - S(k) H(k)) / ((phi conj(S(-k)) - m(k) S(k)) conj(H(-k)))
 
@@ -99,6 +100,56 @@ Gain setup
 core() is the tone core below. With these values q 2^(e_R - 18) is
 2^e_H / g. Beyond +-20 every R saturates or vanishes alike, so the clip of
 e_R changes nothing.
+
+Gain window
+-----------
+
+R sums five STF periods and H two LTF symbols, so a packet without carrier
+offset has \|g\| = 2.5 sqrt(13/6), about 3.68, whatever its level and
+channel, and the imbalance moves it by a few percent at most. A carrier offset f scales the LTF sum by cos(pi f 3.2 us) and
+the STF average by sin(5x) / (5 sin x) with x = pi f 0.8 us, so \|g\| grows
+without bound towards 156.25 kHz, where the two LTF symbols cancel, and falls
+to zero at 250 kHz, where the five STF periods do. The gain setup compares
+\|g\| with 3.0 to 4.5 from the values that it already forms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - definition
+     - bits
+   * - magnitudes
+     - a = ((nr xor nr[17]) >> 11) mod 2^6, b the same of ni
+     - 6 + 6
+   * - magnitude of n
+     - m = max(a, b) + (min(a, b) >> 2) + (min(a, b) >> 3)
+     - 7
+   * - exponent
+     - j = s_G - t_D
+     - 7 signed
+   * - scaled magnitude
+     - s = m << (2 - j), for j from 0 to 2
+     - 9
+   * - top of d
+     - e = d >> 12
+     - 6
+   * - outside
+     - j < 0, or j > 2, or s < e + (e >> 1), or s > 2 e + (e >> 2)
+     - 1
+
+nr xor nr[17] is the ones' complement magnitude. Because \|NG\| / DG is
+\|n\| / d 2^(4 - j) and n has no redundant sign bit, only j from 0 to 2 can
+reach the window, and s / e is then \|g\| / 2. m reads 2.8% low to 6.8% high
+with the angle of n, and the cut to six bits adds up to about 3%, so a packet
+passes for sure with \|g\| from 3.18 to 4.16 and fails for sure below 2.74
+or above 4.82. Over the specification's ranges the model gives \|g\| from
+3.55 to 3.85 (note "Reference model", study ``window``).
+
+m, the test on j and 2 - j are registered while lane 0 divides, and the
+result is taken in the cycle that forms the ratio pass operands, so the
+window adds no cycle.
+NG, DG and both shifts hold still from the end of their normalization until
+the ratio pass clears the sums.
 
 Ratio pass
 ----------
@@ -268,6 +319,11 @@ fraction bits. ``tones`` is c.
 When no tone is counted the mean is not formed. ``done`` and ``no_tone`` rise
 together, the estimate keeps its value, and ``tones`` becomes 0.
 
+When \|g\| is outside its window and tones were counted, the mean is formed,
+``estimate`` and ``tones`` are written as usual, and ``gain_range`` rises with
+``done``. The chain controller then drops them. ``gain_range`` never rises
+with ``no_tone``.
+
 Accuracy
 --------
 
@@ -428,6 +484,10 @@ synthesis it had 4.5 ps of slack before layout, from the carry-save residual
 through the 7-bit estimate, the threshold compare, the multiple select and the
 3:2 row.
 
+The gain window came later. In a synthesis of the whole partition with the
+flow's script it took iqc_ratio from 13,421 to 13,569 cells, 15 of them
+registers, and none of its paths was among the 20 latest.
+
 Hooks for B0
 ------------
 
@@ -471,9 +531,10 @@ Ports
    * - ``estimate[31:0]``, ``tones[6:0]``
      - out
      - last estimate and its tone count, held until the next result
-   * - ``done``, ``no_tone``
+   * - ``done``, ``no_tone``, ``gain_range``
      - out
-     - one-cycle strobes, ``no_tone`` only with ``done``
+     - one-cycle strobes, ``no_tone`` and ``gain_range`` only with ``done``
+       and never together
    * - ``busy``
      - out
      - high from the cycle after ``start`` until the cycle before ``done``
@@ -487,11 +548,14 @@ Reference model
 ``model/iqc_model/ratio.py`` provides:
 
 - ``estimate(R, H, mg, mask, w_previous)`` returns ``(w, tones_used,
-  no_tone)``. R holds the 96 tones of S and H the 416 tones of C as complex
-  integers, mg the 96 image factors, and mask is the 96-bit avoid mask. w and
-  w_previous are complex integers in units of 2^-15.
+  no_tone, gain_range)``. R holds the 96 tones of S and H the 416 tones of C
+  as complex integers, mg the 96 image factors, and mask is the 96-bit avoid
+  mask. w and w_previous are complex integers in units of 2^-15.
 - ``estimate_words(s_words, c_words, mask, previous)`` does the same from the
-  memory images and returns the estimate word and the tone count.
+  memory images and returns the estimate word, the tone count and
+  ``gain_range``.
+- ``gain_outside(n_re, n_im, d_mant, g_shift, d_shift)`` is the gain window
+  from n, d, s_G and t_D.
 - ``reference(R, H, mg, mask)`` evaluates the formula in floating point.
 - ``estimate_trace`` returns every intermediate value for benches.
 
@@ -500,11 +564,17 @@ Unit bench
 
 ``tests/unit/ratio_tb.sv`` runs the RTL at the package's LANES against
 vectors that ``tests/unit/gen_ratio.py`` writes from the model. It checks the
-reciprocal for every divisor and then 25 cases bit for bit: five packets from
-the chain model, among them a jammer and a carrier offset, and synthetic ones with
-all tones used, some or all masked, one pair used, extreme and tiny
-magnitudes, deep fades with a zero channel, a zero STF, random words in every
-bit and large and small gains. Each random case is first aborted with
-``clear`` part way through. The memories return random data except in the
+reciprocal for every divisor and then 43 cases bit for bit, ``gain_range``
+included: five packets from the chain model, among them a jammer and a
+carrier offset, and synthetic ones with all tones used, some or all masked,
+one pair used, extreme and tiny magnitudes, deep fades with a zero channel, a
+zero STF, random words in every bit and large and small gains. Sixteen more
+put \|g\| within 5% of either edge of the gain window at random angles and
+channel scales, and two put it inside the window with equal shifts of NG and
+DG. The generator stops unless cases fall on both sides of the window and no
+packet of the chain model leaves it. Most synthetic cases have a gain far
+from 3.68 and end with ``gain_range``, which leaves their estimates checked
+all the same. Each random case is first aborted with ``clear`` part way
+through. The memories return random data except in the
 cycle after a read. The bench prints the cycles from ``start`` to ``done`` and
 checks them against 1,170 for every case with 96 tones when LANES is 2 or 3.

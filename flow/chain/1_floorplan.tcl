@@ -62,7 +62,7 @@ set groups [list \
             [port_names {cfg_override_value[*]}] cfg_override_en] \
     {core_clk core_rst_n} \
     [concat [port_names {status_estimate[*]}] \
-            [port_names {status_tones[*]}] status_done status_no_tone] \
+            [port_names {status_tones[*]}] status_done status_no_tone status_gain_range] \
     [concat [port_names {peak_map[*]}] peak_any] \
     [concat [port_names {corrected_data[*]}] corrected_valid] \
     [concat scan_en scan_mode [port_names {scan_in[*]}] \

@@ -87,25 +87,29 @@ def estimate(stf, ltf, mask, estimator=None, refit=False, limit=None):
     """Coefficient the chain writes for one packet.
 
     Returns a dict with `word` (32-bit, None when no tone is used), `w`
-    (its value), `tones` and `no_tone`.
+    (its value), `tones`, `no_tone` and `gain_range`. With `gain_range` the
+    fixed-point estimator found |g| outside its window, and the chain keeps
+    its coefficient instead of `word`. The floating-point estimator has no
+    such check.
     """
     estimator = estimator or DEFAULT_ESTIMATOR
     used = used_tones(mask)
     tones = int(np.count_nonzero(used))
     if tones == 0:
-        return {"word": None, "w": None, "tones": 0, "no_tone": True, "estimator": estimator}
+        return {"word": None, "w": None, "tones": 0, "no_tone": True, "gain_range": False,
+                "estimator": estimator}
 
     if estimator == "fixed":
         if fixed_ratio is None:
             raise RuntimeError("fixed-point ratio estimator not available")
-        word, tones = fixed_ratio.estimate_words(stf["s_words"], ltf["c_words"], mask)
+        word, tones, gain_range = fixed_ratio.estimate_words(stf["s_words"], ltf["c_words"], mask)
         return {"word": word, "w": coefficient_value(word), "tones": tones, "no_tone": False,
-                "estimator": estimator}
+                "gain_range": gain_range, "estimator": estimator}
 
     w, g, rho = ratio_float(tone_terms(stf, ltf), used, refit=refit, limit=limit)
     word = coefficient_word(w)
     return {"word": word, "w": coefficient_value(word), "w_float": w, "g": g, "tones": tones,
-            "no_tone": False, "estimator": estimator}
+            "no_tone": False, "gain_range": False, "estimator": estimator}
 
 
 def train(samples, detect_index, ltf_index, threshold, mask_of, estimator=None, refit=False,

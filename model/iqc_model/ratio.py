@@ -128,6 +128,30 @@ def tone_core(n_re, n_im, d_re, d_im):
     return (mt_re * r) >> 16, (mt_im * r) >> 16, 2 * shift + low
 
 
+# GAIN WINDOW
+def gain_outside(n_re, n_im, d_mant, g_shift, d_shift):
+    """True when |g| = |NG| / DG lies outside 3.0 to 4.5, from the normalized gain sums.
+
+    A packet without carrier offset has |g| = 2.5 sqrt(13/6), about 3.68.
+    The magnitude of n is taken as max + 3/8 min of the ones' complement
+    magnitudes of its components, top six bits each, which reads 2.8% low
+    to 6.8% high, and d is cut to its top six bits. |NG| / DG is
+    |n| / d 2^(4 - g_shift + d_shift), so only g_shift - d_shift from 0 to 2
+    can reach the window, and scaled / e is |g| / 2.
+    """
+    a = ((n_re ^ (n_re >> 17)) & 0x1FFFF) >> 11
+    b = ((n_im ^ (n_im >> 17)) & 0x1FFFF) >> 11
+    magnitude = max(a, b) + (min(a, b) >> 2) + (min(a, b) >> 3)
+    exponent = g_shift - d_shift
+    if not 0 <= exponent <= 2:
+        return True
+    scaled = magnitude << (2 - exponent)
+    e = d_mant >> 12
+    low = e + (e >> 1)
+    high = (e << 1) + (e >> 2)
+    return scaled < low or scaled > high
+
+
 # MEMORY READS
 def tone_operands(R, H, mg):
     """Per STF tone: R, H(k), H(-k), mg, sigma(k), sigma(-k) as integers."""
@@ -213,9 +237,10 @@ def estimate_trace(R, H, mg, mask, w_previous=0j):
     r_shift = max(-SHIFT_LIMIT, min(SHIFT_LIMIT, h_shift + g_shift - d_shift - q_shift + 2))
     phi_sum = phi_re + phi_im
     phi_dif = phi_im - phi_re
+    outside = gain_outside(n_re, n_im, d_mant, g_shift, d_shift)
     trace.update(g_shift=g_shift, n=(n_re, n_im), d_shift=d_shift, d_mant=d_mant,
                  phi=(phi_re, phi_im), q_fix=(gq_re, gq_im), q_shift=q_shift,
-                 q=(q_re, q_im), r_shift=r_shift)
+                 q=(q_re, q_im), r_shift=r_shift, gain_outside=outside)
 
     # RATIO PASS
     total_re = total_im = 0
@@ -243,12 +268,13 @@ def estimate_trace(R, H, mg, mask, w_previous=0j):
     # MEAN
     count = len(used)
     if count == 0:
-        trace.update(w=complex(w_previous), tones=0, no_tone=True)
+        trace.update(w=complex(w_previous), tones=0, no_tone=True, gain_range=False)
         return trace
     mean_re, mean_im, _ = tone_core(saturate(total_re >> 2, 22), saturate(total_im >> 2, 22), count << 26, 0)
     w_re = saturate((mean_re + 1) >> 1, 16)
     w_im = saturate((mean_im + 1) >> 1, 16)
-    trace.update(mean=(mean_re, mean_im), w=complex(w_re, w_im), tones=count, no_tone=False)
+    trace.update(mean=(mean_re, mean_im), w=complex(w_re, w_im), tones=count, no_tone=False,
+                 gain_range=outside)
     return trace
 
 
@@ -261,11 +287,12 @@ def estimate(R, H, mg, mask, w_previous=0j):
     mask: the 96-bit avoid mask, bit t for tone t.
     w_previous: the coefficient before the packet, as a complex integer in
     units of 2^-15 (I and Q of the estimate word).
-    Returns (w, tones_used, no_tone), w in the units of w_previous. With no
-    tone used, w is w_previous and no_tone is True.
+    Returns (w, tones_used, no_tone, gain_range), w in the units of
+    w_previous. With no tone used, w is w_previous and no_tone is True. With
+    gain_range True the estimate is formed as usual, and the chain discards it.
     """
     trace = estimate_trace(R, H, mg, mask, w_previous)
-    return trace["w"], trace["tones"], trace["no_tone"]
+    return trace["w"], trace["tones"], trace["no_tone"], trace["gain_range"]
 
 
 def memory_operands(s_words, c_words):
@@ -283,16 +310,16 @@ def memory_operands(s_words, c_words):
 
 
 def estimate_words(s_words, c_words, mask, previous=0):
-    """Estimate from memory images: returns (estimate word, tones used).
+    """Estimate from memory images: returns (estimate word, tones used, gain_range).
 
     previous is the 32-bit estimate word before the packet, which is
     returned unchanged when no tone is used.
     """
     R, H, mg = memory_operands(s_words, c_words)
     w_previous = complex(wrap(previous >> 16, 16), wrap(previous, 16))
-    w, tones, _ = estimate(R, H, mg, mask, w_previous)
+    w, tones, _, gain_range = estimate(R, H, mg, mask, w_previous)
     word = ((int(w.real) & 0xFFFF) << 16) | (int(w.imag) & 0xFFFF)
-    return word, tones
+    return word, tones, gain_range
 
 
 # FLOATING-POINT REFERENCE

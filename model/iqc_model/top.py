@@ -94,7 +94,7 @@ class Top:
             ltf = chain.ltf_stage(samples[c][ltf_at:ltf_at + LTF_SAMPLES], self.mask)
             result = chain.estimate(stf[c], ltf, self.mask, self.estimator, self.refit)
             result.update({"stf": stf[c], "ltf": ltf})
-            if not result["no_tone"]:
+            if not result["no_tone"] and not result["gain_range"]:
                 self.words[c] = result["word"]
                 self.tones[c] = result["tones"]
             results.append(result)
@@ -105,7 +105,11 @@ class Top:
                 "peak_maps": list(self.peak_maps), "mask": self.mask}
 
     def run(self, stream):
-        """Process a whole stream; returns one outcome per packet with the state after it."""
+        """Process a whole stream; returns one outcome per packet with the state after it.
+
+        flags holds bit 0 for no tone used, bit 1 for an aborted packet, and
+        bit 8 + c for chain c's gain window.
+        """
         samples = [np.asarray(s) for s in stream.samples]
         outcomes = []
         for event in sequence(stream.detect, stream.ltf):
@@ -113,6 +117,8 @@ class Top:
                 results = self.packet(samples, event["detect"], event["ltf"])
                 no_tone = any(result["no_tone"] for result in results)
                 flags = 1 if no_tone else 0
+                for c, result in enumerate(results):
+                    flags |= int(result["gain_range"]) << (8 + c)
             else:
                 results = None
                 flags = 2

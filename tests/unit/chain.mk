@@ -1,6 +1,6 @@
 UNITS += chain
 
-CHAIN_RUNS ?= short:0 jammer:0 marks:5
+CHAIN_RUNS ?= short:0 jammer:0 marks:5 offset:0 offset:6
 CHAIN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Modules below the partition are found by file name in rtl/ and tb/models/.

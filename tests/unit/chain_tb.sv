@@ -36,6 +36,7 @@ module chain_tb;
   logic [6:0]  status_tones;
   logic        status_done;
   logic        status_no_tone;
+  logic        status_gain_range;
   logic [3:0]  scan_out;
 
   iqc_chain dut (
@@ -58,6 +59,7 @@ module chain_tb;
     .status_tones       (status_tones),
     .status_done        (status_done),
     .status_no_tone     (status_no_tone),
+    .status_gain_range  (status_gain_range),
     .scan_en            (1'b0),
     .scan_mode          (1'b0),
     .scan_in            (4'b0000),
@@ -224,6 +226,7 @@ module chain_tb;
   int done_count = 0;
   int abort_count = 0;
   int restart_count = 0;
+  int gain_range_count = 0;
 
   function automatic logic [95:0] block_line(input int block, input int offset);
     return expect_line[block * BLOCK + offset];
@@ -248,16 +251,24 @@ module chain_tb;
     if (status_done) begin
       check(done_pending > 0, "status_done with no packet");
       check(status_no_tone == (used_tones(block_line(done_outcome, 24)) == 0), "status_no_tone");
+      check(status_gain_range == block_line(done_outcome, 25)[8 + chain_index],
+            $sformatf("status_gain_range %0d, expected %0d", status_gain_range,
+                      block_line(done_outcome, 25)[8 + chain_index]));
+      if (status_gain_range) begin
+        gain_range_count++;
+      end
       check_results(done_outcome, $sformatf("outcome %0d done", done_outcome));
       if (cycle + 1 - ltf_last_edge > worst_coef_cycles) begin
         worst_coef_cycles = cycle + 1 - ltf_last_edge;
       end
-      $display("outcome %0d: done at cycle %0d, %0d cycles after the last LTF sample, estimate %08x, tones %0d",
-               done_outcome, cycle, cycle - ltf_last_edge, status_estimate, status_tones);
+      $display("outcome %0d: done at cycle %0d, %0d cycles after the last LTF sample, estimate %08x, tones %0d%s",
+               done_outcome, cycle, cycle - ltf_last_edge, status_estimate, status_tones,
+               status_gain_range ? ", gain outside the window" : "");
       done_pending--;
       done_count++;
     end else begin
       check(!status_no_tone, "status_no_tone without status_done");
+      check(!status_gain_range, "status_gain_range without status_done");
     end
     if (cycle == commit_cycle) begin
       check(peak_map == block_line(done_outcome, 16 + chain_index),
@@ -461,7 +472,7 @@ module chain_tb;
       next_cycle();
     end
     check(peak_map == '0 && !peak_any, "peak map after core reset");
-    check(status_estimate == '0 && status_tones == '0, "status after core reset");
+    check(status_estimate == '0 && status_tones == '0 && !status_gain_range, "status after core reset");
     check(dut.u_detector.pending_map == '0, "pending map of the gated detector after core reset");
     check(!corrected_valid && corrected_data == '0, "corrected outputs after core reset");
     check(scan_out == '0, "scan_out before stitching");
@@ -476,8 +487,8 @@ module chain_tb;
              phase_cycles[3], phase_cycles[4]);
     $display("  LTF_ACCUMULATE %0d, LTF_FFT %0d, SMOOTH %0d, RATIO %0d", phase_cycles[5], phase_cycles[6],
              phase_cycles[7], phase_cycles[8]);
-    $display("%0d packets done, %0d aborted, %0d restarts, %0d samples corrected", done_count, abort_count,
-             restart_count, outputs_seen);
+    $display("%0d packets done, %0d aborted, %0d restarts, %0d samples corrected, %0d gains outside the window",
+             done_count, abort_count, restart_count, outputs_seen, gain_range_count);
     $display("worst cycles from the last LTF sample to the coefficient in effect: %0d", worst_coef_cycles);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -50,7 +50,7 @@ def random_mask(rng, count):
 
 
 # SYNTHETIC PACKETS
-def synthetic(rng, channel_bits, gain_bits, w, noise=0.01, mg=None):
+def synthetic(rng, channel_bits, gain_bits, w, noise=0.01, mg=None, gain_phase=None):
     """R = g S H + w conj(g S(-k) H(-k)) + noise at chosen scales."""
     scale = 2.0 ** channel_bits
     h = scale * (rng.standard_normal(416) + 1j * rng.standard_normal(416)) / np.sqrt(2)
@@ -58,7 +58,7 @@ def synthetic(rng, channel_bits, gain_bits, w, noise=0.01, mg=None):
     h_im = np.clip(np.rint(h.imag), -32768, 32767).astype(np.int64)
     if mg is None:
         mg = rng.choice([-16, -12, -8, -4, 0, 4, 8, 12, 16], size=96)
-    g = 2.0 ** gain_bits * np.exp(2j * np.pi * rng.uniform())
+    g = 2.0 ** gain_bits * np.exp(2j * np.pi * (rng.uniform() if gain_phase is None else gain_phase))
     s = STF_SIGN * (1 + 1j)
     hk = (h_re + 1j * h_im)[LTF_OF_STF]
     r = g * s * hk + w * np.conj(g * s[::-1] * hk[::-1])
@@ -171,6 +171,37 @@ def cases(rng):
                                     channel_bits=rng.uniform(5, 14), gain_bits=rng.uniform(-6, 8),
                                     w=0.3 * rng.uniform() * np.exp(2j * np.pi * rng.uniform()),
                                     mg=rng.integers(-16, 17, size=96)))
+    # |g| within 5% of either edge of the window, at channel scales that give
+    # every exponent difference that can pass
+    for n in range(16):
+        edge = (3.0, 4.5)[n % 2] * (1 + rng.uniform(-0.05, 0.05))
+        found.append(case_synthetic(rng, f"gain window {n}", 0, channel_bits=rng.uniform(6, 14),
+                                    gain_bits=np.log2(edge), w=0.1 * np.exp(2j * np.pi * rng.uniform()),
+                                    noise=0.001))
+    found += gain_window_unshifted()
+    return found
+
+
+def gain_window_unshifted():
+    """Cases inside the window with equal normalization shifts of NG and DG.
+
+    That takes |g| above 4 with g near an axis and DG's mantissa near its
+    top, so the channel scale is searched for with a generator of its own.
+    """
+    found = []
+    for target in (4.25, 4.45):
+        for step in range(400):
+            rng = np.random.default_rng(step)
+            name, s_words, c_words, mask = case_synthetic(
+                rng, f"gain window, |g| {target}", 0, channel_bits=6 + step / 50, gain_bits=np.log2(target),
+                w=0.05, noise=0.001, gain_phase=0.25)
+            R, H, mg = ratio.memory_operands(s_words, c_words)
+            trace = ratio.estimate_trace(R, H, mg, mask)
+            if trace["g_shift"] == trace["d_shift"] and not trace["gain_range"]:
+                found.append((name, s_words, c_words, mask))
+                break
+        else:
+            sys.exit(f"no case inside the gain window with equal shifts at |g| {target}")
     return found
 
 
@@ -187,28 +218,38 @@ def main():
     previous = 0
     names = []
     worst = 0.0
+    flagged = {False: 0, True: 0}
     aborts = iter(range(20, 480, 65))
     for index, (name, s_words, c_words, mask) in enumerate(found):
-        estimate, tones = ratio.estimate_words(s_words, c_words, mask, previous)
+        estimate, tones, gain_range = ratio.estimate_words(s_words, c_words, mask, previous)
         abort = next(aborts) if name.startswith("random") else 0
         words.append((abort << 32) | index)
         words.append(mask & ((1 << 64) - 1))
         words.append(mask >> 64)
         words += [w & ((1 << 64) - 1) for w in s_words]
         words += [w & ((1 << 64) - 1) for w in c_words]
-        words.append(((1 if tones == 0 else 0) << 40) | (tones << 32) | estimate)
+        words.append((int(gain_range) << 41) | ((1 if tones == 0 else 0) << 40) | (tones << 32) | estimate)
         previous = estimate
         names.append(name)
+        flagged[gain_range] += 1
 
         R, H, mg = ratio.memory_operands(s_words, c_words)
-        reference, _ = ratio.reference(R, H, mg, mask)
+        reference, g = ratio.reference(R, H, mg, mask)
         fixed = complex(ratio.wrap(estimate >> 16, 16), ratio.wrap(estimate, 16)) / 32768
         error = abs(fixed - reference) if reference is not None else 0.0
         if name.startswith("packet"):
             worst = max(worst, error)
+            if gain_range:
+                sys.exit(f"case {index}: a packet of the chain model left the gain window")
+        trace = ratio.estimate_trace(R, H, mg, mask)
         print(f"case {index:2d} {name:24s} tones {tones:2d} estimate {estimate:08x}"
+              + (f" |g| {abs(g):8.3f} shifts {trace['g_shift'] - trace['d_shift']:+3d}" if g is not None else "")
+              + (" gain range" if gain_range else "")
               + (f" float error {error:.2e}" if reference is not None and np.isfinite(error) else ""))
     assert len(words) == 1 + BLOCK * len(found)
+    print(f"{flagged[True]} cases outside the gain window, {flagged[False]} inside")
+    if not flagged[True] or not flagged[False]:
+        sys.exit("the gain window needs cases on both sides")
     out.write_text("\n".join(f"{w:016x}" for w in words) + "\n")
 
     # every normalized divisor of the reciprocal, 2^17 to 2^18 - 1

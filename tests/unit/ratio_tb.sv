@@ -22,6 +22,7 @@ module ratio_tb;
   logic [6:0]   tones;
   logic         done;
   logic         no_tone;
+  logic         gain_range;
   logic         busy;
 
   always #1 clk = ~clk;
@@ -40,9 +41,10 @@ module ratio_tb;
     .c_rdata  (c_rdata),
     .estimate (estimate),
     .tones    (tones),
-    .done     (done),
-    .no_tone  (no_tone),
-    .busy     (busy)
+    .done       (done),
+    .no_tone    (no_tone),
+    .gain_range (gain_range),
+    .busy       (busy)
   );
 
   // MEMORIES
@@ -88,6 +90,7 @@ module ratio_tb;
     end
     if (!rst) begin
       assert (!no_tone || done) else $error("no_tone without done");
+      assert (!gain_range || (done && !no_tone)) else $error("gain_range without done or with no_tone");
     end
   end
 
@@ -105,7 +108,7 @@ module ratio_tb;
   logic [15:0] reciprocals [1 << 17];
   string names [MAX_CASES];
 
-  task automatic load_case(input int index, output int abort_cycles, output logic [40:0] expected);
+  task automatic load_case(input int index, output int abort_cycles, output logic [41:0] expected);
     int base;
     base = 1 + BLOCK * index;
     abort_cycles = int'(vectors[base][63:32]);
@@ -116,7 +119,7 @@ module ratio_tb;
     for (int w = 0; w < 256; w++) begin
       c_memory[w] = vectors[base + 131 + w];
     end
-    expected = vectors[base + 387][40:0];
+    expected = vectors[base + 387][41:0];
   endtask
 
   task automatic run(output int cycles);
@@ -142,7 +145,7 @@ module ratio_tb;
     int cycles;
     int worst_cycles;
     int done_before;
-    logic [40:0] expected;
+    logic [41:0] expected;
     logic [31:0] previous_estimate;
 
     if (!$value$plusargs("vectors=%s", path)) begin
@@ -216,19 +219,21 @@ module ratio_tb;
       run(cycles);
       check($sformatf("case %0d done within %0d cycles", n, TIMEOUT), done);
       check($sformatf("case %0d no_tone %0d expected %0d", n, no_tone, expected[40]), no_tone == expected[40]);
+      check($sformatf("case %0d gain_range %0d expected %0d", n, gain_range, expected[41]),
+            gain_range == expected[41]);
       check($sformatf("case %0d tones %0d expected %0d", n, tones, expected[38:32]), tones == expected[38:32]);
       check($sformatf("case %0d estimate %h expected %h", n, estimate, expected[31:0]),
             estimate == expected[31:0]);
       @(negedge clk);
-      check($sformatf("case %0d done for one cycle", n), !done && !busy && done_count == done_before + 1);
+      check($sformatf("case %0d done for one cycle", n), !done && !gain_range && !busy && done_count == done_before + 1);
       if (expected[38:32] == 7'd96 && LANES > 1) begin
         check($sformatf("case %0d within %0d cycles", n, DEADLINE), cycles <= DEADLINE);
       end
       if (cycles > worst_cycles) begin
         worst_cycles = cycles;
       end
-      $display("case %2d %-24s tones %2d estimate %h cycles %0d", n, names[n].substr(0, names[n].len() - 2),
-               tones, estimate, cycles);
+      $display("case %2d %-24s tones %2d estimate %h%s cycles %0d", n, names[n].substr(0, names[n].len() - 2),
+               tones, estimate, expected[41] ? " gain range" : "", cycles);
     end
 
     $display("lanes %0d, longest run %0d cycles from start to done", LANES, worst_cycles);
