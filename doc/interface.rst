@@ -199,6 +199,11 @@ synchronizer, and the scan ports.
      - out
      - 1
      - one-cycle strobe with ``status_done`` when no tone was used
+   * - ``status_gain_range``
+     - out
+     - 1
+     - one-cycle strobe with ``status_done`` when the packet's common gain
+       was outside its window and the estimate was dropped
    * - ``scan_en``, ``scan_mode``
      - in
      - 1
@@ -244,8 +249,9 @@ every chain before ``csr_ack`` rises.
      - STATUS
      - RO, part clear on read
      - 0
-     - [7:0] done per chain, [15:8] peak_any per chain, [23:16] no-tone per
-       chain (sticky), [24] timing-mark error (sticky), [25] reserved, reads 0
+     - [7:0] done per chain, [15:8] peak_any per chain, [23:16] no estimate
+       per chain (sticky), [24] timing-mark error (sticky), [25] reserved,
+       reads 0
    * - 0x04 to 0x06
      - MASK0 to MASK2
      - RO, shadowed
@@ -270,7 +276,8 @@ every chain before ``csr_ack`` rises.
      - TONES(c)
      - RO
      - 0
-     - [6:0] tones used by chain c's last estimate
+     - [6:0] tones used by chain c's last estimate, [8] the last packet's
+       estimate was refused for its gain range
    * - 0x14 + 16c to 0x16 + 16c
      - PEAK(c) words 0 to 2
      - RO, shadowed
@@ -284,8 +291,17 @@ a jammer at 0 dB SJR at -25 dBFS without marking signal tones as peaks at
 -10 dBFS.
 
 DONE(c) is cleared when a packet starts (an accepted detect mark) and set by
-chain c's ``status_done``. A sticky flag is cleared by a read of STATUS, and a
-flag that is set in the same cycle as that read stays set.
+chain c's ``status_done``. The peak_any field takes the ``peak_any`` of all
+eight chains at once, a few cycles after a packet's LTF mark is accepted, so it
+changes only with an accepted packet and with a core reset. The no-estimate
+flag of chain c is set by its ``status_no_tone`` or its ``status_gain_range``.
+A sticky flag is cleared by a read of STATUS, and a flag that is set in the
+same cycle as that read stays set. This holds for every clear-on-read flag.
+
+TONES(c) bit 8 is loaded at every ``status_done`` of chain c, with 1 when
+``status_gain_range`` comes with it and 0 otherwise. A refused estimate leaves
+ESTIMATE(c) and TONES(c) bits [6:0] as they were, so these still describe the
+last estimate that was written.
 
 Multi-word values (the mask and each peak map) are read through one shadow
 register. A read of word 0 returns the live word and loads words 1 and 2 of the
@@ -311,12 +327,22 @@ address take effect in that order. A register write and a packet's update of
 the same register (ESTIMATE, TONES, STATUS flags) in the same core cycle: the
 packet's update wins for read-only fields, which software cannot write.
 
+A request that the core has acknowledged is never performed again, also
+across a core reset, and a request that a core reset cut off before the
+acknowledge is performed once the core has left reset. The section on resets
+gives the timing.
+
 Resets
 ------
 
 Both resets are asynchronous in assertion and synchronized on deassertion in
 their own domain. Each must be held low for at least four cycles of its
 running clock.
+
+At power-up both resets must be applied, in either order. The core side of the
+register port has no reset of its own and settles from the port's reset, so
+``core_clk`` must run for at least four cycles while ``reg_rst_n`` is low.
+After power-up either reset may be applied alone.
 
 Let edge 0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is
 sampled high. The core domain leaves reset at edge 8 in every unit at once:
@@ -326,20 +352,44 @@ leaves reset at edge 3 of ``reg_clk``, counting the first edge at which
 ``reg_rst_n`` is sampled high as edge 0, and a request that is high then is
 taken.
 
+Core reset
+~~~~~~~~~~
+
 A core reset alone returns every core-domain register to its reset value: the
 sequencer, every chain, the vote and mask, the register file and its flags.
 ``corrected_valid`` and ``corrected_data`` are 0 from the second edge of the
-reset until the first valid sample that enters after it, and samples arriving during the reset are
-dropped. A request that is pending at the register port is not acknowledged
-while the core is in reset. It is performed within 64 cycles after the core
-domain leaves reset, unless the
-port had already seen its acknowledge, in which case it completes with the
-read data from before the reset (the core read-data register has no reset). A
-read that crosses a core reset so returns either the data from before the reset
-or the reset values, and a write either applies after the reset or is lost to
-it.
+reset until the first valid sample that enters after it, and samples arriving
+during the reset are dropped.
 
-A register-port reset alone lowers ``csr_ack`` and ``csr_rdata`` and drops a
-request in progress. The core domain finishes an access that it had started,
-and nothing else in the core domain changes. A request that is high in the
-first cycle after the reset ends is taken.
+Let A be the first ``core_clk`` edge at which ``core_rst_n`` is sampled low.
+The core acknowledges a request at the thirteenth ``core_clk`` edge after the
+``reg_clk`` edge that takes it, and A decides what a reset does to the
+request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - outcome
+   * - acknowledged by the core at A or before
+     - ``csr_ack`` rises, during the reset or after it. A read returns the
+       data from before the reset. The request is not performed again, so a
+       write is lost to the reset and a STATUS read clears no flag after it.
+   * - pending at the port, or taken by the core but not acknowledged by A
+     - no ``csr_ack`` while the core is in reset. The core takes the request
+       at edge 8 after the release at the earliest and performs it as a new
+       one: a read returns the values after the reset, and a write applies
+       after it.
+
+Part of a write that was cut off may have reached its register before the
+reset, which then returns it to its reset value until the write is performed
+again. The core takes no new request while it is in reset.
+
+Register-port reset
+~~~~~~~~~~~~~~~~~~~
+
+A register-port reset alone lowers ``csr_ack`` and ``csr_rdata`` from its first
+edge and drops a request in progress. The core domain finishes an access that
+it had started and drops its acknowledge once the request has fallen, and
+nothing else in the core domain changes. A request that is high in the first
+cycle after the reset ends is taken.

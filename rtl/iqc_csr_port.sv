@@ -1,7 +1,8 @@
 // Register port on reg_clk, handing each request to the core register file.
 module iqc_csr_port (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst_n_sync,     // reset synchronizer, low from the first edge of a port reset
+  input  logic        released,       // the synchronizer one edge later
   input  logic        scan_en,
 
   // REGISTER PORT
@@ -20,6 +21,14 @@ module iqc_csr_port (
   input  logic        core_ack,       // level from core_clk
   input  logic [31:0] core_rdata      // stable while core_ack is high
 );
+
+  // RESET
+  // The synchronizer asserts the reset at once, so that csr_ack and csr_rdata
+  // clear at the first edge of a port reset, and the register ends it one edge
+  // after the synchronizer does.
+  logic rst;
+
+  assign rst = !(rst_n_sync && released);
 
   // ACKNOWLEDGE SYNCHRONIZER
   logic ack_seen;
@@ -99,11 +108,26 @@ module iqc_csr_port (
     end
   end
 
-  // ASSERTIONS
-  request_or_acknowledge : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // CHECKS
+  // The checks start at the first reset, because a random start state can hold rst low before it.
+  // They start one edge after the first edge that takes the reset, because disable iff sees the
+  // values after an edge and the checks those before it.
+`ifndef SYNTHESIS
+  logic reset_taken = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_taken <= 1'b1;
+    end
+    reset_seen <= reset_taken;
+  end
+
+  request_or_acknowledge : assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     !(core_req && csr_ack));
 
-  acknowledge_after_request : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  acknowledge_after_request : assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     $rose(csr_ack) |-> $past(core_req));
+`endif
 
 endmodule

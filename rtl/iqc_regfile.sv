@@ -27,12 +27,13 @@ module iqc_regfile
 
   // PACKET
   input  logic                 packet_start,
+  input  logic                 packet_ltf_start,
   input  logic                 packet_abort,
   output logic                 all_done,
 
   // CHAIN STATUS FROM COLUMN 0
   input  logic [CHAINS-1:0]    status_done,
-  input  logic [CHAINS-1:0]    status_no_tone,
+  input  logic [CHAINS-1:0]    status_no_estimate, // no tone used, or gain out of range
   input  logic [CHAINS-1:0]    peak_any,
   input  logic [STF_TONES-1:0] mask               // column 0's avoid_mask register
 );
@@ -48,53 +49,46 @@ module iqc_regfile
   // registers back west and chain 0's input register.
   localparam int ACK_WAIT = 2 * COLUMNS + 1;
 
+  // New peak results reach the register file from the last column when the
+  // accepted LTF mark has passed the column's command register, the chain's
+  // input and peak registers, the column's status register and the status
+  // registers of the columns west of it.
+  localparam int PEAK_DELAY = COLUMNS + 3;
+
   // REQUEST SYNCHRONIZER
+  // The synchronizer and the acknowledge stay out of the core reset. An
+  // acknowledge that rose before a reset then stays high until the port has
+  // withdrawn the request, so that the request is never taken again. Both
+  // settle from the port's reset state, in which core_req is low.
   logic req_seen;
 
   iqc_sync u_req_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (core_req),
     .q   (req_seen)
   );
 
-  // SETTLE TIME
-  // After a core reset no request is taken for 63 cycles. The port withdraws a
-  // request within three reg_clk cycles of its acknowledge, so a request that
-  // it caught before the reset is never performed twice, and the read data
-  // that it is capturing do not change under it.
-  logic [5:0] settle_count;
-  logic       ready;
-
-  assign ready = &settle_count;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      settle_count <= '0;
-    end else if (!ready) begin
-      settle_count <= settle_count + 6'd1;
-    end
-  end
-
   // HANDSHAKE
+  // A reset only stops new requests. The acknowledge rises last at the edge
+  // before the reset and falls only once the synchronized request is low.
   logic       take;
   logic       busy;
   logic       access;
   logic [3:0] ack_wait;
 
-  assign take = req_seen && ready && !busy;
+  assign take = req_seen && !core_ack && !busy && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       access <= 1'b0;
       ack_wait <= '0;
-      core_ack <= 1'b0;
     end else begin
       access <= take;
       if (take) begin
         busy <= 1'b1;
-      end else if (core_ack && !req_seen) begin
+      end else if (core_ack) begin
         busy <= 1'b0;
       end
       if (access) begin
@@ -102,11 +96,14 @@ module iqc_regfile
       end else if (ack_wait != '0) begin
         ack_wait <= ack_wait - 4'd1;
       end
-      if (ack_wait == 4'd1) begin
-        core_ack <= 1'b1;
-      end else if (!req_seen) begin
-        core_ack <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && ack_wait == 4'd1) begin
+      core_ack <= 1'b1;
+    end else if (!req_seen) begin
+      core_ack <= 1'b0;
     end
   end
 
@@ -136,6 +133,7 @@ module iqc_regfile
   logic       write_access;
   logic       write_control;
   logic       write_det_threshold;
+  (* keep *)
   logic       status_read_clear;
 
   assign group = addr[7:4];
@@ -145,7 +143,8 @@ module iqc_regfile
   assign write_control = write_access && addr == 8'h01;
   assign write_det_threshold = write_access && addr == 8'h02;
 
-  // The single read strobe that clears every sticky STATUS flag.
+  // The single read strobe that clears every sticky STATUS flag. It is kept
+  // by name, so that a later flag can be joined to it with spare gates.
   assign status_read_clear = read_access && addr == 8'h03;
 
   // REGISTER BUS
@@ -193,22 +192,44 @@ module iqc_regfile
   // STATUS FLAGS
   // A flag that is set in the cycle of the clearing read stays set.
   logic [CHAINS-1:0] done;
-  logic [CHAINS-1:0] no_tone;
+  logic [CHAINS-1:0] no_estimate;
   logic              timing_error;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       done <= '0;
-      no_tone <= '0;
+      no_estimate <= '0;
       timing_error <= 1'b0;
     end else begin
       done <= (done & ~{CHAINS{packet_start}}) | status_done;
-      no_tone <= (no_tone & ~{CHAINS{status_read_clear}}) | status_no_tone;
+      no_estimate <= (no_estimate & ~{CHAINS{status_read_clear}}) | status_no_estimate;
       timing_error <= (timing_error && !status_read_clear) || packet_abort;
     end
   end
 
   assign all_done = &done;
+
+  // PEAK RESULTS
+  // peak_update is high in the one cycle in which the peak_any of every chain
+  // from an accepted LTF mark is at this unit's input, and loads the STATUS
+  // field. An abort or a restart commits no map and sends no strobe.
+  logic [PEAK_DELAY-2:0] peak_delay;
+  logic                  peak_update;
+  logic [CHAINS-1:0]     peak_status;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      peak_delay <= '0;
+      peak_update <= 1'b0;
+      peak_status <= '0;
+    end else begin
+      peak_delay <= {peak_delay[PEAK_DELAY-3:0], packet_ltf_start};
+      peak_update <= peak_delay[PEAK_DELAY-2];
+      if (peak_update) begin
+        peak_status <= peak_any;
+      end
+    end
+  end
 
   // SHADOW
   // This shadow serves the mask, and each column has one for its own peak
@@ -245,7 +266,7 @@ module iqc_regfile
   logic [31:0] status_word;
   logic [31:0] read_word;
 
-  assign status_word = {7'd0, timing_error, no_tone, peak_any, done};
+  assign status_word = {7'd0, timing_error, no_estimate, peak_status, done};
 
   always_comb begin
     case (addr)
@@ -284,14 +305,33 @@ module iqc_regfile
     end
   end
 
-  // ASSERTIONS
-  acknowledge_after_access : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // CHECKS
+  // The checks start at the first reset, because a random start state can hold rst low before it.
+  // They start one edge after the first edge that takes the reset, because disable iff sees the
+  // values after an edge and the checks those before it.
+`ifndef SYNTHESIS
+  logic reset_taken = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_taken <= 1'b1;
+    end
+    reset_seen <= reset_taken;
+  end
+
+  acknowledge_after_access : assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     $rose(core_ack) |-> $past(access, ACK_WAIT + 1));
 
-  one_access_per_request : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  one_access_per_request : assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     access |-> !core_ack);
 
-  return_while_waiting : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  return_while_waiting : assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     read_valid |-> ack_wait != '0);
+
+  // A change of peak_any outside the strobe's delay would be lost to STATUS.
+  peak_any_before_update : assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
+    $changed(peak_any) |-> |{peak_delay, peak_update});
+`endif
 
 endmodule

@@ -33,10 +33,11 @@ module iqc_top
   localparam int COLUMNS = CHAINS / 2;
 
   // CORE RESET
-  // Stage k of the west release delay rises at edge k + 2, counting from the
-  // first edge at which core_rst_n is sampled high, and the sequencer and
-  // register file leave reset with stage 5 at edge 8. The columns take the
-  // release from the synchronizer through their own spine registers.
+  // The synchronizer output goes only to flops: the west release delay and
+  // column 0's spine register. Stage k of the delay rises at edge k + 2,
+  // counting from the first edge at which core_rst_n is sampled high. The last
+  // stage also falls at the first edge of a reset, so the sequencer and the
+  // register file are in reset from the second edge of a reset up to edge 7.
   localparam int RELEASE_STAGES = 6;
 
   logic                      core_rst_n_sync;
@@ -51,21 +52,17 @@ module iqc_top
   );
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n_sync) begin
-      release_delay <= '0;
-    end else begin
-      release_delay <= {release_delay[RELEASE_STAGES-2:0], 1'b1};
-    end
+    release_delay[RELEASE_STAGES-2:0] <= {release_delay[RELEASE_STAGES-3:0], core_rst_n_sync};
+    release_delay[RELEASE_STAGES-1] <= core_rst_n_sync && release_delay[RELEASE_STAGES-2];
   end
 
-  assign core_rst = !(core_rst_n_sync && release_delay[RELEASE_STAGES-1]);
+  assign core_rst = !release_delay[RELEASE_STAGES-1];
 
   // REGISTER PORT RESET
   // One register after the synchronizer, so that the port leaves reset at the
-  // third edge after reg_rst_n is sampled high.
+  // third edge after reg_rst_n is sampled high. The port combines the two.
   logic reg_rst_n_sync;
   logic reg_release;
-  logic reg_rst;
 
   iqc_reset_sync u_reg_reset_sync (
     .clk       (reg_clk),
@@ -77,8 +74,6 @@ module iqc_top
   always_ff @(posedge reg_clk) begin
     reg_release <= reg_rst_n_sync;
   end
-
-  assign reg_rst = !(reg_rst_n_sync && reg_release);
 
   // SEQUENCER
   logic estimate_enable;
@@ -114,7 +109,7 @@ module iqc_top
   logic [COLUMNS:0][31:0]               read_data;
   logic [COLUMNS:0][STF_TONES-1:0]      column_mask;
   logic [COLUMNS:0][CHAINS-1:0]         status_done;
-  logic [COLUMNS:0][CHAINS-1:0]         status_no_tone;
+  logic [COLUMNS:0][CHAINS-1:0]         status_no_estimate;
   logic [COLUMNS:0][CHAINS-1:0]         status_peak_any;
 
   assign spine_release[0] = core_rst_n_sync;
@@ -123,7 +118,7 @@ module iqc_top
   assign read_data[COLUMNS] = '0;
   assign column_mask[COLUMNS] = '0;
   assign status_done[COLUMNS] = '0;
-  assign status_no_tone[COLUMNS] = '0;
+  assign status_no_estimate[COLUMNS] = '0;
   assign status_peak_any[COLUMNS] = '0;
 
   // REGISTER FILE
@@ -135,35 +130,37 @@ module iqc_top
   logic [31:0] core_rdata;
 
   iqc_regfile u_regfile (
-    .clk             (core_clk),
-    .rst             (core_rst),
-    .scan_en         (scan_en),
-    .core_req        (core_req),
-    .held_write      (held_write),
-    .held_addr       (held_addr),
-    .held_wdata      (held_wdata),
-    .core_ack        (core_ack),
-    .core_rdata      (core_rdata),
-    .bus_write       (bus_write[0]),
-    .bus_read        (bus_read[0]),
-    .bus_addr        (bus_addr[0]),
-    .bus_wdata       (bus_wdata[0]),
-    .read_valid      (read_valid[0]),
-    .read_data       (read_data[0]),
-    .estimate_enable (estimate_enable),
-    .packet_start    (packet_start),
-    .packet_abort    (packet_abort),
-    .all_done        (all_done),
-    .status_done     (status_done[0]),
-    .status_no_tone  (status_no_tone[0]),
-    .peak_any        (status_peak_any[0]),
-    .mask            (column_mask[0])
+    .clk                (core_clk),
+    .rst                (core_rst),
+    .scan_en            (scan_en),
+    .core_req           (core_req),
+    .held_write         (held_write),
+    .held_addr          (held_addr),
+    .held_wdata         (held_wdata),
+    .core_ack           (core_ack),
+    .core_rdata         (core_rdata),
+    .bus_write          (bus_write[0]),
+    .bus_read           (bus_read[0]),
+    .bus_addr           (bus_addr[0]),
+    .bus_wdata          (bus_wdata[0]),
+    .read_valid         (read_valid[0]),
+    .read_data          (read_data[0]),
+    .estimate_enable    (estimate_enable),
+    .packet_start       (packet_start),
+    .packet_ltf_start   (packet_ltf_start),
+    .packet_abort       (packet_abort),
+    .all_done           (all_done),
+    .status_done        (status_done[0]),
+    .status_no_estimate (status_no_estimate[0]),
+    .peak_any           (status_peak_any[0]),
+    .mask               (column_mask[0])
   );
 
   // REGISTER PORT
   iqc_csr_port u_csr_port (
     .clk        (reg_clk),
-    .rst        (reg_rst),
+    .rst_n_sync (reg_rst_n_sync),
+    .released   (reg_release),
     .scan_en    (scan_en),
     .csr_req    (csr_req),
     .csr_write  (csr_write),
@@ -187,6 +184,7 @@ module iqc_top
   logic [CHAINS-1:0][6:0]           chain_tones;
   logic [CHAINS-1:0]                chain_done;
   logic [CHAINS-1:0]                chain_no_tone;
+  logic [CHAINS-1:0]                chain_gain_range;
 
   logic [COLUMNS-1:0]               column_rst;
   logic [COLUMNS-1:0]               column_unit_release;
@@ -236,10 +234,10 @@ module iqc_top
       .mask_in            (column_mask[col+1]),
       .avoid_mask         (column_mask[col]),
       .done_in            (status_done[col+1]),
-      .no_tone_in         (status_no_tone[col+1]),
+      .no_estimate_in     (status_no_estimate[col+1]),
       .peak_any_in        (status_peak_any[col+1]),
       .done_out           (status_done[col]),
-      .no_tone_out        (status_no_tone[col]),
+      .no_estimate_out    (status_no_estimate[col]),
       .peak_any_out       (status_peak_any[col]),
       .peak_map           ({chain_peak_map[col+COLUMNS], chain_peak_map[col]}),
       .peak_any           ({chain_peak_any[col+COLUMNS], chain_peak_any[col]}),
@@ -247,6 +245,7 @@ module iqc_top
       .status_tones       ({chain_tones[col+COLUMNS], chain_tones[col]}),
       .status_done        ({chain_done[col+COLUMNS], chain_done[col]}),
       .status_no_tone     ({chain_no_tone[col+COLUMNS], chain_no_tone[col]}),
+      .status_gain_range  ({chain_gain_range[col+COLUMNS], chain_gain_range[col]}),
       .cfg_det_threshold  (column_det_threshold[col]),
       .cfg_override_value (column_override_value[col]),
       .cfg_override_en    (column_override_en[col])
@@ -296,6 +295,7 @@ module iqc_top
     .status_tones       (chain_tones[0]),
     .status_done        (chain_done[0]),
     .status_no_tone     (chain_no_tone[0]),
+    .status_gain_range  (chain_gain_range[0]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (scan_in[3:0]),
@@ -322,6 +322,7 @@ module iqc_top
     .status_tones       (chain_tones[1]),
     .status_done        (chain_done[1]),
     .status_no_tone     (chain_no_tone[1]),
+    .status_gain_range  (chain_gain_range[1]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (scan_in[7:4]),
@@ -348,6 +349,7 @@ module iqc_top
     .status_tones       (chain_tones[2]),
     .status_done        (chain_done[2]),
     .status_no_tone     (chain_no_tone[2]),
+    .status_gain_range  (chain_gain_range[2]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (scan_in[11:8]),
@@ -374,6 +376,7 @@ module iqc_top
     .status_tones       (chain_tones[3]),
     .status_done        (chain_done[3]),
     .status_no_tone     (chain_no_tone[3]),
+    .status_gain_range  (chain_gain_range[3]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (scan_in[15:12]),
@@ -400,6 +403,7 @@ module iqc_top
     .status_tones       (chain_tones[4]),
     .status_done        (chain_done[4]),
     .status_no_tone     (chain_no_tone[4]),
+    .status_gain_range  (chain_gain_range[4]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (chain_scan_out[0]),
@@ -426,6 +430,7 @@ module iqc_top
     .status_tones       (chain_tones[5]),
     .status_done        (chain_done[5]),
     .status_no_tone     (chain_no_tone[5]),
+    .status_gain_range  (chain_gain_range[5]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (chain_scan_out[1]),
@@ -452,6 +457,7 @@ module iqc_top
     .status_tones       (chain_tones[6]),
     .status_done        (chain_done[6]),
     .status_no_tone     (chain_no_tone[6]),
+    .status_gain_range  (chain_gain_range[6]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (chain_scan_out[2]),
@@ -478,6 +484,7 @@ module iqc_top
     .status_tones       (chain_tones[7]),
     .status_done        (chain_done[7]),
     .status_no_tone     (chain_no_tone[7]),
+    .status_gain_range  (chain_gain_range[7]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .scan_in            (chain_scan_out[3]),

@@ -49,10 +49,10 @@ module iqc_top_column
 
   // STATUS, WESTWARD
   input  logic [CHAINS-1:0]         done_in,
-  input  logic [CHAINS-1:0]         no_tone_in,
+  input  logic [CHAINS-1:0]         no_estimate_in,
   input  logic [CHAINS-1:0]         peak_any_in,
   output logic [CHAINS-1:0]         done_out,
-  output logic [CHAINS-1:0]         no_tone_out,
+  output logic [CHAINS-1:0]         no_estimate_out,
   output logic [CHAINS-1:0]         peak_any_out,
 
   // CHAINS, SOUTH THEN NORTH
@@ -62,6 +62,7 @@ module iqc_top_column
   input  logic [1:0][6:0]           status_tones,
   input  logic [1:0]                status_done,
   input  logic [1:0]                status_no_tone,
+  input  logic [1:0]                status_gain_range,
   output logic [31:0]               cfg_det_threshold,
   output logic [1:0][31:0]          cfg_override_value,
   output logic [1:0]                cfg_override_en
@@ -221,6 +222,23 @@ module iqc_top_column
     assign cfg_override_en[side] = enable_register;
   end
 
+  // GAIN RANGE
+  // TONES(c) bit 8 tells whether the chain's last packet ended with its
+  // estimate refused for the gain range. Every status_done loads it.
+  logic [1:0] gain_range;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gain_range <= '0;
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        if (status_done[side]) begin
+          gain_range[side] <= status_gain_range[side];
+        end
+      end
+    end
+  end
+
   // READBACK
   logic read_capture;
 
@@ -241,6 +259,7 @@ module iqc_top_column
     .peak_map        (peak_map),
     .status_estimate (status_estimate),
     .status_tones    (status_tones),
+    .gain_range      (gain_range),
     .override_value  (cfg_override_value),
     .override_en     (cfg_override_en)
   );
@@ -299,10 +318,13 @@ module iqc_top_column
   end
 
   // STATUS
-  // Done and no-tone strobes and peak_any run west, one column a cycle. Bits
-  // of chains west of this column stay 0 and need no register.
+  // Done and no-estimate strobes and peak_any run west, one column a cycle.
+  // A chain has no estimate when it used no tone or refused its estimate for
+  // the gain range. Bits of chains west of this column stay 0 and need no
+  // register.
   for (genvar chain = 0; chain < CHAINS; chain++) begin : gen_status
     localparam int HOME = chain % COLUMNS;
+    localparam int SIDE = chain / COLUMNS;
 
     if (HOME == COLUMN) begin : gen_own
       logic [2:0] flags;
@@ -311,11 +333,11 @@ module iqc_top_column
         if (rst) begin
           flags <= '0;
         end else begin
-          flags <= {status_done[chain / COLUMNS], status_no_tone[chain / COLUMNS], peak_any[chain / COLUMNS]};
+          flags <= {status_done[SIDE], status_no_tone[SIDE] || status_gain_range[SIDE], peak_any[SIDE]};
         end
       end
 
-      assign {done_out[chain], no_tone_out[chain], peak_any_out[chain]} = flags;
+      assign {done_out[chain], no_estimate_out[chain], peak_any_out[chain]} = flags;
     end else if (HOME > COLUMN) begin : gen_passed
       logic [2:0] flags;
 
@@ -323,18 +345,33 @@ module iqc_top_column
         if (rst) begin
           flags <= '0;
         end else begin
-          flags <= {done_in[chain], no_tone_in[chain], peak_any_in[chain]};
+          flags <= {done_in[chain], no_estimate_in[chain], peak_any_in[chain]};
         end
       end
 
-      assign {done_out[chain], no_tone_out[chain], peak_any_out[chain]} = flags;
+      assign {done_out[chain], no_estimate_out[chain], peak_any_out[chain]} = flags;
     end else begin : gen_west
-      assign {done_out[chain], no_tone_out[chain], peak_any_out[chain]} = 3'b000;
+      assign {done_out[chain], no_estimate_out[chain], peak_any_out[chain]} = 3'b000;
     end
   end
 
-  // ASSERTIONS
-  one_bus_strobe : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // CHECKS
+  // The checks start at the first reset, because a random start state can hold rst low before it.
+  // They start one edge after the first edge that takes the reset, because disable iff sees the
+  // values after an edge and the checks those before it.
+`ifndef SYNTHESIS
+  logic reset_taken = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_taken <= 1'b1;
+    end
+    reset_seen <= reset_taken;
+  end
+
+  one_bus_strobe : assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     !(bus_write && bus_read));
+`endif
 
 endmodule

@@ -18,6 +18,7 @@ module iqc_top_readback
   input  logic [1:0][STF_TONES-1:0] peak_map,
   input  logic [1:0][31:0]          status_estimate,
   input  logic [1:0][6:0]           status_tones,
+  input  logic [1:0]                gain_range,         // TONES bit 8
   input  logic [1:0][31:0]          override_value,
   input  logic [1:0]                override_en
 );
@@ -119,7 +120,7 @@ module iqc_top_readback
     local_word |= {32{select[ESTIMATE]}} & status_estimate[side];
     local_word |= {32{select[OVERRIDE]}} & override_value[side];
     local_word |= {32{select[OVERRIDE_EN]}} & {31'd0, override_en[side]};
-    local_word |= {32{select[TONES]}} & {25'd0, status_tones[side]};
+    local_word |= {32{select[TONES]}} & {23'd0, gain_range[side], 1'b0, status_tones[side]};
     local_word |= {32{select[PEAK0]}} & peak_map[side][31:0];
     local_word |= {32{select[PEAK1]}} & peak_map[side][63:32];
     local_word |= {32{select[PEAK2]}} & peak_map[side][95:64];
@@ -151,8 +152,23 @@ module iqc_top_readback
     end
   end
 
-  // ASSERTIONS
-  one_source : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // CHECKS
+  // The checks start at the first reset, because a random start state can hold rst low before it.
+  // They start one edge after the first edge that takes the reset, because disable iff sees the
+  // values after an edge and the checks those before it.
+`ifndef SYNTHESIS
+  logic reset_taken = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_taken <= 1'b1;
+    end
+    reset_seen <= reset_taken;
+  end
+
+  one_source : assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     capture |-> $onehot0(select));
+`endif
 
 endmodule

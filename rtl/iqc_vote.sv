@@ -44,7 +44,21 @@ module iqc_vote
     end
   end
 
-  // ASSERTIONS
+  // CHECKS
+  // The checks start at the first reset, because a random start state can hold rst low before it.
+  // They start one edge after the first edge that takes the reset, because disable iff sees the
+  // values after an edge and the checks those before it.
+`ifndef SYNTHESIS
+  logic reset_taken = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_taken <= 1'b1;
+    end
+    reset_seen <= reset_taken;
+  end
+
   function automatic logic mirrored(input logic [STF_TONES-1:0] tones);
     for (int tone = 0; tone < STF_TONES / 2; tone++) begin
       if (tones[tone] != tones[STF_TONES - 1 - tone]) begin
@@ -54,7 +68,8 @@ module iqc_vote
     return 1'b1;
   endfunction
 
-  mask_mirrored : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  mask_mirrored : assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     mirrored(mask));
+`endif
 
 endmodule

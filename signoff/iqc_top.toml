@@ -49,6 +49,12 @@ modes = ["func"]
 reason = "asynchronous assertion, release synchronized in each domain"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan mode bypasses both reset synchronizers, so the ports drive the resets directly while the chains shift"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_csr_port.core_req"]
 reason = "four-phase request into the core domain"

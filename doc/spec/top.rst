@@ -47,7 +47,8 @@ port and the reset synchronizers.
    * - ``u_regfile``
      - ``iqc_regfile``
      - ``core_clk``
-     - global registers, sticky flags, mask shadow, core side of the handshake
+     - global registers, sticky flags, peak results strobe, mask shadow, core
+       side of the handshake
    * - ``u_csr_port``
      - ``iqc_csr_port``
      - ``reg_clk``
@@ -57,10 +58,11 @@ port and the reset synchronizers.
      - ``core_clk``
      - output register of chain c's corrected samples
 
-A synthesis of the top with the partitions left out gives 10,754 cells, 3,526
-of them registers. The first top had 2,763 registers. The copies of the peak
-maps at the vote are gone, and in their place every column has its own count,
-mask copy, configuration copies, shadow and bus registers.
+The top's synthesis, by the recipe of its make file with the partition as a
+library cell, gives 11,614 cells at this RTL, 3,543 of them registers. The
+first top had 2,763 registers. The copies of the peak maps at the vote are
+gone, and in their place every column has its own count, mask copy,
+configuration copies, shadow and bus registers.
 
 Sample path
 -----------
@@ -204,7 +206,7 @@ end.
      - west
      - 33
      - column 3, register file
-   * - DONE and no-tone strobes, ``peak_any``
+   * - DONE and no-estimate strobes, ``peak_any``
      - west
      - 3 for each chain of the column and of the columns east of it
      - columns, register file
@@ -217,8 +219,8 @@ A column's own registers are these:
   registers of its chains, all written from the register bus;
 - the mask copy at its chains' ``avoid_mask`` ports (the east end's mask
   register in column 3);
-- the vote count, the status registers and the readback of
-  ``iqc_top_readback``;
+- the vote count, the status registers, the gain-range flags of its chains
+  (TONES bit 8) and the readback of ``iqc_top_readback``;
 - the spine register of the reset release, the padding behind it and the
   chains' ``core_rst_n`` register.
 
@@ -315,12 +317,18 @@ first ``core_clk`` edge after ``core_req`` rises.
 The acknowledge is a count of nine cycles after the access, so it does not
 depend on the address.
 
-After every core reset the register file takes no request for 63 cycles. The
-port withdraws a request within three ``reg_clk`` cycles of its acknowledge
-rising. The settle time therefore covers every request that was
-acknowledged before the reset, so that no such request is performed twice and
-the core read data do not change while the port captures them. A request that
-was pending through the reset is performed once the settle time is over.
+The request synchronizer ``u_req_sync`` and ``core_ack`` have no reset. A core
+reset only stops the register file from taking a request, and an acknowledge
+that has risen stays high until the synchronized request falls, also through
+a reset. A request that the core acknowledged before the reset is therefore
+never taken again, and the core read data stay as they are while the port
+captures them. ``core_ack`` can rise at the last edge before the register file
+is in reset (edge A in the section on resets) and not after it. A request that
+is not acknowledged by then is taken again at edge 8 after the release, with
+every register it may have written already reset. All three flops settle from
+the port's reset state: with ``core_req`` low the synchronizer is low after two
+``core_clk`` edges and ``core_ack`` after three, which the least port reset of
+four ``reg_clk`` cycles covers as long as ``core_clk`` runs.
 
 The core read data register has no reset and loads only during a read, at the
 access and when the read data come back from the columns.
@@ -351,8 +359,10 @@ at which the strobe from the east arrives. A column that does not hold the
 address adds zero. The register file ORs column 0's word into the global word
 it loaded at the access.
 
-- ESTIMATE(c), TONES(c) and PEAK(c) are read from the chain's output
-  registers.
+- ESTIMATE(c), TONES(c) bits [6:0] and PEAK(c) are read from the chain's
+  output registers. TONES(c) bit 8 comes from the column's gain-range flag,
+  which every ``status_done`` of the chain loads with its
+  ``status_gain_range``.
 - OVERRIDE(c) and OVERRIDE_EN(c) are read from the column's registers.
 - CONTROL keeps bit 0 and bits [7:4], and other bits read 0. OVERRIDE_EN(c)
   keeps bit 0.
@@ -373,10 +383,10 @@ STATUS flags
      - the chain's ``status_done``
      - a packet start, one edge after the sequencer registers it
    * - [15:8] peak_any
-     - the chain's ``peak_any``
-     - live value
-   * - [23:16] no-tone
-     - the chain's ``status_no_tone``
+     - loaded from the chains' ``peak_any`` by ``peak_update``
+     - the same load
+   * - [23:16] no estimate
+     - the chain's ``status_no_tone`` or ``status_gain_range``
      - ``status_read_clear``
    * - [24] timing-mark error
      - a packet abort, one edge after the sequencer registers it
@@ -384,13 +394,103 @@ STATUS flags
 
 The chains' strobes and ``peak_any`` reach the register file through one
 register a column, so a chain of column c sets its flag c + 2 edges after its
-strobe. A DONE strobe cannot meet a packet start, because the sequencer starts
-no packet until every DONE bit is set.
+strobe. The column ORs a chain's ``status_no_tone`` and ``status_gain_range``
+into one no-estimate strobe before its status register, so the spine carries
+three bits a chain as before. A DONE strobe cannot meet a packet start, because
+the sequencer starts no packet until every DONE bit is set.
 
 ``status_read_clear`` is the single net that is high in the access cycle of a
-STATUS read. The read data take the flags before the clear, and a flag that is
-set in the same cycle stays set. The sticky any-peak flag of B0 is meant to
-use this net, bit 25 and one spare flop.
+STATUS read, and it keeps its name in the netlist. The read data take the flags
+before the clear. Every clear-on-read flag is set in preference to being
+cleared: a flag that is set in the cycle of the clearing read stays set and is
+read by the next STATUS read.
+
+Peak results strobe
+~~~~~~~~~~~~~~~~~~~
+
+``u_regfile.peak_update`` is high for one cycle when the new peak results of an
+accepted packet have reached the register file, and it loads the STATUS
+peak_any field from the register file's ``peak_any`` input. It is the last of
+seven registers that delay the sequencer's accepted LTF decision, one for each
+register between that decision and the register file on the path of the last
+column's ``peak_any``. An aborted or restarted packet sends no
+``seq_ltf_start``, so no chain commits a map, ``peak_any`` stays as it is and no
+strobe comes. With k the edge at which the sequencer registers the accepted LTF
+mark:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - k
+     - sequencer register takes the decision, ``peak_delay[0]`` follows at k + 1
+   * - k + 2
+     - the chains take ``seq_ltf_start``
+   * - k + 3
+     - the chains' ``peak_map`` and ``peak_any`` registers load
+   * - k + 4
+     - every column's status register takes its chains' ``peak_any``
+   * - k + 4 + c
+     - column c's values are at the register file's input
+   * - k + 7
+     - ``peak_update`` rises, with the last column's values at the input
+   * - k + 8
+     - the STATUS field loads, ``peak_update`` falls
+
+The register file asserts in simulation that its ``peak_any`` input changes
+only while the decision is on its way through these registers, so a change of
+the chain's commit latency shows up in every bench run.
+
+The sticky any-peak flag of B0 at STATUS[25] ("a chain's peak_any was set
+since the last read") takes one spare flop and eight spare gates::
+
+    peak_seen <= !rst && ((peak_update && |peak_any) || (peak_seen && !status_read_clear))
+
+where ``peak_any`` is the register file's 8-bit input, the value that the
+STATUS field loads at the same edge, and ``rst`` is the register file's reset.
+The set term wins over the clear. Set from ``peak_any`` alone, the flag would
+set itself again after every read for as long as ``peak_any`` stays high. The
+read data register takes the flag at the access of a STATUS read, where bit 25
+of its present input is 0, so the flag is ORed into that bit's input. In
+spare cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - cell
+     - inputs
+   * - any_low
+     - OR4x1
+     - ``peak_any[3:0]``
+   * - any_high
+     - OR4x1
+     - ``peak_any[7:4]``
+   * - any
+     - OR2x2
+     - any_low, any_high
+   * - keep_n
+     - INVx1
+     - ``status_read_clear``
+   * - next_n
+     - AOI22x1
+     - ``peak_update`` with any, ``peak_seen`` with keep_n
+   * - the flop's D
+     - OR2x2
+     - next_n, ``rst``
+   * - ``peak_seen``
+     - SDFHx1
+     - stores the complement, so its QN is the flag
+   * - read
+     - AND2x2
+     - ``status_read_clear``, ``peak_seen``
+   * - bit 25 of the read data input
+     - OR2x2
+     - read, the present input of ``core_rdata[25]``
+
+The two OR4x1 and three OR2x2 come from different spare groups, because each
+group holds one cell of a kind.
 
 Shadow
 ~~~~~~
@@ -472,11 +572,12 @@ Core domain
 ~~~~~~~~~~~
 
 ``core_rst_n`` goes to the west synchronizer ``u_core_reset_sync`` and to one
-synchronizer in each column. The release is timed from the west synchronizer
-alone. It passes a delay of six registers for the sequencer and the register
-file, and the spine registers for the columns. Each column pads its own path
-so that every unit leaves reset at the same edge. Counting from edge 0, the
-first edge at which ``core_rst_n`` is sampled high:
+synchronizer in each column, and to nothing else. The release is timed from the
+west synchronizer alone. It passes ``release_delay``, six registers whose last
+one resets the sequencer and the register file, and the spine registers for the
+columns. Each column pads its own path so that every unit leaves reset at the
+same edge. Counting from edge 0, the first edge at which ``core_rst_n`` is
+sampled high:
 
 .. list-table::
    :header-rows: 1
@@ -493,8 +594,8 @@ first edge at which ``core_rst_n`` is sampled high:
    * - 6
      - the chains sample ``core_rst_n`` high (chain edge 0)
    * - 7
-     - the columns' reset registers, the output registers' copies and the
-       west release stage 5 let go
+     - the columns' reset registers, the output registers' copies and
+       ``release_delay[5]`` let go
    * - 8
      - every top unit sees its reset low: the top input register takes its
        first sample and the sequencer its first mark
@@ -504,10 +605,19 @@ first edge at which ``core_rst_n`` is sampled high:
 The column synchronizers only assert. They release by edge 2, long before the
 padded release, so they never decide the release edge.
 
+The west synchronizer's output goes only to the D inputs of
+``release_delay[0]``, of ``release_delay[5]`` and of column 0's spine
+register, so the reset fans out from registers. ``release_delay[0]`` to ``[4]``
+only shift the release. ``release_delay[5]`` also takes the synchronizer's
+output, so that it falls at the first edge of a reset. A column synchronizer
+drives only the reset of its output registers, and the port synchronizer only
+``reg_release`` and the port's reset.
+
 Let A be the first edge at which ``core_rst_n`` is sampled low.
 
-- The sequencer and the register file are in reset from A, through the west
-  synchronizer.
+- The sequencer and the register file are in reset from A + 1, through
+  ``release_delay[5]``, which the west synchronizer clears at A. ``core_ack``
+  can still rise at A.
 - The output registers are in reset from A, through their column's
   synchronizer, so ``corrected_valid`` is low from the first cycle of a reset
   and ``corrected_data`` clears at once.
@@ -519,16 +629,32 @@ Let A be the first edge at which ``core_rst_n`` is sampled low.
   by then. A read in flight may still add its word to the core read data, but
   that read was not acknowledged, and the register file loads the read data
   again when it performs the request after the reset.
+- The request synchronizer and ``core_ack`` stay out of the reset, as the
+  section on the register file describes.
 
 Register port
 ~~~~~~~~~~~~~
 
-``reg_rst_n`` goes through ``u_reg_reset_sync`` and one more register. The port
+``reg_rst_n`` goes through ``u_reg_reset_sync`` and one more register,
+``reg_release``. The port combines the two, so its reset is asserted from the
+first edge of a port reset and ends one edge after the synchronizer's. The port
 sees its reset low at edge 3, counting from the first edge at which
-``reg_rst_n`` is sampled high, and takes a request that is high at that edge.
-A port reset lowers ``core_req``, ``csr_ack`` and ``csr_rdata``. The core side
+``reg_rst_n`` is sampled high, and takes a request that is high at that edge. A
+port reset lowers ``core_req``, ``csr_ack`` and ``csr_rdata``. The core side
 finishes an access that it has started and drops its acknowledge when it sees
 ``core_req`` low.
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+In the functional mode the raw resets reach only the asynchronous pins of the
+six synchronizers. Synthesis builds the west synchronizer's scan-mode
+multiplexer with a consensus term that still takes ``core_rst_n`` as an input,
+although the output does not depend on it with ``scan_mode`` at 0, so the
+crossing check also lists the three registers that this multiplexer drives as
+reached by ``core_rst_n``. On a synthesis of this RTL the check passes the
+reset scheme. In the shift mode ``scan_mode`` hands both reset pins straight
+to the logic, and the configuration lists that as a crossing of its own.
 
 Scan
 ----
@@ -576,16 +702,32 @@ whose registers have a reset includes the reset in its enable.
    * - core read data
      - read access, read data back from the columns
 
+Checks in the RTL
+-----------------
+
+Each top module asserts its own invariants in simulation: one bus strobe at a
+time, one source of the read multiplexer, a mirrored mask, exclusive commands
+and a bounded sample count, an acknowledge only at its fixed distance from an
+access, no second access while the acknowledge is high, read data returning
+only while the acknowledge is awaited, ``peak_any`` changing only before
+``peak_update``, and on the port side no request and acknowledge at once. The
+checks of a module start one edge after the first edge that takes its reset,
+because a random start state can hold ``rst`` low before any reset and
+``disable iff`` sees the values after an edge. The flags for this are outside
+synthesis, and the top's netlist is the same with and without them.
+
 Unit bench
 ----------
 
 ``tests/unit/top_units_tb.sv`` runs ``iqc_top`` with a stand-in for
 ``iqc_chain`` that releases its reset as the chain does, has the chain's
 five-edge sample latency, logs the commands it takes and drives peak maps and
-results from the bench. The clocks run at 892 ps and 10 ns, and for one phase
+results from the bench. Its ``peak_any`` is committed as in the chain, one edge
+after its input register takes ``seq_ltf_start``, while its map follows the
+bench at once for the vote tests. The clocks run at 892 ps and 10 ns, and for one phase
 ``core_clk`` runs at 30 ns. A checker follows every sample through the path,
 with the reset windows. ``make -C tests/unit top_units`` builds the bench in
-about 30 seconds and runs it in about 7.
+about 35 seconds and runs it in about 8.
 
 - Mark rules: LTF at every j at the port cadence, 13 wrong positions, no mark,
   marks after a timeout, an LTF mark while idle, restarts (also on sample
@@ -603,10 +745,22 @@ about 30 seconds and runs it in about 7.
   turn.
 - Clear on read, with a no-tone flag and the error flag set in the access
   cycle of the clearing read.
+- Peak results: ``peak_update`` once for an accepted packet, seven edges after
+  the sequencer's decision and in the cycle in which the last column's
+  ``peak_any`` arrives, none for an aborted packet, one for a restarted packet,
+  the STATUS field after each and after a core reset, and a model of the B0
+  flag that is cleared by its read while ``peak_any`` stays high.
+- Gain range: no-estimate flags from ``status_gain_range`` alone and together
+  with ``status_no_tone``, TONES bit 8 set, kept through reads, cleared by a
+  done without the strobe and by a core reset, for each chain on its own.
 - Core reset: a request during the reset, a write during the reset, a read
-  whose acknowledge the port caught before the reset, resets at 32 points after
-  the core acknowledge for reads and writes, and a request in the first cycle
-  after the reset ends.
+  whose acknowledge the port caught before the reset, resets at 32 points
+  after the core acknowledge for reads of CONTROL and writes of OVERRIDE_EN
+  (each performed once, reads with the old data and writes lost), a reset of
+  200 cycles right after the acknowledge of an OVERRIDE_EN write, resets at 12
+  points after the access (performed again after the reset unless the
+  acknowledge rose first, which it does at the last three), and a request in
+  the first cycle after the reset ends.
 - Port reset during a write at six points and while ``csr_ack`` is high, a
   request held through the reset, and a packet that runs on across the port
   resets.
@@ -630,10 +784,19 @@ about 30 seconds and runs it in about 7.
      - 5 edges
    * - mask copies of columns 0 to 3 after a map of column 0 changes
      - 8, 7, 6 and 5 edges
+   * - access of a request pending through a core reset, and its
+       ``core_ack``
+     - registered at edges 8 and 18 after the release
    * - checks
-     - 911 passed
+     - 1,021 passed
 
-The bench was seen to fail on each of these changed copies of the RTL:
+The bench was seen to fail on each of these changed copies of the present
+RTL: ``core_ack`` in the core reset, the request synchronizer in the core
+reset, ``peak_update`` one edge early (by the register file's assertion) and
+one edge late, ``peak_update`` also on an abort, the no-estimate flag without
+the gain range, TONES bit 8 loaded without ``status_done``, and
+``release_delay[5]`` one stage early. It failed on these changed copies of the
+RTL before the reset rework:
 
 - sequencer: LTF window one sample off, timeout one sample early, marks taken
   without a valid sample, enable ignored, restart refused, ignore window
@@ -646,8 +809,8 @@ The bench was seen to fail on each of these changed copies of the RTL:
 - register file and columns: acknowledge one cycle early (seen only by the
   latency figure), read data from the columns dropped, the DET_THRESHOLD copy
   on the wrong address, a column's status register dropping the chains east of
-  it, no settle time, DONE never cleared, same-cycle set lost for either sticky
-  flag;
+  it, no settle time (which the reset rework removed), DONE never cleared,
+  same-cycle set lost for either sticky flag;
 - shadows: tag ignored, a column's shadow loaded from the wrong chain, mask
   reads leaving the columns' tags alone;
 - port and outputs: no wait for a falling acknowledge, port reset without a

@@ -28,6 +28,7 @@ package top_units_bench;
   logic [6:0]  tones_value[CHAINS];
   logic        done_value[CHAINS];
   logic        no_tone_value[CHAINS];
+  logic        gain_range_value[CHAINS];
 
 endpackage
 
@@ -52,6 +53,7 @@ module iqc_chain (
   output logic [6:0]  status_tones,
   output logic        status_done,
   output logic        status_no_tone,
+  output logic        status_gain_range,
   input  logic        scan_en,
   input  logic        scan_mode,
   input  logic [3:0]  scan_in,
@@ -168,12 +170,23 @@ module iqc_chain (
 
   // RESULTS
   // The bench updates these values on clock edges, so they act as registers.
+  // peak_any is committed as in the chain, one edge after the input register
+  // takes seq_ltf_start, while the map follows the bench at once for the vote
+  // tests.
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      peak_any <= 1'b0;
+    end else if (ltf_mark) begin
+      peak_any <= peak_any_value[index];
+    end
+  end
+
   assign peak_map = rst ? '0 : peak_value[index];
-  assign peak_any = !rst && peak_any_value[index];
   assign status_estimate = rst ? '0 : estimate_value[index];
   assign status_tones = rst ? '0 : tones_value[index];
   assign status_done = !rst && done_value[index];
   assign status_no_tone = !rst && no_tone_value[index];
+  assign status_gain_range = !rst && gain_range_value[index];
 
   // SCAN
   // One flop a chain, so that the joining at the top can be traced.
@@ -278,6 +291,7 @@ module top_units_tb;
   bit         stray_ltf = 1'b0;
   logic [7:0] done_request = '0;
   logic [7:0] no_tone_request = '0;
+  logic [7:0] gain_range_request = '0;
 
   always @(posedge core_clk) begin
     logic [7:0] done_now;
@@ -308,9 +322,11 @@ module top_units_tb;
     for (int c = 0; c < CHAINS; c++) begin
       done_value[c] <= done_now[c];
       no_tone_value[c] <= no_tone_request[c];
+      gain_range_value[c] <= gain_range_request[c];
     end
     done_request = '0;
     no_tone_request = '0;
+    gain_range_request = '0;
   end
 
   task automatic wait_samples(input longint id);
@@ -740,8 +756,6 @@ module top_units_tb;
   task automatic vote_tests();
     logic [95:0] mask;
     logic [31:0] word;
-    logic [31:0] status;
-    logic [7:0]  any;
     bit          peaks_ok;
 
     for (int threshold = 0; threshold <= 8; threshold++) begin
@@ -763,11 +777,6 @@ module top_units_tb;
         end
       end
       check(peaks_ok, $sformatf("PEAK words at threshold %0d", threshold));
-      read_register(STATUS, status);
-      for (int c = 0; c < CHAINS; c++) begin
-        any[c] = |maps[c];
-      end
-      check(status[15:8] == any, $sformatf("peak_any in STATUS at threshold %0d", threshold));
     end
 
     // mirrors at the ends and the middle of the tone list
@@ -937,7 +946,7 @@ module top_units_tb;
   end
 
   always @(posedge core_clk) begin
-    if (dut.u_regfile.status_read_clear && dut.u_regfile.status_no_tone[4]) begin
+    if (dut.u_regfile.status_read_clear && dut.u_regfile.status_no_estimate[4]) begin
       no_tone_with_clear = 1'b1;
     end
   end
@@ -966,7 +975,7 @@ module top_units_tb;
     read_register(STATUS, status);
     check(!inject_no_tone && no_tone_with_clear, "no-tone flag injected in the read cycle");
     check(status[23:16] == 8'h01, "read returns the flags before the clear");
-    check(dut.u_regfile.no_tone == 8'h10, "flag set in the read cycle stays set");
+    check(dut.u_regfile.no_estimate == 8'h10, "flag set in the read cycle stays set");
     read_register(STATUS, status);
     check(status[23:16] == 8'h10, "flag set in the read cycle is read next time");
     read_register(STATUS, status);
@@ -993,6 +1002,167 @@ module top_units_tb;
     read_register(STATUS, status);
     check(status[24] == 1'b0, "error cleared by its read");
     detect_at.delete();
+  endtask
+
+  // PEAK RESULTS
+  // peak_update must come in the cycle in which the last column's peak_any
+  // reaches the register file. The model of B0's STATUS[25] is set by the
+  // strobe and any new peak_any, and cleared by a STATUS read, set winning.
+  int          peak_updates = 0;
+  longint      peak_update_edge = 0;
+  longint      ltf_decision_edge = 0;
+  logic [7:0]  peak_at_update = '0;
+  logic [7:0]  peak_before_update = '0;
+  logic [7:0]  peak_input_before = '0;
+  logic        b0_flag = 1'b0;
+  logic        b0_read = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (dut.packet_ltf_start) begin
+      ltf_decision_edge = core_edge;
+    end
+    if (dut.u_regfile.peak_update) begin
+      peak_updates++;
+      peak_update_edge = core_edge;
+      peak_at_update = dut.u_regfile.peak_any;
+      peak_before_update = peak_input_before;
+    end
+    if (dut.u_regfile.status_read_clear) begin
+      b0_read = b0_flag;
+    end
+    b0_flag <= !dut.core_rst && ((dut.u_regfile.peak_update && |dut.u_regfile.peak_any)
+                                 || (b0_flag && !dut.u_regfile.status_read_clear));
+    peak_input_before = dut.u_regfile.peak_any;
+  end
+
+  task automatic set_peak_any(input logic [7:0] any);
+    for (int c = 0; c < CHAINS; c++) begin
+      peak_any_value[c] = any[c];
+    end
+  endtask
+
+  function automatic logic [7:0] chains_peak_any();
+    return {dut.u_chain7.peak_any, dut.u_chain6.peak_any, dut.u_chain5.peak_any, dut.u_chain4.peak_any,
+            dut.u_chain3.peak_any, dut.u_chain2.peak_any, dut.u_chain1.peak_any, dut.u_chain0.peak_any};
+  endfunction
+
+  task automatic peak_update_tests();
+    logic [31:0] status;
+    expected_t   expected[$];
+    int          updates;
+
+    read_register(STATUS, status);
+    check(status[15:8] == 8'h00 && !b0_flag, "no peak_any and no B0 flag before the first packet");
+
+    // a packet commits new results and the strobe marks their arrival
+    set_peak_any(8'h89);
+    updates = peak_updates;
+    expected = '{command(CMD_STF, 0), command(CMD_LTF, 1152)};
+    run_marks("packet with peaks", 2, 1160, '{0}, '{1152}, expected, 1'b0);
+    check(peak_updates - updates == 1, $sformatf("one peak_update for an accepted packet, seen %0d",
+                                                 peak_updates - updates));
+    check(peak_update_edge - ltf_decision_edge == 7,
+          $sformatf("peak_update 7 edges after the LTF decision, took %0d", peak_update_edge - ltf_decision_edge));
+    check(peak_at_update == 8'h89 && peak_before_update == 8'h01,
+          $sformatf("peak_any of columns 0 to 2 before the strobe and of column 3 with it: %02h then %02h",
+                    peak_before_update, peak_at_update));
+    check(b0_read, "B0 flag set by the packet, at the first STATUS read after it");
+    read_register(STATUS, status);
+    check(status[15:8] == 8'h89, $sformatf("STATUS peak_any after the packet, read %02h", status[15:8]));
+    check(!b0_read, "B0 flag cleared by its read while peak_any stays high");
+
+    // an aborted packet changes neither the chains' peak_any nor STATUS, and sends no strobe
+    set_peak_any(8'h42);
+    updates = peak_updates;
+    expected = '{command(CMD_STF, 0), command(CMD_ABORT, 1100)};
+    run_marks("aborted packet with peaks", 2, 1600, '{0}, '{1100, 1536}, expected, 1'b1);
+    check(peak_updates == updates, "no peak_update for an aborted packet");
+    check(chains_peak_any() == 8'h89, "aborted packet leaves the chains' peak_any");
+    read_register(STATUS, status);
+    check(status[15:8] == 8'h89 && !b0_read, "aborted packet leaves STATUS peak_any and the B0 flag");
+
+    // a restart commits only once, with the results of the packet that is accepted
+    set_peak_any(8'h00);
+    updates = peak_updates;
+    expected = '{command(CMD_STF, 0), command(CMD_STF, 200), command(CMD_LTF, 1224)};
+    run_marks("restarted packet without peaks", 2, 1230, '{0, 200}, '{1224}, expected, 1'b0);
+    check(peak_updates - updates == 1 && peak_at_update == 8'h00, "one peak_update for a restarted packet");
+    read_register(STATUS, status);
+    check(status[15:8] == 8'h00 && !b0_read, "packet without peaks: peak_any clear and no B0 flag");
+
+    // a core reset clears the field
+    set_peak_any(8'h10);
+    expected = '{command(CMD_STF, 0), command(CMD_LTF, 1024)};
+    run_marks("packet with a peak in chain 4", 2, 1030, '{0}, '{1024}, expected, 1'b0);
+    check(b0_read, "B0 flag set by a peak in chain 4");
+    read_register(STATUS, status);
+    check(status[15:8] == 8'h10, "peak_any of chain 4");
+    set_peak_any(8'h00);
+    core_reset(6);
+    wait_core(20);
+    read_register(STATUS, status);
+    check(status[15:8] == 8'h00 && !b0_read, "core reset clears STATUS peak_any");
+  endtask
+
+  // GAIN RANGE
+  task automatic gain_range_tests();
+    logic [31:0] status;
+    logic [31:0] word;
+    bit          ok;
+
+    read_register(STATUS, status);
+
+    // a refused estimate sets the no-estimate flag and TONES bit 8
+    for (int c = 0; c < CHAINS; c++) begin
+      tones_value[c] = 7'(20 + c);
+    end
+    @(negedge core_clk);
+    done_request = 8'h24;
+    gain_range_request = 8'h24;
+    wait_core(8);
+    read_register(STATUS, status);
+    check(status[23:16] == 8'h24, $sformatf("no-estimate flags from the gain range, read %02h", status[23:16]));
+    ok = 1'b1;
+    for (int c = 0; c < CHAINS; c++) begin
+      read_register(chain_address(c, 3), word);
+      ok = ok && word == ((c == 2 || c == 5) ? 32'h100 : 32'h0) + 32'(20 + c);
+    end
+    check(ok, "TONES bit 8 of chains 2 and 5 only");
+    read_register(STATUS, status);
+    check(status[23:16] == 8'h00, "no-estimate flags cleared by the read");
+    expect_register(chain_address(5, 3), 32'h100 + 32'd25, "TONES bit 8 is not cleared by a read");
+
+    // a done without the strobe clears bit 8 of its own chain only
+    @(negedge core_clk);
+    done_request = 8'h04;
+    wait_core(8);
+    expect_register(chain_address(2, 3), 32'd22, "TONES bit 8 cleared by a done without the strobe");
+    expect_register(chain_address(5, 3), 32'h100 + 32'd25, "TONES bit 8 of the other chain kept");
+
+    // no tone and gain range together, and a no-tone strobe alone leaves bit 8
+    @(negedge core_clk);
+    done_request = 8'h88;
+    no_tone_request = 8'h88;
+    gain_range_request = 8'h08;
+    wait_core(8);
+    read_register(STATUS, status);
+    check(status[23:16] == 8'h88, $sformatf("no-estimate flags from both strobes, read %02h", status[23:16]));
+    expect_register(chain_address(3, 3), 32'h100 + 32'd23, "TONES bit 8 with both strobes");
+    expect_register(chain_address(7, 3), 32'd27, "TONES bit 8 clear with a no-tone strobe alone");
+
+    // a core reset clears bit 8
+    core_reset(6);
+    wait_core(20);
+    ok = 1'b1;
+    for (int c = 0; c < CHAINS; c++) begin
+      read_register(chain_address(c, 3), word);
+      ok = ok && word == 32'(20 + c);
+    end
+    check(ok, "core reset clears TONES bit 8");
+    for (int c = 0; c < CHAINS; c++) begin
+      tones_value[c] = '0;
+    end
+    read_register(STATUS, status);
   endtask
 
   // REGISTER MAP
@@ -1217,12 +1387,27 @@ module top_units_tb;
     end
   end
 
+  // First edges after a release at which the access and the core acknowledge are seen high.
+  longint pending_access_edge = 0;
+  longint pending_ack_edge = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.u_regfile.access && pending_access_edge <= core_release_edge) begin
+      pending_access_edge = core_edge;
+    end
+    if (dut.core_ack && pending_ack_edge <= core_release_edge) begin
+      pending_ack_edge = core_edge;
+    end
+  end
+
   task automatic core_reset_tests();
     logic [31:0] word;
     bit          early;
     int          offsets[$];
     int          read_ok;
     int          write_ok;
+    int          acked_before;
+    bit          acked;
     int          first;
     longint      ack_edge;
 
@@ -1247,6 +1432,9 @@ module top_units_tb;
     join
     check(!early, "no acknowledge while the core is in reset");
     check(word == 32'h21, $sformatf("request during the reset reads the reset value, read %h", word));
+    check(pending_access_edge == core_release_edge + 9 && pending_ack_edge == core_release_edge + 19,
+          $sformatf("pending request: access seen at edge %0d and core acknowledge at edge %0d after the release",
+                    pending_access_edge - core_release_edge, pending_ack_edge - core_release_edge));
 
     // a write during the reset applies after it
     core_reset_assert();
@@ -1276,7 +1464,7 @@ module top_units_tb;
     check(accesses - first == 1, "request acknowledged before the reset is not performed again");
     expect_register(CONTROL, 32'h21, "CONTROL after the reset");
 
-    // reset at every point after the core acknowledge
+    // reset at every point after the core acknowledge: never performed again
     read_ok = 0;
     write_ok = 0;
     for (int delay = 0; delay < 32; delay++) begin
@@ -1293,7 +1481,7 @@ module top_units_tb;
         end
       join
       wait_core(100);
-      if ((word == 32'h51 && accesses - first == 1) || (word == 32'h21 && accesses - first == 2)) begin
+      if (word == 32'h51 && accesses - first == 1) begin
         read_ok++;
       end else begin
         $display("  read crossing a reset %0d cycles after the acknowledge: %h after %0d accesses", delay, word,
@@ -1301,7 +1489,7 @@ module top_units_tb;
       end
       first = accesses;
       fork
-        write_register(chain_address(0, 1), 32'hc0de_0000 + delay);
+        write_register(chain_address(0, 2), 32'h1);
         begin
           @(posedge dut.core_ack);
           repeat (delay) @(posedge core_clk);
@@ -1311,16 +1499,90 @@ module top_units_tb;
         end
       join
       wait_core(100);
-      read_register(chain_address(0, 1), word);
-      if ((word == 32'h0 && accesses - first == 2) || (word == 32'hc0de_0000 + delay && accesses - first == 3)) begin
+      read_register(chain_address(0, 2), word);
+      if (word == 32'h0 && accesses - first == 2) begin
         write_ok++;
       end else begin
         $display("  write crossing a reset %0d cycles after the acknowledge: %h after %0d accesses", delay, word,
                  accesses - first);
       end
     end
-    check(read_ok == 32, "reads crossing a core reset return old data or reset values");
-    check(write_ok == 32, "writes crossing a core reset apply after it or are lost");
+    check(read_ok == 32, "reads acknowledged before a core reset return the old data and are not performed again");
+    check(write_ok == 32, "writes acknowledged before a core reset are lost to it and not performed again");
+
+    // a long reset right after the acknowledge, which the port sees only during the reset
+    first = accesses;
+    fork
+      write_register(chain_address(5, 2), 32'h1);
+      begin
+        @(posedge dut.core_ack);
+        core_reset_assert();
+        wait_core(200);
+        core_reset_release();
+      end
+    join
+    check(accesses - first == 1, "write acknowledged at the start of a long reset completes without a second access");
+    while (core_edge < core_release_edge + 100) begin
+      @(posedge core_clk);
+    end
+    expect_register(chain_address(5, 2), 32'h0, "OVERRIDE_EN acknowledged before a long reset stays reset");
+
+    // reset during the access: performed after the reset unless the acknowledge rose first
+    read_ok = 0;
+    write_ok = 0;
+    acked_before = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      write_register(CONTROL, 32'h51);
+      first = accesses;
+      fork
+        read_register(CONTROL, word);
+        begin
+          @(posedge dut.u_regfile.access);
+          repeat (delay) @(posedge core_clk);
+          core_reset_assert();
+          @(posedge dut.core_rst);
+          #1;
+          acked = dut.core_ack;
+          wait_core(5);
+          core_reset_release();
+        end
+      join
+      wait_core(100);
+      acked_before += int'(acked);
+      if (acked ? (word == 32'h51 && accesses - first == 1) : (word == 32'h21 && accesses - first == 2)) begin
+        read_ok++;
+      end else begin
+        $display("  read with a reset %0d cycles after the access, acknowledged %0b: %h after %0d accesses", delay,
+                 acked, word, accesses - first);
+      end
+      first = accesses;
+      fork
+        write_register(chain_address(0, 1), 32'hc0de_0000 + delay);
+        begin
+          @(posedge dut.u_regfile.access);
+          repeat (delay) @(posedge core_clk);
+          core_reset_assert();
+          @(posedge dut.core_rst);
+          #1;
+          acked = dut.core_ack;
+          wait_core(5);
+          core_reset_release();
+        end
+      join
+      wait_core(100);
+      read_register(chain_address(0, 1), word);
+      if (acked ? (word == 32'h0 && accesses - first == 2) : (word == 32'hc0de_0000 + delay && accesses - first == 3))
+      begin
+        write_ok++;
+      end else begin
+        $display("  write with a reset %0d cycles after the access, acknowledged %0b: %h after %0d accesses", delay,
+                 acked, word, accesses - first);
+      end
+    end
+    check(read_ok == 12 && write_ok == 12, "requests cut by a core reset before the acknowledge are performed after it");
+    check(acked_before == 3, $sformatf("acknowledge before the reset at the last 3 of 12 points, seen at %0d",
+                                       acked_before));
+    write_register(chain_address(0, 1), 32'h0);
 
     // a request in the first reg_clk cycle after the reset ends
     core_reset_assert();
@@ -1541,6 +1803,7 @@ module top_units_tb;
       tones_value[c] = '0;
       done_value[c] = 1'b0;
       no_tone_value[c] = 1'b0;
+      gain_range_value[c] = 1'b0;
       reset_release_edge[c] = -1;
     end
     reset_from.push_back(0);
@@ -1568,6 +1831,8 @@ module top_units_tb;
     ignore_window_test();
     disable_test();
     clear_on_read_tests();
+    peak_update_tests();
+    gain_range_tests();
     core_reset_tests();
     reg_reset_tests();
     release_tests();
