@@ -5,6 +5,7 @@
     "rtl/iqc_averager.sv",
     "rtl/iqc_chain.sv",
     "rtl/iqc_chain_ctrl.sv",
+    "rtl/iqc_check_start.sv",
     "rtl/iqc_clock_gate.sv",
     "rtl/iqc_compensator.sv",
     "rtl/iqc_csr_port.sv",

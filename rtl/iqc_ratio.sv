@@ -593,19 +593,14 @@ module iqc_ratio #(
   end
 
   // CHECKS
-  // The checks start at the edge after the first reset, because a random start state can hold rst
-  // low before it. A concurrent check reads its disable after the edge, so reset_seen trails the
-  // reset edge by one cycle.
 `ifndef SYNTHESIS
-  logic reset_edge = 1'b0;
-  logic reset_seen = 1'b0;
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (rst === 1'b1) begin
-      reset_edge <= 1'b1;
-    end
-    reset_seen <= reset_edge;
-  end
+  iqc_check_start u_check_start (
+    .clk        (clk),
+    .rst        (rst),
+    .reset_seen (reset_seen)
+  );
 
   always_ff @(posedge clk) begin
     if (reset_seen && rst === 1'b0 && clear === 1'b0) begin

@@ -153,19 +153,14 @@ module iqc_top_readback
   end
 
   // CHECKS
-  // The checks start at the first reset, because a random start state can hold rst low before it.
-  // They start one edge after the first edge that takes the reset, because disable iff sees the
-  // values after an edge and the checks those before it.
 `ifndef SYNTHESIS
-  logic reset_taken = 1'b0;
-  logic reset_seen = 1'b0;
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (rst === 1'b1) begin
-      reset_taken <= 1'b1;
-    end
-    reset_seen <= reset_taken;
-  end
+  iqc_check_start u_check_start (
+    .clk        (clk),
+    .rst        (rst),
+    .reset_seen (reset_seen)
+  );
 
   one_source : assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0)
     capture |-> $onehot0(select));
