@@ -82,7 +82,7 @@ checks-selftest: xprop-selftest
 # line counts them.
 CI_DIR := $(BUILD)/ci
 CI_TOP_EARLY ?= $(BUILD)/iqc_top/synth/iqc_top.v
-CI_STEPS := ci-signoff-chain ci-signoff-top ci-units ci-model ci-xprop ci-place ci-floorplan \
+CI_STEPS := ci-signoff-chain ci-signoff-top ci-units ci-probes ci-model ci-xprop ci-place ci-floorplan \
 	ci-equivalence ci-early-chain ci-early-top
 
 .PHONY: ci $(CI_STEPS)
@@ -106,6 +106,10 @@ ci-signoff-top:
 
 ci-units:
 	$(MAKE) -C tests/unit all
+
+# The bench's runs that read nets inside the top, which the sign-off's build leaves out.
+ci-probes:
+	$(MAKE) -f tests/bench.mk bench-probes BENCH_BUILD=$(CI_DIR)/bench
 
 ci-model:
 	python3 model/test_model.py

@@ -64,7 +64,11 @@
       "+test=override",
       "+test=jammer",
       "+test=marks",
-      "+test=deepfade"
+      "+test=deepfade",
+      "+test=offset",
+      "+test=peaks",
+      "+test=access",
+      "+test=weak"
     ],
     "instance": "dut.u_chain0"
   },

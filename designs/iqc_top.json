@@ -77,7 +77,11 @@
       "+test=override",
       "+test=jammer",
       "+test=marks",
-      "+test=deepfade"
+      "+test=deepfade",
+      "+test=offset",
+      "+test=peaks",
+      "+test=access",
+      "+test=weak"
     ]
   },
   "spec": "doc/spec.rst",

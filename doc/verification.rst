@@ -11,6 +11,13 @@ default). ``reg_clk`` runs at 10 ns with a phase unrelated to ``core_clk``. A
 run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and a non-zero exit, and a
 watchdog ends a run that hangs.
 
+A second build of the same bench, the probe build, also watches a few nets
+inside the top that the specification names (``u_regfile.peak_update``,
+``status_read_clear``, ``peak_any`` and ``core_ack``). The sign-off command
+builds the bench without them, because its benches stay outside ``dut`` and a
+netlist need not keep these names, so the runs that use them are listed in
+``tests/bench.mk`` and not in the design description.
+
 How the bench checks
 --------------------
 
@@ -61,8 +68,10 @@ stream runs:
   against the record, and the record's mask against the bench's own vote of its
   peak maps
 - after the last LTF sample: STATUS is polled until DONE is 0xff, which must
-  happen within the deadline, then the no-tone flags, ESTIMATE and TONES of
-  every chain
+  happen within the deadline, then the no-estimate flags, ESTIMATE and TONES
+  of every chain. A chain whose record has its gain-window flag must keep
+  ESTIMATE, TONES bits [6:0] and its coefficient, and read 1 in TONES bit 8
+  and in its no-estimate flag, and every other chain reads 0 in both
 - after an abort: the error flag, DONE still 0, and ESTIMATE, TONES and the peak
   maps unchanged as far as time allows before the next packet
 
@@ -159,12 +168,63 @@ seconds of the Verilator build, measured with other jobs on the machine.
        against the A0 estimate of the model
      - L3
      - 1.6
+   * - ``+test=offset``
+     - all of ``tests/cases/offset``: no offset, 156.25 kHz (seven chains
+       refuse their estimate for the gain range, chain 6 does not), +20 and
+       -20 kHz, and -230 kHz (all eight refuse). A refusing chain keeps
+       ESTIMATE, TONES bits [6:0] and the coefficient in effect, reads 1 in
+       TONES bit 8 and in its no-estimate flag, and every corrected sample is
+       checked with the kept coefficient
+     - R1
+     - 5.6
+   * - ``+test=peaks``
+     - a jammed packet of ``tests/cases/jammer``, two STATUS reads after it
+       with no packet between them, then a false detect mark on a CW jammer
+       alone at STF tone 20 with no LTF mark, which aborts at sample 1,536:
+       the error flag is set and STATUS peak_any, the mask, every PEAK(c),
+       ESTIMATE(c), TONES(c) and the coefficient in effect stay. With the
+       probes, ``peak_update`` comes once, at edge k + 8 of the accepted LTF
+       mark with the new ``peak_any`` at the register file, none comes for the
+       aborted packet, and the B0 flag of the top's section, modelled from
+       the strobe and ``status_read_clear``, reads 1 then 0
+     - R3, R4
+     - 1.3
+   * - ``+test=access``
+     - core resets swept over a request in steps of two ``core_clk`` cycles
+       from C1 to C49 after the edge R0 that takes it: 25 reads of
+       DET_THRESHOLD and OVERRIDE(5) holding other values, 10 STATUS reads
+       with the error flag set before the reset and again after it, and 25
+       writes of OVERRIDE_EN(2). A request that the core acknowledged by the
+       reset's first edge A must return the data from before the reset and
+       not be performed again (the write is lost, the later error flag stays),
+       and one cut off before must return the reset value or apply after the
+       reset. Then four writes whose ``csr_ack`` was up before the reset with
+       ``csr_req`` held into it, and 13 reads and writes raised from 24
+       cycles before to 24 after the end of a core reset. With the probes,
+       the acknowledge edge C13 is checked against ``u_regfile.core_ack``
+     - R2
+     - 1.5
+   * - ``+test=weak``
+     - ``tests/cases/weak``, one packet over multipath channels at -30 to
+       -45 dBFS. The largest channel magnitude of chains 3 to 6 lies between
+       32 and 63 LSB, reached only by Q parts on chains 3, 4 and 6 and only by
+       I parts on chain 5, and on chains 5 and 6 tone 95 stays below 32. The
+       gain sums of chains 5 to 7 are small enough for their last bit to
+       reach the normalized gain
+     -
+     - 1.3
 
 The requirements' sample latency (8 cycles), the coefficient deadline (4,480
 cycles) and the stream rate are checked in every run that streams, and the
 workload run reports them as figures. The resets run covers the requirement
 to test each reset alone, in mid-traffic, with an access in the first cycle
-after it ends.
+after it ends, and the access run times core resets against the acknowledge.
+
+The access run predicts the core's edges from the top's section of the
+specification and not from the RTL. The port takes a request at the first
+``reg_clk`` edge with ``csr_req`` high (R0), C1 is the next ``core_clk``
+edge, and the core acknowledges at C13. A reset asserted after C(n) is first
+sampled at A = C(n + 1), so the core has acknowledged by A from n = 12 on.
 
 Figures
 -------
@@ -209,15 +269,26 @@ Decisions where the documents are silent
   mark.
 - ``scan_out`` is not checked, because scan stitching changes it in the
   netlists.
+- The weak run lies below the level range of the specification, where the
+  rejection is not promised but the estimate must still equal the model's bit
+  for bit.
 
 Running
 -------
 
-``make -f tests/bench.mk bench`` builds the bench in Verilator (about seven
-minutes) and runs every run of the design description, printing each run's
-last line and time. It fails when a run lacks ``BENCH PASS``.
-``make -f tools/sim.mk bench-four-state`` runs the same bench in the four-state
+``make -f tests/bench.mk bench`` builds the bench in Verilator (about 80
+seconds with four jobs) and runs every run of the design description, printing
+each run's last line and time. It fails when a run lacks ``BENCH PASS``.
+``make -f tests/bench.mk bench-probes`` builds the probe build beside it and
+runs ``+test=peaks +probes`` and ``+test=access +probes``. A run given
+``+probes`` fails in a bench built without them. ``make -f tools/sim.mk
+bench-four-state`` runs the bench of the design description in the four-state
 simulator.
+
+Every run has a process of its own, and one process performs every register
+access for the others. Verilator otherwise inlined every run and every access
+into one function of about 130,000 lines, which took over 20 minutes to
+compile with other jobs on the machine.
 
 Each check was seen to fail. On the real RTL, the DET_THRESHOLD reset value
 before it was changed to 0x400, and a bench fault that cut the LTF of the
@@ -230,6 +301,27 @@ data by one request, a flag cleared in the cycle after the read that captured
 it, a mask that ignores a threshold write, and a detect mark taken during an
 estimate.
 
+The offset, peaks and access runs were seen to fail on changed copies of the
+RTL of commit b46c634, built outside the repository with the change selected
+at run time, and on the RTL before it:
+
+- the RTL before the gain window and the reset rework (commit ba813e7): the
+  offset run on every chain of the 156.25 kHz packet, and the access run on
+  the reads that returned the reset value, the STATUS reads performed again
+  after the reset and the writes of OVERRIDE_EN(2) applied again, from C13 on;
+- ``core_ack`` cleared by the core reset: the access run, and with the probes
+  its acknowledge edge, while the resets and registers runs pass;
+- ``peak_update`` also on an abort: the peaks run with the probes only,
+  because the STATUS field then loads the unchanged ``peak_any``;
+- ``peak_update`` one edge late, and never: the register file's assertion,
+  and with the RTL assertions off the peaks run, the late one with the
+  probes only;
+- the chain committing its pending map on an abort: the register file's
+  assertion, and with the assertions off the peaks run on the mask and the
+  peak maps (the marks run passes, as its aborted packets have no peaks);
+- TONES bit 8 never set, a refused estimate written, and the no-estimate flag
+  without the gain range: the offset run.
+
 Results
 -------
 
@@ -241,19 +333,31 @@ Results
      - four-state
    * - workload
      - pass, cycles_per_sample 7.000, latency_cycles 7, coef_cycles 3,899
-     - bench passes, RTL assertions fail at power-up
-   * - resets, registers, override, jammer, marks, deepfade
      - pass
-     - bench passes, RTL assertions fail at power-up
+   * - resets, registers, override, jammer, marks, deepfade, offset, peaks,
+       access
+     - pass
+     - pass
+   * - peaks and access with the probes
+     - pass
+     - not run
+   * - weak
+     - fails, ``tests/cases/weak`` is not in the repository yet; passes on a
+       copy of the case written by the model into a scratch folder
+     - fails, as in Verilator
 
 Every estimate of every packet equals the model's. The comparison was at
 first allowed 2 LSB per component, and a mutant that flips the last bit of a
 product in the estimator's multiply-accumulate survived it, so the estimate is
-now compared bit for bit. Together the Verilator runs take 32 seconds. In the four-state
-runs, assertions in the averager, the chain controller, the ratio estimator,
-the reciprocal and the top column fail on the first five ``core_clk`` edges,
-while the reset has not yet reached them, and the simulator then exits with
-an error although the bench passes.
+now compared bit for bit. The rows are of ``make -f tests/bench.mk bench``,
+``bench-probes`` and ``make -f tools/sim.mk bench-four-state`` on the RTL of
+commit b46c634 with this bench. Together the Verilator runs took 35.9 seconds
+without ``weak`` (1.3 seconds on the scratch case), and the probe runs 2.7
+seconds, with other jobs on the machine. A second pass under more load took
+41.1 seconds, above the 40 seconds that the sign-off command asks of all runs
+together. The RTL assertions
+that used to fire in the four-state runs at power-up now wait for a first
+reset, and every four-state run exits without error.
 
 Gaps
 ----
@@ -270,3 +374,66 @@ Gaps
   and one peak map.
 - ``scan_en`` and ``scan_mode`` stay 0, so the scan paths and the bypass of the
   reset synchronizers are left to the scan shift check.
+- The strobe, the B0 flag model and the acknowledge edge are checked only in
+  the probe build, which the sign-off command does not run. Without the
+  probes a second ``peak_update`` or one on an abort goes unseen, because
+  the STATUS field then loads the value it already holds.
+- The aborted packets of the marks run have no peaks, so only the peaks run
+  shows a pending map that an abort must not commit, and only it reads the
+  mask after an abort.
+- The STATUS reads of the access run show a request performed again after
+  the reset only when that happens after the new error flag, at about edge 17
+  after the release. A repeat at edges 8 to 16 shows only in the read data.
+
+Mutants
+-------
+
+Of the survivors of the top's draw (run record "Mutants of the top"), we made
+each by hand in a copy of the RTL, in every form that the record's line and
+words allow, with the form selected at run time. On the RTL of the record (commit ba813e7) each
+form ran until a run failed, or on every run where none did, and the 45 forms
+of survivor 16 on deepfade, workload, jammer and weak. The forms of survivors
+0, 5 and 16 and the surviving form of 91 ran again on the RTL of commit
+b46c634, with the same outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - forms made
+     - caught by
+   * - 0, bit 5 of the channel magnitude OR stuck at 0
+     - the OR's output, the fed-back magnitude, the I part, the Q part and
+       the first OR's output (5)
+     - ``weak`` alone, each form
+   * - 16, bit 0 of a partial-product XOR stuck at 1
+     - the output or any input of either XOR of line 23, at each of its nine
+       uses (45), and all uses at once
+     - ``weak``, each form; ``workload`` or ``jammer`` already
+   * - 5, ``if (start)`` in IDLE stuck at 1
+     - the condition
+     - none
+   * - 91, ``gain_previous`` inverted
+     - the output, either data input and the select of its multiplexer on
+       line 213, its reset value, its reads; the constant that clears
+       ``gain_tone`` on that line set to 1
+     - ``deepfade`` already, but the last form: none
+
+Every form of survivor 16 already fails ``workload`` or ``jammer`` at the
+record's commit, so the sign-off's survivor must be a form that we did not
+make. ``weak`` catches all of them as well.
+
+Survivor 5 starts the estimator again after every ``done``, on S and C that
+its phase no longer owns. The chain ignores that run, and the next packet's
+detect mark clears it long before its own RATIO phase, so nothing at the ports
+or in the registers changes. Only power and the estimator's ``busy`` outside
+its phase show it.
+
+Of survivor 91 we found no form on its line that changes ``gain_previous`` and
+passes the deepfade run. The one change on that line that survives every run
+sets ``gain_tone`` instead of clearing it at the last slot. It only keeps a
+lane busy in the first slot of each later gain frame, which delays ``done`` by
+one or two cycles (1,080 against 1,082 cycles from ``start`` on chain 0 of the
+workload's first packet). The specification gives the estimator's time as a
+bound, which it still meets, so no run can see it. The sign-off's own text of
+survivors 16 and 91 should settle which changes they are.

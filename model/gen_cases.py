@@ -133,6 +133,15 @@ def case_offset(rng):
     ]
 
 
+# Levels below the specified -25 dBFS give chains with small channel words and
+# gain sums, whose low bits reach the normalizations.
+def case_weak(rng):
+    plans = chains(rng, level=-36.0, snr=30.0, taps=4)
+    for chain, level in enumerate([-30.0, -33.0, -36.0, -36.0, -38.0, -40.0, -42.0, -45.0]):
+        plans[chain].level_dbfs = level
+    return [PacketPlan(plans, detect_period=2, data_symbols=0, gap=64, name="weak input")]
+
+
 CASES = {
     "short": (case_short, 11),
     "workload": (case_workload, 12),
@@ -140,6 +149,7 @@ CASES = {
     "marks": (case_marks, 14),
     "deepfade": (case_deepfade, 15),
     "offset": (case_offset, 16),
+    "weak": (case_weak, 26),
 }
 
 

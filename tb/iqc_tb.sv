@@ -55,6 +55,7 @@ module iqc_tb;
   int seed = 1;
   real period_ns = 0.8929;
   longint watchdog_cycles = 400000;
+  bit setup_done = 1'b0;
 
   // Every process reads the number of the current edge, because the count only changes in the NBA region.
   longint cycle = 0;
@@ -119,9 +120,10 @@ module iqc_tb;
   logic model_override_en [CHAINS];
   logic [31:0] model_estimate [CHAINS][$];
   logic [6:0] model_tones [CHAINS];
+  logic model_gain_range [CHAINS];
   logic [95:0] model_peak [CHAINS];
   logic [95:0] model_mask = '0;
-  logic [7:0] sticky_no_tone = '0;
+  logic [7:0] sticky_no_estimate = '0;
   logic sticky_error = 1'b0;
 
   // COEFFICIENT IN EFFECT
@@ -140,13 +142,14 @@ module iqc_tb;
     model_control = CONTROL_RESET;
     model_det_threshold = DET_THRESHOLD_RESET;
     model_mask = '0;
-    sticky_no_tone = '0;
+    sticky_no_estimate = '0;
     sticky_error = 1'b0;
     for (int c = 0; c < CHAINS; c++) begin
       model_override[c] = '0;
       model_override_en[c] = 1'b0;
       model_estimate[c] = {32'h0};
       model_tones[c] = '0;
+      model_gain_range[c] = 1'b0;
       model_peak[c] = '0;
       coef_now[c] = {32'h0};
       coef_next[c] = {};
@@ -478,6 +481,44 @@ module iqc_tb;
     last_rdata = csr_rdata;
   end
 
+  // PROBES
+  // Built with IQC_TB_PROBES, the bench also watches nets that the specification names inside the
+  // top. Only the bench's own make file builds it so, because a netlist need not keep these names.
+  bit probes = 1'b0;
+  longint peak_strobes = 0;
+  longint peak_strobe_cycle = -1;
+  logic [7:0] peak_strobe_any = '0;
+  bit b0_flag = 1'b0;
+  bit b0_reads [$];
+  longint core_ack_rise = -1;
+  logic core_ack_before = 1'b0;
+
+`ifdef IQC_TB_PROBES
+  // The B0 flag as the register file's description gives it: set by peak_update with any bit of the
+  // register file's peak_any input, cleared by status_read_clear, the set winning. A STATUS read
+  // returns the flag from before its clear.
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      b0_flag = 1'b0;
+    end else begin
+      if (dut.u_regfile.status_read_clear === 1'b1) begin
+        b0_reads.push_back(b0_flag);
+      end
+      if (dut.u_regfile.peak_update === 1'b1) begin
+        peak_strobes++;
+        peak_strobe_cycle = cycle;
+        peak_strobe_any = dut.u_regfile.peak_any;
+      end
+      b0_flag = (dut.u_regfile.peak_update === 1'b1 && |dut.u_regfile.peak_any)
+        || (b0_flag && dut.u_regfile.status_read_clear !== 1'b1);
+    end
+    if (dut.u_regfile.core_ack === 1'b1 && core_ack_before !== 1'b1) begin
+      core_ack_rise = cycle;
+    end
+    core_ack_before = dut.u_regfile.core_ack;
+  end
+`endif
+
   // REGISTER PORT DRIVER
   // The bench drives every input at a falling edge, because Verilator lets a process that
   // resumes on a rising edge update its outputs before other processes of that edge read them.
@@ -520,8 +561,33 @@ module iqc_tb;
     end
   endtask
 
+  // One process performs every access, so that a call compiles to a handoff and no more.
+  bit access_go = 1'b0;
+  bit access_write = 1'b0;
+  logic [7:0] access_addr = '0;
+  logic [31:0] access_data = '0;
+  logic [31:0] access_rdata = '0;
+
   task automatic csr_access(input bit write, input logic [7:0] addr, input logic [31:0] data,
                             output logic [31:0] rdata);
+    access_write = write;
+    access_addr = addr;
+    access_data = data;
+    access_go = 1'b1;
+    wait (!access_go);
+    rdata = access_rdata;
+  endtask
+
+  initial begin
+    forever begin
+      wait (access_go);
+      csr_handshake(access_write, access_addr, access_data, access_rdata);
+      access_go = 1'b0;
+    end
+  end
+
+  task automatic csr_handshake(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                               output logic [31:0] rdata);
     bit acked;
     csr_raise(write, addr, data);
     csr_wait_ack(acked);
@@ -538,7 +604,7 @@ module iqc_tb;
   task automatic reg_read(input logic [7:0] addr, output logic [31:0] value);
     csr_access(1'b0, addr, 32'h0, value);
     if (addr == ADDR_STATUS) begin
-      sticky_no_tone |= value[STATUS_NO_TONE +: 8];
+      sticky_no_estimate |= value[STATUS_NO_ESTIMATE +: 8];
       sticky_error |= value[STATUS_ERROR];
       if (value[STATUS_RESERVED] !== 1'b0) begin
         fail("STATUS bit 25 read as 1");
@@ -622,6 +688,13 @@ module iqc_tb;
     end
   endtask
 
+  function automatic logic [31:0] tones_model(input int chain);
+    logic [31:0] word;
+    word = 32'(model_tones[chain]);
+    word[TONES_GAIN_RANGE] = model_gain_range[chain];
+    return word;
+  endfunction
+
   function automatic logic [7:0] peak_any_model();
     logic [7:0] any;
     for (int c = 0; c < CHAINS; c++) begin
@@ -649,7 +722,7 @@ module iqc_tb;
       end
       reg_expect(chain_addr(c, ADDR_OVERRIDE), model_override[c], 32'hffffffff, what);
       reg_expect(chain_addr(c, ADDR_OVERRIDE_EN), 32'(model_override_en[c]), 32'hffffffff, what);
-      reg_expect(chain_addr(c, ADDR_TONES), 32'(model_tones[c]), 32'hffffffff, what);
+      reg_expect(chain_addr(c, ADDR_TONES), tones_model(c), 32'hffffffff, what);
       read_map(chain_addr(c, ADDR_PEAK), map);
       if (map !== model_peak[c]) begin
         fail($sformatf("%s: chain %0d peak map %024h, expected %024h", what, c, map, model_peak[c]));
@@ -693,6 +766,31 @@ module iqc_tb;
     return words;
   endfunction
 
+  // A CW jammer alone on every chain, at the bin of one STF tone, so that the STF transform of
+  // any five periods finds a peak there. An amplitude of 8,000 gives a tone power near 24,000.
+  int jammer_bin = -1;
+  longint jammer_sample = 0;
+  localparam real JAMMER_AMPLITUDE = 8000.0;
+
+  function automatic int stf_bin(input int tone);
+    int centre;
+    int m;
+    centre = -224 + 64 * (tone / 12);
+    m = tone % 12 < 6 ? tone % 12 - 6 : tone % 12 - 5;
+    return (centre + 4 * m + 512) % 512;
+  endfunction
+
+  function automatic logic [255:0] jammer_samples();
+    real angle;
+    logic [15:0] i;
+    logic [15:0] q;
+    angle = 2.0 * 3.14159265358979 * real'((longint'(jammer_bin) * jammer_sample) % 512) / 512.0;
+    i = 16'($rtoi($floor(JAMMER_AMPLITUDE * $cos(angle) + 0.5)));
+    q = 16'($rtoi($floor(JAMMER_AMPLITUDE * $sin(angle) + 0.5)));
+    jammer_sample++;
+    return {CHAINS{i, q}};
+  endfunction
+
   task automatic drive_idle();
     rx_valid = '0;
     timing_pkt_detect = 1'b0;
@@ -718,6 +816,8 @@ module iqc_tb;
         if (case_next < case_last) begin
           drive_sample(stim[case_next][255:0], stim[case_next][257:256] | inject_marks, case_next);
           case_next++;
+        end else if (jammer_bin >= 0) begin
+          drive_sample(jammer_samples(), inject_marks, -1);
         end else begin
           drive_sample(random_samples(), inject_marks, -1);
         end
@@ -876,6 +976,10 @@ module iqc_tb;
 
   function automatic bit expect_no_tone(input int record);
     return expect_lines[RECORD_LINES * record + 25][0];
+  endfunction
+
+  function automatic logic [7:0] expect_gain_range(input int record);
+    return expect_lines[RECORD_LINES * record + 25][15:8];
   endfunction
 
   function automatic bit expect_aborted(input int record);
@@ -1058,7 +1162,7 @@ module iqc_tb;
     // coefficient change
     for (int c = 0; c < CHAINS; c++) begin
       candidates = {};
-      if (expect_no_tone(record)) begin
+      if (expect_no_tone(record) || expect_gain_range(record)[c]) begin
         candidates = model_estimate[c];
       end else begin
         value = expect_w(record, c);
@@ -1076,7 +1180,7 @@ module iqc_tb;
 
     // done by the deadline
     wait_cycle(ltf_end + EST_SURE_BUSY);
-    sticky_no_tone = '0;
+    sticky_no_estimate = '0;
     do begin
       reg_read(ADDR_STATUS, value);
     end while (value[STATUS_DONE +: 8] !== 8'hff && cycle < ltf_end + COEF_DEADLINE + 300);
@@ -1084,11 +1188,11 @@ module iqc_tb;
       fail($sformatf("%s: DONE %02h %0d cycles after the last LTF sample", what, value[STATUS_DONE +: 8],
                      cycle - ltf_end));
     end
-    if (sticky_no_tone !== (expect_no_tone(record) ? 8'hff : 8'h00)) begin
-      fail($sformatf("%s: no-tone flags %02h, expected %s", what, sticky_no_tone,
-                     expect_no_tone(record) ? "all" : "none"));
+    if (sticky_no_estimate !== (expect_no_tone(record) ? 8'hff : expect_gain_range(record))) begin
+      fail($sformatf("%s: no-estimate flags %02h, expected %02h", what, sticky_no_estimate,
+                     expect_no_tone(record) ? 8'hff : expect_gain_range(record)));
     end
-    sticky_no_tone = '0;
+    sticky_no_estimate = '0;
 
     // estimates and tones
     deviation = 0;
@@ -1104,18 +1208,22 @@ module iqc_tb;
         if (!model_override_en[c]) begin
           narrow_coefficient(c, value);
         end
-      end else if (expect_no_tone(record)) begin
-        fail($sformatf("%s: chain %0d estimate %08h changed with no tone used, was %s", what, c, value,
+      end else if (expect_no_tone(record) || expect_gain_range(record)[c]) begin
+        fail($sformatf("%s: chain %0d estimate %08h changed with no estimate, was %s", what, c, value,
                        set_text(model_estimate[c])));
       end
       reg_read(chain_addr(c, ADDR_TONES), value);
       model_tones[c] = expect_tones(record, c);
-      if (value !== 32'(model_tones[c])) begin
-        fail($sformatf("%s: chain %0d TONES %0d, expected %0d", what, c, value, model_tones[c]));
+      model_gain_range[c] = expect_gain_range(record)[c];
+      if (value !== tones_model(c)) begin
+        fail($sformatf("%s: chain %0d TONES %08h, expected %08h", what, c, value, tones_model(c)));
       end
     end
 
     note($sformatf("%s: estimates within %0d LSB of the model", what, deviation));
+    if (expect_gain_range(record) != 8'h00) begin
+      note($sformatf("%s: chains %08b refused their estimates for the gain range", what, expect_gain_range(record)));
+    end
 
     // time to the new coefficient
     wait_cycle(ltf_end + COEF_DEADLINE + 16);
@@ -1167,7 +1275,7 @@ module iqc_tb;
         fail($sformatf("%s: chain %0d estimate %08h after the abort, was %s", what, c, value,
                        set_text(model_estimate[c])));
       end
-      reg_expect(chain_addr(c, ADDR_TONES), 32'(model_tones[c]), 32'hffffffff, what);
+      reg_expect(chain_addr(c, ADDR_TONES), tones_model(c), 32'hffffffff, what);
       read_map(chain_addr(c, ADDR_PEAK), map);
       if (map !== model_peak[c]) begin
         fail($sformatf("%s: chain %0d peak map %024h after the abort, was %024h", what, c, map, model_peak[c]));
@@ -1813,6 +1921,352 @@ module iqc_tb;
     return record;
   endfunction
 
+  // REGISTER ACCESS ACROSS A CORE RESET
+  // Edges are counted from R0, the reg_clk edge at which the port takes the request: C1 is the first
+  // core_clk edge after it, and the core acknowledge rises at C13. A core reset asserted after edge
+  // C(offset) is first sampled at A = C(offset + 1), so the core has acknowledged the request by A
+  // from offset 12 on.
+  localparam int CORE_ACK_EDGE = 13;
+  localparam int ACKED_OFFSET = CORE_ACK_EDGE - 1;
+
+  // Raise a request and return the count of core edges before R0.
+  task automatic csr_raise_taken(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                                 output longint r0);
+    if (csr_ack !== 1'b0) begin
+      fail("request raised while csr_ack is still high");
+    end
+    csr_raise(write, addr, data);
+    @(posedge reg_clk);
+    r0 = cycle;
+  endtask
+
+  task automatic core_reset_after(input longint r0, input int offset, input int length);
+    do begin
+      @(posedge core_clk);
+    end while (cycle < r0 + offset - 1);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    repeat (length) @(posedge core_clk);
+    core_reset_release();
+  endtask
+
+  // The probe build reads u_regfile.core_ack by its hierarchical name and checks the predicted edge
+  // of the acknowledge against it.
+  task automatic check_ack_edge(input longint r0, input int offset);
+    if (probes && offset >= ACKED_OFFSET && core_ack_rise != r0 + CORE_ACK_EDGE) begin
+      fail($sformatf("core acknowledge first sampled high at C%0d, expected C%0d",
+                     core_ack_rise - r0 + 1, CORE_ACK_EDGE + 1));
+    end
+  endtask
+
+  // Abort a packet with a detect mark and an LTF mark on the next sample, to set the error flag.
+  task automatic raise_timing_error();
+    inject(2'b01);
+    inject(2'b10);
+    wait_samples(2);
+  endtask
+
+  task automatic run_access();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] written;
+    longint r0;
+    longint release_edge;
+    bit acked;
+    int stale;
+    int repeated;
+    watchdog_cycles = 200000;
+    power_up();
+    start_stream();
+
+    // reads of DET_THRESHOLD and OVERRIDE(5) with a core reset swept over the acknowledge
+    stale = 0;
+    for (int offset = 1; offset <= 49; offset += 2) begin
+      logic [7:0] addr;
+      addr = offset % 4 == 1 ? ADDR_DET_THRESHOLD : chain_addr(5, ADDR_OVERRIDE);
+      previous = $urandom() | 32'h1;
+      reg_write(addr, previous);
+      wait_cycle(cycle + 16);
+      csr_raise_taken(1'b0, addr, 32'h0, r0);
+      fork
+        core_reset_after(r0, offset, 6);
+        csr_wait_ack(acked);
+      join
+      value = csr_rdata;
+      csr_finish();
+      check_ack_edge(r0, offset);
+      if (!acked) begin
+        fail($sformatf("read with a core reset after C%0d was not acknowledged", offset));
+      end else if (offset >= ACKED_OFFSET && value !== previous) begin
+        fail($sformatf("read of %02h acknowledged by the core before a reset after C%0d returned %08h, expected %08h",
+                       addr, offset, value, previous));
+      end else if (offset < ACKED_OFFSET && value !== reset_value(addr)) begin
+        fail($sformatf("read of %02h cut off by a reset after C%0d returned %08h, expected the reset value %08h",
+                       addr, offset, value, reset_value(addr)));
+      end
+      stale += int'(value === previous);
+      reg_expect(addr, reset_value(addr), 32'hffffffff, $sformatf("after a read across a reset after C%0d", offset));
+    end
+    note($sformatf("reads across a core reset: %0d of 25 returned the data from before the reset", stale));
+
+    // STATUS reads acknowledged before the reset, and an error flag set after it that they must not clear
+    for (int offset = ACKED_OFFSET; offset <= 39; offset += 3) begin
+      raise_timing_error();
+      wait_cycle(cycle + 40);
+      csr_raise_taken(1'b0, ADDR_STATUS, 32'h0, r0);
+      fork
+        core_reset_after(r0, offset, 6);
+        csr_wait_ack(acked);
+        begin
+          wait (core_rst_n === 1'b0);
+          wait (core_rst_n === 1'b1);
+          release_edge = cycle;
+          stop_stream();
+          drive_at(release_edge + 8, random_samples(), 2'b01);
+          drive_at(release_edge + 15, random_samples(), 2'b10);
+          start_stream();
+        end
+      join
+      value = csr_rdata;
+      csr_finish();
+      check_ack_edge(r0, offset);
+      if (!acked || value[STATUS_ERROR] !== 1'b1) begin
+        fail($sformatf("STATUS read with a core reset after C%0d returned %08h, expected the error flag from before",
+                       offset, value));
+      end
+      wait_cycle(release_edge + 160);
+      status_expect(32'h1 << STATUS_ERROR, 32'h1 << STATUS_ERROR,
+                    $sformatf("error flag after a STATUS read acknowledged before a reset after C%0d", offset));
+      sticky_error = 1'b0;
+      drop_events();
+    end
+
+    // writes of OVERRIDE_EN(2) with a core reset swept over the acknowledge
+    // OVERRIDE(2) stays 0, so that the coefficient in effect is 0 whichever way the write goes.
+    repeated = 0;
+    for (int offset = 1; offset <= 49; offset += 2) begin
+      csr_raise_taken(1'b1, chain_addr(2, ADDR_OVERRIDE_EN), 32'h1, r0);
+      fork
+        core_reset_after(r0, offset, 6);
+        csr_wait_ack(acked);
+      join
+      csr_finish();
+      check_ack_edge(r0, offset);
+      if (!acked) begin
+        fail($sformatf("write with a core reset after C%0d was not acknowledged", offset));
+      end
+      reg_read(chain_addr(2, ADDR_OVERRIDE_EN), value);
+      if (offset >= ACKED_OFFSET && value !== 32'h0) begin
+        fail($sformatf("OVERRIDE_EN(2) %08h after a write acknowledged by the core before a reset after C%0d", value,
+                       offset));
+      end else if (offset < ACKED_OFFSET && value !== 32'h1) begin
+        fail($sformatf("OVERRIDE_EN(2) %08h after a write cut off by a reset after C%0d", value, offset));
+      end
+      repeated += int'(value === 32'h1);
+      if (value !== 32'h0) begin
+        reg_write(chain_addr(2, ADDR_OVERRIDE_EN), 32'h0);
+      end
+    end
+    note($sformatf("writes across a core reset: %0d of 25 applied after the reset", repeated));
+
+    // write acknowledged at the port, with csr_req still high when the reset starts
+    for (int held = 0; held < 4; held++) begin
+      csr_raise_taken(1'b1, chain_addr(6, ADDR_OVERRIDE_EN), 32'h1, r0);
+      csr_wait_ack(acked);
+      if (!acked) begin
+        fail("write of OVERRIDE_EN(6) was not acknowledged");
+      end
+      repeat (held) @(posedge reg_clk);
+      core_reset_assert();
+      repeat (6) @(posedge core_clk);
+      core_reset_release();
+      repeat (held) @(posedge reg_clk);
+      wait_cycle(cycle + 80);
+      csr_finish();
+      reg_expect(chain_addr(6, ADDR_OVERRIDE_EN), 32'h0, 32'hffffffff,
+                 $sformatf("write acknowledged and held %0d reg_clk cycles into a core reset", held));
+    end
+
+    // requests raised from 24 core cycles before the end of a core reset to 24 after it
+    // A read must return the reset value and not the value written before the reset.
+    for (int lead = -24; lead <= 24; lead += 4) begin
+      bit write;
+      write = lead % 8 == 0;
+      written = $urandom() | 32'h1;
+      reg_write(ADDR_DET_THRESHOLD, written);
+      core_reset_assert();
+      fork
+        begin
+          repeat (12) @(posedge core_clk);
+          core_reset_release();
+        end
+        begin
+          wait_cycle(cycle + 12 + lead);
+          csr_raise(write, ADDR_DET_THRESHOLD, ~written);
+        end
+      join
+      csr_wait_ack(acked);
+      value = csr_rdata;
+      csr_finish();
+      if (!acked) begin
+        fail($sformatf("request raised %0d core cycles from the end of a core reset was not acknowledged", lead));
+      end else if (!write && value !== DET_THRESHOLD_RESET) begin
+        fail($sformatf("read raised %0d core cycles from the end of a core reset returned %08h, expected %08h", lead,
+                       value, DET_THRESHOLD_RESET));
+      end
+      if (write) begin
+        model_det_threshold = ~written;
+      end
+      reg_expect(ADDR_DET_THRESHOLD, model_det_threshold, 32'hffffffff,
+                 $sformatf("%s raised %0d core cycles from the end of a core reset", write ? "write" : "read", lead));
+    end
+    check_register_file("after the accesses across core resets", 1'b0);
+    stop_stream();
+    drop_events();
+  endtask
+
+  // PEAK RESULTS AND AN ABORTED TRAINING
+  // A jammed packet commits its peak maps, then a false detect mark on a jammer alone runs the STF
+  // transform and the detector and aborts at sample 1,536 for want of an LTF mark.
+  // With k the edge that takes the LTF-marked sample, peak_update rises at k + 7 and the STATUS field
+  // loads at k + 8, the edge at which the bench samples the strobe high.
+  localparam int PEAK_STROBE_EDGE = 8;
+
+  task automatic run_peaks();
+    logic [31:0] value;
+    logic [95:0] map;
+    logic [95:0] kept_peak [CHAINS];
+    logic [95:0] kept_mask;
+    logic [31:0] kept_estimate [CHAINS];
+    logic [31:0] kept_tones [CHAINS];
+    longint strobes_before;
+    longint detect_at;
+    int jammed;
+    int first_line;
+    int last_line;
+    event_t kind;
+    longint at;
+    int line;
+    watchdog_cycles = 150000;
+    power_up();
+    load_case("jammer");
+    jammed = first_record(1'b1);
+    if (jammed < 0) begin
+      fail("the jammer case holds no jammed packet");
+      return;
+    end
+    record_lines(jammed, first_line, last_line);
+    write_case_registers();
+    case_next = first_line - 8;
+    case_last = last_line + 1024 + 64;
+    drop_events();
+    strobes_before = peak_strobes;
+    start_stream();
+
+    // jammed packet
+    do begin
+      next_event(kind, at, line);
+    end while (kind == EV_START);
+    if (kind != EV_COMMIT) begin
+      fail($sformatf("jammed packet %0d was not accepted", jammed));
+      return;
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      model_peak[c] = expect_peak(jammed, c);
+    end
+    model_mask = expect_mask(jammed);
+    wait_cycle(at + 40);
+    if (probes) begin
+      if (peak_strobes - strobes_before != 1) begin
+        fail($sformatf("%0d peak strobes for one accepted LTF mark", peak_strobes - strobes_before));
+      end else if (peak_strobe_cycle != at + PEAK_STROBE_EDGE) begin
+        fail($sformatf("peak strobe seen at edge k + %0d of the accepted LTF mark, expected k + %0d",
+                       peak_strobe_cycle - at, PEAK_STROBE_EDGE));
+      end else if (peak_strobe_any !== peak_any_model()) begin
+        fail($sformatf("peak_any %02h at the register file with the strobe, expected %02h", peak_strobe_any,
+                       peak_any_model()));
+      end
+    end
+
+    // two STATUS reads with no packet between them
+    b0_reads = {};
+    status_expect({16'd0, peak_any_model(), 8'd0}, 32'h0000ff00, "first STATUS read after the jammed packet");
+    status_expect({16'd0, peak_any_model(), 8'd0}, 32'h0000ff00, "second STATUS read after the jammed packet");
+    if (probes) begin
+      if (b0_reads.size() != 2) begin
+        fail($sformatf("%0d STATUS read strobes for two reads", b0_reads.size()));
+      end else if (b0_reads[0] !== 1'b1 || b0_reads[1] !== 1'b0) begin
+        fail($sformatf("B0 peak flag read as %0b then %0b, expected 1 then 0", b0_reads[0], b0_reads[1]));
+      end else begin
+        note("B0 peak flag modelled from the strobe reads 1 then 0");
+      end
+    end
+    check_maps($sformatf("packet %0d", jammed));
+    check_error_clear($sformatf("packet %0d", jammed));
+    check_estimate(jammed);
+
+    // false detect mark on a jammer alone, no LTF mark
+    for (int c = 0; c < CHAINS; c++) begin
+      kept_peak[c] = model_peak[c];
+      kept_estimate[c] = model_estimate[c][0];
+      kept_tones[c] = tones_model(c);
+    end
+    kept_mask = model_mask;
+    jammer_bin = stf_bin(20);
+    for (int c = 0; c < CHAINS; c++) begin
+      if (kept_peak[c][20] || kept_peak[c][75]) begin
+        fail("the jammed packet already has peaks at the false packet's tones");
+      end
+    end
+    wait_samples(40);
+    drop_events();
+    strobes_before = peak_strobes;
+    inject(2'b01);
+    next_event(kind, detect_at, line);
+    if (kind != EV_START) begin
+      fail("the false detect mark did not start a packet");
+    end
+    next_event(kind, at, line);
+    if (kind != EV_ABORT) begin
+      fail("the packet without an LTF mark did not abort");
+    end
+    wait_cycle(at + 40);
+    jammer_bin = -1;
+    b0_reads = {};
+    reg_read(ADDR_STATUS, value);
+    if (!sticky_error) begin
+      fail("no timing-mark error after the training without an LTF mark");
+    end
+    sticky_error = 1'b0;
+    if (value[STATUS_DONE +: 8] !== 8'h00 || value[STATUS_PEAK_ANY +: 8] !== peak_any_model()) begin
+      fail($sformatf("STATUS %08h after the aborted training, expected DONE 00 and peak_any %02h", value,
+                     peak_any_model()));
+    end
+    read_map(ADDR_MASK, map);
+    if (map !== kept_mask) begin
+      fail($sformatf("mask %024h after the aborted training, was %024h", map, kept_mask));
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      read_map(chain_addr(c, ADDR_PEAK), map);
+      if (map !== kept_peak[c]) begin
+        fail($sformatf("chain %0d peak map %024h after the aborted training, was %024h", c, map, kept_peak[c]));
+      end
+      reg_expect(chain_addr(c, ADDR_ESTIMATE), kept_estimate[c], 32'hffffffff, "after the aborted training");
+      reg_expect(chain_addr(c, ADDR_TONES), kept_tones[c], 32'hffffffff, "after the aborted training");
+    end
+    if (probes) begin
+      if (peak_strobes != strobes_before) begin
+        fail($sformatf("%0d peak strobes during the aborted training", peak_strobes - strobes_before));
+      end
+      if (b0_reads.size() == 0 || b0_reads[0] !== 1'b0) begin
+        fail("B0 peak flag set by the aborted training");
+      end
+    end
+    wait_samples(20);
+    stop_stream();
+    drop_events();
+  endtask
+
   // FINISH
   task automatic finish_run();
     wait_cycle(cycle + 10);
@@ -1842,6 +2296,12 @@ module iqc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_dir));
+    probes = $test$plusargs("probes");
+`ifndef IQC_TB_PROBES
+    if (probes) begin
+      fail("+probes needs a bench built with IQC_TB_PROBES");
+    end
+`endif
     void'($urandom(seed));
     reset_models();
     for (int c = 0; c < CHAINS; c++) begin
@@ -1855,17 +2315,86 @@ module iqc_tb;
       coef_by[c] = 0;
       coef_switch[c] = 0;
     end
-    case (test_name)
-      "workload": run_workload();
-      "resets": run_resets();
-      "registers": run_registers();
-      "override": run_override();
-      "jammer": run_jammer();
-      "marks": run_plain_case("marks");
-      "deepfade": run_plain_case("deepfade");
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "resets", "registers", "override", "jammer", "marks", "deepfade",
+                            "offset", "weak", "peaks", "access"})) begin
+      fail($sformatf("no run named %s", test_name));
+      finish_run();
+    end
+    setup_done = 1'b1;
+  end
+
+  // RUN PROCESSES
+  // Each run has a process of its own, which the simulator compiles as a function of its own.
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload") begin
+      void'($urandom(seed));
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "resets") begin
+      void'($urandom(seed));
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "registers") begin
+      void'($urandom(seed));
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "override") begin
+      void'($urandom(seed));
+      run_override();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "jammer") begin
+      void'($urandom(seed));
+      run_jammer();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name inside {"marks", "deepfade", "offset", "weak"}) begin
+      void'($urandom(seed));
+      run_plain_case(test_name);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "peaks") begin
+      void'($urandom(seed));
+      run_peaks();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "access") begin
+      void'($urandom(seed));
+      run_access();
+      finish_run();
+    end
   end
 
 endmodule

@@ -26,9 +26,12 @@ package iqc_tb_pkg;
   // STATUS FIELDS
   localparam int STATUS_DONE = 0;
   localparam int STATUS_PEAK_ANY = 8;
-  localparam int STATUS_NO_TONE = 16;
+  localparam int STATUS_NO_ESTIMATE = 16;
   localparam int STATUS_ERROR = 24;
   localparam int STATUS_RESERVED = 25;
+
+  // TONES(c) FIELDS
+  localparam int TONES_GAIN_RANGE = 8;
 
   localparam longint COEF_DEADLINE = 4480;
   localparam int ESTIMATE_TOLERANCE = 0;
