@@ -1,5 +1,4 @@
 // Start of a module's simulation checks, one edge after the first edge that takes its reset.
-`ifndef SYNTHESIS
 module iqc_check_start (
   input  logic clk,
   input  logic rst,
@@ -22,4 +21,3 @@ module iqc_check_start (
   assign reset_seen = seen;
 
 endmodule
-`endif
