@@ -255,3 +255,40 @@ model.
        of packets escape.
      - Model studies ``range``, ``cancel`` and ``window``; ratio and chain unit
        benches; case ``offset``.
+   * - R2
+     - The core raises its acknowledge, and a core reset clears it before the
+       port's synchronizer has seen it while ``csr_req`` is still high. After
+       the reset the core sees a request with no acknowledge and performs it
+       again: a second STATUS read clears flags, and a write of OVERRIDE_EN
+       that the reset cleared is applied once more.
+     - moderate
+     - The core-side request synchronizer and the acknowledge stay out of the
+       core reset, and the acknowledge falls only once the synchronized
+       request is low. The reset only blocks new requests. A request
+       acknowledged by the reset's first edge is never performed again.
+     - Top unit bench; bench ``access``.
+   * - R3
+     - ``peak_any`` is a status result and stays high after a jammed packet,
+       so B0's sticky any-peak flag, set from it and cleared by a STATUS read,
+       sets itself again in the cycle after each read. Finding the new result
+       takes a second flop, and B0 has one spare flop for the flag.
+     - moderate
+     - A0 has the one-cycle strobe ``peak_update`` in the register file, which
+       loads STATUS[15:8] when new peak results arrive and never on an
+       aborted packet. B0 sets its flag from the strobe and the new
+       ``peak_any`` bits, set winning over clear, with one spare flop and
+       eight spare gates.
+     - Bench ``peaks`` with the B0 flag modelled from the strobe.
+   * - R4
+     - The plan's timeline copies the STF tones to S, reports the peak maps
+       and broadcasts the mask about 1,000 samples into a packet, before its
+       LTF mark. A packet that then aborts would already have changed what
+       the abort rule says it keeps.
+     - moderate
+     - Already settled in the specification: the chain keeps the new map
+       pending and commits ``peak_map`` and ``peak_any`` only with
+       ``seq_ltf_start``, so the vote and the mask follow only accepted
+       packets. S is scratch memory of the packet in progress, which only
+       that packet's estimator reads.
+     - Bench ``peaks`` (a false detect mark on a jammer that aborts) and
+       ``marks``.

@@ -193,8 +193,8 @@ synchronizer, and the scan ports.
    * - ``status_done``
      - out
      - 1
-     - one-cycle strobe when the estimate is written or the packet ends with
-       no tone used
+     - one-cycle strobe when the packet ends, with the estimate written, no
+       tone used or the estimate dropped for its gain
    * - ``status_no_tone``
      - out
      - 1
