@@ -327,6 +327,7 @@ module iqc_tb;
   logic [31:0] inflight_data [CHAINS][$];
   logic [31:0] last_corrected [CHAINS];
   int release_edges = -1;
+  bit released_once = 1'b0;                 // a core reset has ended since power-up
   int reset_edges = 0;
   int rx_line = -1;
   longint first_out [CHAINS];
@@ -352,10 +353,13 @@ module iqc_tb;
           fail("corrected_data not cleared during core reset");
         end
       end
-      if (reset_edges > 1) begin
+      // The first edge of the power-up reset still shows the start state,
+      // which the gate-level runs draw at random.
+      if (reset_edges > 1 || !released_once) begin
         return;
       end
     end else begin
+      released_once = 1'b1;
       reset_edges = 0;
       if (release_edges < 1000) begin
         release_edges++;
