@@ -11,6 +11,7 @@ def main():
     parser.add_argument("--layer", default="M5")
     parser.add_argument("--clearance", type=float, default=0.036, help="um from a pin's centre line to the obstruction beside it")
     parser.add_argument("--rule-width", type=float, default=0.024, help="um; the width that spacing rules take for the obstruction")
+    parser.add_argument("--apron", type=float, default=0.04, help="um of the layer kept closed past the obstruction on the north and south edges")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -48,15 +49,21 @@ def main():
     found = pattern.search(text[text.index("\n  OBS"):])
     if not found:
         sys.exit(f"abstract: {args.lef} has no single {args.layer} obstruction")
+    # The supply vias on the north and south edges reach past the outline,
+    # 23 nm on M5, as far as the obstruction does. At its design-rule width
+    # the router keeps only a thin wire's spacing from that metal, which is
+    # less than the deck's 40 nm from line end to line end, so the
+    # obstruction closes the layer one such spacing further out on both edges.
     low, high = float(found.group(3)), float(found.group(5))
-    rects = [(0.0, low, width, bottom)]
+    outer = high + args.apron
+    rects = [(0.0, low - args.apron, width, bottom)]
     left = 0.0
     for centre in centres:
         if centre - args.clearance > left:
-            rects.append((left, bottom, centre - args.clearance, high))
+            rects.append((left, bottom, centre - args.clearance, outer))
         left = centre + args.clearance
     if left < width:
-        rects.append((left, bottom, width, high))
+        rects.append((left, bottom, width, outer))
     lines = "".join(f"     RECT  {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;\n" for x0, y0, x1, y1 in rects)
     header = f"\n    LAYER {args.layer} DESIGNRULEWIDTH {args.rule_width} ;\n"
     start = text.index("\n  OBS")
