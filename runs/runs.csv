@@ -57,3 +57,6 @@ top-route-2,routing,5.8,0.0,8.7,0,5781,22613,2987.6,82.9,top-route-first.rst,top
 top-route-3,routing,5.2,0.0,10.0,0,34,26068,3287.2,83.2,top-route-first.rst,top; abstract opened over the pin tracks with a design rule width of 0.024 um; 34 edge pins against supply via stacks
 top-finish-1,fill,15.8,0.0,10.2,1,0,22895,3031.4,83.0,top-route-first.rst,top; route stage reads the constraints again on extracted wires and its last repair aims at 15 ps; routed and filled layout and GDS with the partitions as instances
 top-finish-2,fill,17.6,0.0,10.0,1,0,22529,3043.5,83.0,top-grid-drop.rst,top; M7 straps every 5.4 um for the drop at sign-off; routed and filled layout and GDS; signed off in signoff-top-1.rst
+finish-6,fill,38.0,0.0,11.7,0,0,36915,5375,57.4,signoff-chain-3.rst,gain window of review case R1 (148 cells) on the frozen outline; routed and filled layout and GDS; whole sign-off in signoff-chain-3.rst
+top-finish-3,fill,17.0,0.0,10.2,1,0,25047,3216.7,83.0,signoff-top-2.rst,reworked reset distribution and register port of review case R2 and the peak strobe of R3 on finish-6; routed and filled layout and GDS; whole sign-off in signoff-top-2.rst
+top-finish-4,fill,29.0,0.0,10.1,1,0,22715,2999.3,83.0,signoff-top-2.rst,the top's abstract closes M5 40 nm past the partition's north and south edges against the supply via overhang of M5.S.2; no M5 line end of the top faces a partition edge within 63 nm; routed and filled layout and GDS, not signed off
