@@ -66,8 +66,9 @@ way on ``reg_clk``. A sample crosses the block in 7 cycles, one less than the
 combiner allows.
 
 The port registers are clocked well after ``core_clk`` at its pin, because
-the top's tree balances them with the partitions' own trees: 652 ps at SS in
-the sign-off run of the top. The decimators and the main FFT must therefore
+the top's tree balances them with the partitions' own trees: 589 ps at SS and
+351 ps at FF in the sign-off run of ``top-finish-3``, where the corrected
+samples meet their 400 ps with 180 ps to spare. The decimators and the main FFT must therefore
 be clocked from a point of the chip's tree that arrives with the same
 latency, as the top's Liberty view gives it. Timed from ``core_clk`` at the
 pin instead, the corrected samples would miss their 400 ps by far.
