@@ -79,6 +79,13 @@ clear of every pin, so the narrower rule is what the partition needs. As one
 wide shape the obstruction asked for the wide-metal spacing of 0.072 um and
 closed the pin's track again. The top and its sign-off read this copy.
 
+The partition's M2-M5 supply vias on its north and south edges reach 23 nm
+past the outline on M5. Against an obstruction of the narrow rule width, the
+router ended spine wires 39 nm from that metal, and sign-off's DRC found
+M5.S.2 (40 nm between line ends) there (``runs/signoff-top-1.rst``). The copy
+therefore closes M5 a further 40 nm past both edges, except along the pin
+tracks, which carry no such via (``top-finish-4``).
+
 Channels and unit places
 ------------------------
 
