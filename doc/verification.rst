@@ -206,9 +206,11 @@ seconds of the Verilator build, measured with other jobs on the machine.
      - 1.5
    * - ``+test=weak``
      - ``tests/cases/weak``, one packet over multipath channels at -30 to
-       -45 dBFS. The largest channel magnitude of chains 3 to 6 lies between
-       32 and 63 LSB, reached only by Q parts on chains 3, 4 and 6 and only by
-       I parts on chain 5, and on chains 5 and 6 tone 95 stays below 32. The
+       -45 dBFS. The largest channel magnitude of chains 0 and 3 to 6 lies
+       between 32 and 63 LSB (the model's normalization shift of 9), reached
+       only by Q parts on chains 3, 4 and 6 and only by I parts on chain 5,
+       and on chains 5 and 6 tone 95 stays below 32. Chain 0, which the
+       partition's bench watches, runs at -39 dBFS. The
        gain sums of chains 5 to 7 are small enough for their last bit to
        reach the normalized gain
      -
@@ -418,6 +420,13 @@ b46c634, with the same outcome.
        line 213, its reset value, its reads; the constant that clears
        ``gain_tone`` on that line set to 1
      - ``deepfade`` already, but the last form: none
+
+The top's draw of the RTL at commit d7f762f plants survivor 0 in
+``u_chain0``, which the weak run first drove at -30 dBFS, where its largest
+channel magnitude has bit 6 set. At -39 dBFS the sign-off's mutant 0 of that
+draw fails the weak run (``+signoff_mutant=0`` on the mutant bench of
+``runs/signoff-top-2.rst``), and mutant 16 of the same draw, which only the
+weak run caught, still fails it.
 
 Every form of survivor 16 already fails ``workload`` or ``jammer`` at the
 record's commit, so the sign-off's survivor must be a form that we did not

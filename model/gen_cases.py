@@ -137,7 +137,7 @@ def case_offset(rng):
 # gain sums, whose low bits reach the normalizations.
 def case_weak(rng):
     plans = chains(rng, level=-36.0, snr=30.0, taps=4)
-    for chain, level in enumerate([-30.0, -33.0, -36.0, -36.0, -38.0, -40.0, -42.0, -45.0]):
+    for chain, level in enumerate([-39.0, -33.0, -30.0, -36.0, -38.0, -40.0, -42.0, -45.0]):
         plans[chain].level_dbfs = level
     return [PacketPlan(plans, detect_period=2, data_symbols=0, gap=64, name="weak input")]
 
