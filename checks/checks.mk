@@ -67,6 +67,8 @@ endef
 checks-selftest: xprop-selftest
 	$(call expect_fail,python3 checks/scan_shift.py $(CHECK_CASES)/stuck_enable.v 2 \
 	  --work $(CHECK_DIR)/selftest/scan --simulator "$(SCAN_SIMULATOR)",scan_shift)
+	$(call expect_fail,python3 checks/scan_shift.py $(CHECK_CASES)/two_chains.v 2 --settle-ns 0 \
+	  --work $(CHECK_DIR)/selftest/scan_protocol --simulator "$(SCAN_SIMULATOR)",scan_shift)
 	$(call expect_fail,python3 checks/slvt_share.py $(CHECK_CASES)/slvt_heavy.v,slvt_share)
 	$(call expect_fail,python3 checks/utilization.py $(CHECK_CASES)/crowded.def --synth $(CHECK_CASES)/crowded.v,utilization)
 	$(call expect_fail,python3 checks/channels.py $(CHECK_CASES)/wide_spine.def \

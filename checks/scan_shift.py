@@ -18,6 +18,13 @@ NAME = 'scan_shift'
 COMPARED = 128
 SHIFT_PERIOD = 10.0
 
+# The flow-mode constraints of the top give scan_en and scan_mode a multicycle
+# of six core periods (the specification's 1.12 GHz). The bench keeps every
+# clock edge at least that far behind a change of either pin, and an assertion
+# in it reports any edge that comes sooner.
+MULTICYCLE_NS = 6 * 0.8929
+TEST_PINS = ('scan_en', 'scan_mode')
+
 
 def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -31,6 +38,8 @@ def arguments():
     parser.add_argument('--simulator', default=os.environ.get('SIMULATOR'),
                         help='command that runs a file list, with {files} and {top} in it')
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--settle-ns', type=float, default=SHIFT_PERIOD,
+                        help='wait after each change of scan_en or scan_mode, ahead of the next half period')
     return parser.parse_args()
 
 
@@ -98,7 +107,11 @@ def cell_wrappers(masters, model_files, path):
 
 
 # BENCH
-def write_bench(name, graph, chains, cycles, path):
+# The bench follows the scan protocol: the test pins rise from the functional
+# 0, the chains shift, scan_en falls for one capture edge and rises again.
+# Every change of a test pin is followed by the settling wait and half a shift
+# period before the next clock edge.
+def write_bench(name, graph, chains, cycles, path, settle):
     ports = design_files.buses(graph.ports)
     lines = ['`timescale 1ns/1ps', 'module scan_tb;']
     inputs = []
@@ -109,20 +122,37 @@ def write_bench(name, graph, chains, cycles, path):
         if graph.ports[bit][0] == 'input':
             inputs.append(base)
     clocks = [base for base in inputs if base.endswith('clk')]
+    pins = [base for base in TEST_PINS if base in inputs]
+    if len(pins) != len(TEST_PINS):
+        raise CheckError(f'{name} lacks the test pins {", ".join(sorted(set(TEST_PINS) - set(pins)))}')
+    half = SHIFT_PERIOD / 2
     lines.append(f'  logic [{chains - 1}:0] pattern [{cycles}];')
     lines.append(f'  {name} dut ({", ".join(f".{base}({base})" for base in ports)});')
+    lines.append('  realtime test_change = -1.0e9;')
+    lines.append(f'  always @({" or ".join(pins)}) test_change = $realtime;')
+    for clock in clocks:
+        lines.append(f'  always @(posedge {clock}) if ($realtime - test_change < {MULTICYCLE_NS:.4f})')
+        lines.append(f'    $display("PROTOCOL {clock} edge at %0.3f ns, %0.3f ns after a test pin changed, '
+                     f'under the multicycle of {MULTICYCLE_NS:.4f} ns", $realtime, $realtime - test_change);')
     lines.append('  initial begin')
     lines.append('    $readmemb("pattern.txt", pattern);')
     for base in inputs:
-        value = "'1" if base.endswith('rst_n') or base in ('scan_en', 'scan_mode') else "'0"
+        value = "'1" if base.endswith('rst_n') else "'0"
         lines.append(f'    {base} = {value};')
+    lines.append('    #1.0 ' + ' '.join(f'{pin} = 1;' for pin in pins))
+    lines.append(f'    #{settle};')
     lines.append(f'    for (int t = 0; t < {cycles}; t++) begin')
     lines.append('      scan_in = pattern[t];')
-    half = SHIFT_PERIOD / 2
     lines.append(f'      #{half} ' + ' '.join(f'{clock} = 1;' for clock in clocks))
     lines.append(f'      #{half} ' + ' '.join(f'{clock} = 0;' for clock in clocks))
     lines.append('      $display("SHIFT %0d %b", t, scan_out);')
     lines.append('    end')
+    lines.append(f'    #{settle} scan_en = 0;')
+    lines.append(f'    #{settle};')
+    lines.append(f'    #{half} ' + ' '.join(f'{clock} = 1;' for clock in clocks))
+    lines.append(f'    #{half} ' + ' '.join(f'{clock} = 0;' for clock in clocks))
+    lines.append(f'    #{settle} scan_en = 1;')
+    lines.append(f'    #{settle} $display("CAPTURED");')
     lines.append('    $finish;')
     lines.append('  end')
     lines.append('endmodule')
@@ -188,7 +218,7 @@ def main():
     pattern = [''.join(random.choice('01') for _ in range(options.chains)) for _ in range(cycles)]
     with open(os.path.join(options.work, 'pattern.txt'), 'w') as handle:
         handle.write('\n'.join(pattern) + '\n')
-    write_bench(name, graph, options.chains, cycles, os.path.join(options.work, 'scan_tb.sv'))
+    write_bench(name, graph, options.chains, cycles, os.path.join(options.work, 'scan_tb.sv'), options.settle_ns)
     files = os.path.join(options.work, 'files.f')
     with open(files, 'w') as handle:
         for model in models:
@@ -206,10 +236,15 @@ def main():
     with open(log, 'w') as handle:
         result = subprocess.run(command, shell=True, cwd=options.work, stdout=handle, stderr=subprocess.STDOUT)
     with open(log) as handle:
-        shifted = [line.split()[2] for line in handle if line.startswith('SHIFT ')]
-    if result.returncode != 0 or len(shifted) != cycles:
+        text = handle.read().splitlines()
+    shifted = [line.split()[2] for line in text if line.startswith('SHIFT ')]
+    protocol = [line for line in text if line.startswith('PROTOCOL ')]
+    if result.returncode != 0 or len(shifted) != cycles or 'CAPTURED' not in text:
         raise CheckError(f'the simulation ended with {result.returncode} after {len(shifted)} of {cycles} cycles, '
                          f'see {log}')
+    if protocol:
+        design_files.fail(NAME, f'{len(protocol)} clock edges come too soon after a test pin changed, '
+                                f'the first: {protocol[0][len("PROTOCOL "):]}')
 
     misses = []
     lengths = []
@@ -225,7 +260,8 @@ def main():
     if misses:
         design_files.fail(NAME, '; '.join(misses))
     print(f'{NAME}: PASS, {options.chains} chains of {", ".join(lengths)} flops shift {COMPARED} bits through '
-          f'in {os.path.basename(options.netlist)}')
+          f'in {os.path.basename(options.netlist)}, every clock edge at least {MULTICYCLE_NS:.3f} ns '
+          f'after a change of a test pin')
 
 
 if __name__ == '__main__':

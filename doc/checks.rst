@@ -110,10 +110,10 @@ its ports (4 for the partition, 19 for the top). It first traces each chain
 from ``scan_in[k]`` to ``scan_out[k]`` through the SI and QN pins of the scan
 flops, through buffers and inverters, and at the top through the partition's
 own chains, and counts the flops and inversions on the way. Every scan flop of
-the level must lie on exactly one chain. It then writes a bench that holds
-``scan_en`` and ``scan_mode`` at 1, clocks both clocks together at 100 MHz and
+the level must lie on exactly one chain. It then writes a bench that raises
+``scan_en`` and ``scan_mode`` from 0, clocks both clocks together at 100 MHz and
 shifts a random pattern through all chains at once, for the longest chain plus
-128 cycles. For each chain the bits must come out after exactly as many cycles
+128 cycles, then lowers ``scan_en`` for one capture edge and raises it again. For each chain the bits must come out after exactly as many cycles
 as it has flops, inverted when it has an odd number of inversions, and never
 unknown. SDFH has QN only, so every flop inverts.
 
@@ -133,6 +133,21 @@ simulation fails::
     scan_shift: FAIL, chain 0 (3 flops) passes no pattern
 
 A DEF with one scan enable pin taken off its net failed the same way.
+
+The same bench carries the assertion behind the multicycle of six core
+periods (5.357 ns) that the top's flow-mode constraints give ``scan_en`` and
+``scan_mode``: it prints a PROTOCOL line for any clock edge that comes sooner
+than that after a change of either pin, and the check then fails. The bench
+waits 10 ns after each change and then half a shift period, so every edge
+comes 15 ns after it. The assertion times the bench's protocol, which the
+tester must follow; it does not time the netlist, which the flow does. With
+``--settle-ns 0`` on ``tests/cases/checks/two_chains.v``, two good chains, the
+first edge comes half a shift period after the pins rise, and the check
+fails::
+
+    scan_shift: FAIL, 2 clock edges come too soon after a test pin changed, the
+      first: core_clk edge at 6.000 ns, 5.000 ns after a test pin changed, under
+      the multicycle of 5.3574 ns
 
 SLVT share
 ----------

@@ -340,7 +340,9 @@ The layout flow reads the flow mode, in which both pins are free, so that the
 scan links keep their timing arcs and get hold repair at the functional
 clock. In the flow mode the two pins get the shift mode's budget through a
 multicycle of six core periods, and no timing to the ``reg_clk`` flops of
-chain 18. Given half a core period instead, ``scan_en`` to 3,744 scan enable
+chain 18. The interface's test protocol keeps every clock edge that far
+behind a change of either pin, and the bench of the scan shift check asserts
+it (``doc/checks.rst``). Given half a core period instead, ``scan_en`` to 3,744 scan enable
 pins across the die and ``scan_mode`` through the reset bypass decided what
 repair worked on. Each stage from placement on is timed again in the
 functional and the shift mode, a session each.

@@ -125,7 +125,9 @@ Top ports
 A corrected sample leaves on ``corrected_data`` exactly 7 cycles after its
 input sample arrived on ``rx_data``, with ``corrected_valid`` high in that
 cycle. Between valid samples ``corrected_data`` holds its last value. In the
-functional mode ``scan_en`` and ``scan_mode`` must be 0.
+functional mode ``scan_en`` and ``scan_mode`` must be 0. In test, a change of
+either pin comes at least six core periods (5.357 ns) ahead of the next edge
+of either clock, which the layout's timing of both pins takes as given.
 
 Chain partition ports
 ---------------------
