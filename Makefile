@@ -64,9 +64,19 @@ views: $(CHAIN_VIEWS)
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, then
 # the project's own checks. A level whose misses all stand in signoff/pending
-# ends OPEN with exit 0, so the run goes on to the next step.
-.PHONY: signoff
-signoff: gds top-gds
-	signoff run signoff/iqc_chain.toml --out $(BUILD)/signoff/iqc_chain
-	signoff run signoff/iqc_top.toml --out $(BUILD)/signoff/iqc_top
-	$(MAKE) checks
+# ends OPEN with exit 0, so the run goes on to the next step. The top's run
+# reads the partition's, so it starts only after that has ended; with make -j2
+# the partition's run goes on beside the top's layout.
+SIGNOFF_JOBS := 8
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-chain signoff-top
+signoff-chain: gds
+	signoff run signoff/iqc_chain.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_chain
+
+signoff-top: top-gds signoff-chain
+	signoff run signoff/iqc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_top
+
+# Every own check runs, and the target fails while any of them misses, listed
+# in signoff/pending or not.
+signoff: signoff-top
+	$(MAKE) -k checks
