@@ -449,6 +449,10 @@ module iqc_ratio_lane #(
   // the ratio with 16 fraction bits.
   logic [5:0] scale_m;                // right shift of M plus 14
   logic [6:0] norm_early;
+
+  // Nothing reads norm_shift in this revision. It is kept through synthesis so
+  // that a metal fix can compare it with a floor.
+  (* keep *)
   logic [6:0] norm_shift;             // leading zeros of |D|^2 of the tone in slot 2
   logic signed [21:0] scaled_m;
 
@@ -476,7 +480,9 @@ module iqc_ratio_lane #(
   // ACCUMULATION
   // accumulate_enable and count_enable are kept as single nets, one of
   // each a lane, and both are asserted once a tone.
+  (* keep *)
   logic accumulate_enable;
+  (* keep *)
   logic count_enable;
 
   assign accumulate_enable = !gain_mode && slot == 4'd2 && valid[2] && !special[2];

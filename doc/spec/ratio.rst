@@ -502,6 +502,10 @@ above a fixed floor. A0 prepares it in each lane:
   and never for the gain sums or the three divisions through lane 0.
 - The mean is formed only when the count is not zero. A packet whose tones
   are all left out ends with ``no_tone``, like one with no used tone.
+- ``norm_shift`` and both enables carry a keep attribute, because nothing
+  reads ``norm_shift`` in A0 and synthesis would otherwise remove it, as it
+  did up to ``finish-6``. The two enables are equal, so synthesis gives them
+  one net a lane, named ``accumulate_enable``.
 
 D is in units of Hs, and Hs is scaled so that the largest channel of the
 packet fills 16 bits. The floor is therefore relative to the packet's
