@@ -82,9 +82,13 @@ closed the pin's track again. The top and its sign-off read this copy.
 The partition's M2-M5 supply vias on its north and south edges reach 23 nm
 past the outline on M5. Against an obstruction of the narrow rule width, the
 router ended spine wires 39 nm from that metal, and sign-off's DRC found
-M5.S.2 (40 nm between line ends) there (``runs/signoff-top-1.rst``). The copy
-therefore closes M5 a further 40 nm past both edges, except along the pin
-tracks, which carry no such via (``top-finish-4``).
+M5.S.2 (40 nm between line ends) there (``runs/signoff-top-1.rst``). An
+obstruction 40 nm further out (``top-finish-4``) left the same six markers in
+the sign-off's DRC. There the wire is a short M5 stub from a via to the M6
+track just outside the partition, and the router ends its via enclosure
+flush with the obstruction's edge, 39 nm from the partition's metal. The copy
+therefore closes M5 100 nm past both edges, except along the pin tracks,
+which carry no such via, so that no via to that M6 track lies within reach.
 
 Channels and unit places
 ------------------------

@@ -11,7 +11,7 @@ def main():
     parser.add_argument("--layer", default="M5")
     parser.add_argument("--clearance", type=float, default=0.036, help="um from a pin's centre line to the obstruction beside it")
     parser.add_argument("--rule-width", type=float, default=0.024, help="um; the width that spacing rules take for the obstruction")
-    parser.add_argument("--apron", type=float, default=0.04, help="um of the layer kept closed past the obstruction on the north and south edges")
+    parser.add_argument("--apron", type=float, default=0.1, help="um of the layer kept closed past the obstruction on the north and south edges")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -50,10 +50,10 @@ def main():
     if not found:
         sys.exit(f"abstract: {args.lef} has no single {args.layer} obstruction")
     # The supply vias on the north and south edges reach past the outline,
-    # 23 nm on M5, as far as the obstruction does. At its design-rule width
-    # the router keeps only a thin wire's spacing from that metal, which is
-    # less than the deck's 40 nm from line end to line end, so the
-    # obstruction closes the layer one such spacing further out on both edges.
+    # 23 nm on M5, as far as the obstruction does. The router ends a wire's
+    # via enclosure flush with an obstruction, so the layer is closed 100 nm
+    # further out on both edges: the deck's 40 nm between line ends, and the
+    # enclosure of a via on the nearest M6 track.
     low, high = float(found.group(3)), float(found.group(5))
     outer = high + args.apron
     rects = [(0.0, low - args.apron, width, bottom)]
