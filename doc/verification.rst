@@ -446,3 +446,111 @@ one or two cycles (1,080 against 1,082 cycles from ``start`` on chain 0 of the
 workload's first packet). The specification gives the estimator's time as a
 bound, which it still meets, so no run can see it. The sign-off's own text of
 survivors 16 and 91 should settle which changes they are.
+
+Revision B0
+-----------
+
+The B0 bench is this bench with ``eco/b0/tb.patch`` applied, and it runs the
+B0 RTL (``rtl/`` with ``eco/b0/rtl.patch``) against cases that the reference
+model writes with the B0 floor of the ratio estimator. ``make b0-sources``
+builds all three under ``build/b0`` (``eco/b0/b0.mk``), and the design
+descriptions ``designs/iqc_top-b0.json`` and ``designs/iqc_chain-b0.json``
+name them. The A0 sources, cases and descriptions stay as they are.
+
+The patch changes the bench in four ways:
+
+- It reads its cases from ``build/b0/tests/cases``, the output of
+  ``python3 model/gen_cases.py --revision b0``. The make rule points the
+  path at the B0 folder of another ``BUILD``.
+- STATUS bit 25 is the sticky peak flag. Every STATUS read compares it with a
+  model that the bench keeps from the ports: an accepted LTF mark sets the
+  flag at edge k + 8 when the packet's record has a peak, a STATUS read
+  clears it, the set winning, and a core reset clears it. A read whose
+  request and acknowledge enclose a set or a core reset may return either
+  value. This model replaces the check that bit 25 reads 0, and it stands
+  beside the probe build's model, which follows the register file's nets.
+- The peaks run reads the flag as 1 and then 0 after the jammed packet, and
+  0 after the aborted training. The resets run leaves STATUS unread between
+  the jammed packet and the core reset, so that only the reset can clear the
+  flag before the next read.
+- The run ``+test=floor`` plays the B0 case ``floor``.
+
+The case ``floor`` is one packet at +13.6 kHz, which turns g to about -45
+degrees. Chain 0 has the two-notch channel of ``deepfade`` with its zeros at
+STF tones 30 and 65, at 45 dB SNR. B0 leaves 23 of chain 0's tones out and
+reaches 46.3 dB of rejection, where A0 sums every tone and reaches 20.2 dB,
+so the two revisions write different estimates (``f6a7f22b`` against
+``fa6ee6cc``). Chains 4, 5 and 7 lose 1, 1 and 5 tones. The other cases
+keep their A0 stimulus, and in all of them but ``short`` the floor changes
+the estimates and tone counts of some chains. Across the B0 cases every lane
+of every chain leaves tones out. In every packet the chains agree on whether
+any tone is left, which the generator checks, because ``expect.hex`` holds
+one no-tone flag a packet.
+
+Results of the sign-off command's checks on the B0 sources, run from the
+project's root with scratch copies of ``signoff/iqc_top.toml`` and
+``signoff/iqc_chain.toml`` whose design names the B0 description, with the
+sources built in a scratch folder::
+
+  signoff run SCRATCH.toml --only design,bench,coverage,mutants -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``iqc_top`` B0
+     - ``iqc_chain`` B0
+   * - bench
+     - 12 runs pass, 35.1 s of simulation
+     - 12 runs pass, 35.9 s of simulation
+   * - coverage of lines and branches
+     - 99.34% and 98.74%
+     - 99.21% and 98.57%
+   * - mutants, all and control
+     - 26 of 30 (86.7%), 17 of 20 (85%)
+     - 26 of 30 (86.7%), 18 of 20 (90%)
+
+The top's draw holds two mutants in B0 logic, both caught: the lane's enable
+term ``!special[2]`` inverted (by ``floor``) and the next state of the peak
+flag stuck at 0 (by ``peaks``). The partition's draw holds one, a lane's
+``accumulate`` stuck at 1, which ``floor`` catches. The survivors of both
+draws lie in A0 logic: 6, 9, 24 and 25, and 91, 92 and 106 in the control
+draw, at the top (see "Mutants" above), and 5, 17, 18 and 30, and 106 and 110,
+in the partition.
+
+We also changed a copy of the B0 RTL, selected at run time, and ran the
+patched bench on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - failed
+     - passed
+   * - peak flag not cleared by the core reset
+     - resets
+     - peaks, registers
+   * - flag set by ``peak_any`` without ``peak_update``
+     - peaks
+     - resets, registers
+   * - flag never set
+     - peaks
+     - resets, registers
+   * - clear winning over the set
+     - none
+     - peaks, resets, registers
+   * - ratio sums or tone count without the floor, floor at 17
+     - floor
+     - resets
+
+The clear can meet the set only when a STATUS read falls in the edge at which
+a packet's peak results arrive. The bench cannot time a read to that edge
+from the ports, so the order of the two stays unchecked.
+
+``make -f tests/bench.mk bench`` on the A0 sources, run again with these
+changes in the tree, passed all 11 runs in 39.4 s. With ``BENCH_DESIGN`` set
+to a copy of the B0 description that names the scratch folder, the same rule
+passed all 12 B0 runs in 38.8 s, both with other jobs on the machine, and
+``bench-probes`` passed ``peaks`` and ``access`` with the probes.
+The A0 cases that ``python3 model/gen_cases.py`` writes are byte for byte
+those in ``tests/cases``.

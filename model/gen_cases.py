@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the top-level test cases under tests/cases/."""
+"""Write the top-level test cases under tests/cases/, or those of revision B0."""
 
 import argparse
 import sys
@@ -9,7 +9,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from iqc_model import chain, compensator, packet
+from iqc_model import chain, compensator, packet, ratio
 from iqc_model.packet import ChainImpairment, Jammer, PacketPlan, Stream
 from iqc_model.tones import STF_K, STF_TONES
 from iqc_model.top import BUSY_SAMPLES, Top
@@ -41,17 +41,6 @@ def chains(rng, level=-15.0, snr=30.0, jammers=None, taps=4):
                                       channel=packet.random_channel(rng, taps=taps),
                                       jammers=jammers.get(c, [])))
     return result
-
-
-def notch_channel(k, delay):
-    """Channel whose response is zero at frequency indices k and -k."""
-    first = np.zeros(delay + 1, dtype=complex)
-    first[0] = 1
-    first[delay] = -np.exp(2j * np.pi * k * delay / 512)
-    second = first.copy()
-    second[delay] = -np.exp(-2j * np.pi * k * delay / 512)
-    response = np.convolve(first, second)
-    return response / np.sqrt(np.sum(np.abs(response) ** 2))
 
 
 # CASES
@@ -114,7 +103,7 @@ def case_marks(rng):
 def case_deepfade(rng):
     faded = 10
     plans = chains(rng, level=-15.0, snr=30.0)
-    plans[3].channel = notch_channel(STF_K[faded], delay=3)
+    plans[3].channel = packet.notch_channel(STF_K[faded], delay=3)
     plans[3].snr_db = 45.0
     return [PacketPlan(plans, detect_period=2, data_symbols=0, gap=64,
                        name=f"chain 3 faded to zero at STF tones {faded} and {95 - faded} (k = {STF_K[faded]} and {-STF_K[faded]})")]
@@ -142,6 +131,18 @@ def case_weak(rng):
     return [PacketPlan(plans, detect_period=2, data_symbols=0, gap=64, name="weak input")]
 
 
+# B0 leaves chain 0's faded tones out of its mean, and A0 sums them. The
+# offset turns g to about -45 degrees, where tones with m(k) = +-1 have a
+# near-zero denominator on every chain.
+def case_floor(rng):
+    faded = 30
+    plans = chains(rng, level=-15.0, snr=30.0)
+    plans[0].channel = packet.notch_channel(STF_K[faded], delay=3)
+    plans[0].snr_db = 45.0
+    return [PacketPlan(plans, cfo_hz=13.6e3, detect_period=2, data_symbols=0, gap=64,
+                       name=f"chain 0 faded to zero at STF tones {faded} and {95 - faded}, g near -45 degrees")]
+
+
 CASES = {
     "short": (case_short, 11),
     "workload": (case_workload, 12),
@@ -150,6 +151,11 @@ CASES = {
     "deepfade": (case_deepfade, 15),
     "offset": (case_offset, 16),
     "weak": (case_weak, 26),
+}
+
+# Cases that only the B0 bench runs
+B0_CASES = {
+    "floor": (case_floor, 27),
 }
 
 
@@ -188,13 +194,15 @@ def tone_list(mask):
     return " ".join(str(t) for t in range(STF_TONES) if (mask >> t) & 1) or "none"
 
 
-def params_text(name, stream, outcomes, estimator):
+def params_text(name, stream, outcomes, estimator, norm_floor=None):
     out = [f"case {name}",
            f"registers: DET_THRESHOLD 0x{DET_THRESHOLD:08x}, CONTROL 0x{(VOTE_THRESHOLD << 4) | 1:08x} "
            f"(vote threshold {VOTE_THRESHOLD}, estimate enable 1)",
            f"samples: {len(stream)}, one line of stim.hex each, {len(outcomes)} packet outcomes in expect.hex",
-           f"coefficients from the {estimator}-point ratio estimator",
-           ""]
+           f"coefficients from the {estimator}-point ratio estimator"]
+    if norm_floor is not None:
+        out.append(f"revision B0: tones with norm_shift {norm_floor} or more are left out of the mean")
+    out.append("")
     for number, entry in enumerate(stream.packets):
         plan = entry["plan"]
         detects = [entry["start"] + 128 * plan.detect_period] + [entry["start"] + d for d in plan.extra_detects]
@@ -238,13 +246,24 @@ def params_text(name, stream, outcomes, estimator):
                 line += f", image rejection {result['irr']:.1f} dB"
                 if "irr_unmasked" in result:
                     line += f" ({result['irr_unmasked']:.1f} dB without avoidance)"
+            if result is not None and "a0" in result:
+                a0 = result["a0"]
+                under = a0["tones"] - result["tones"]
+                line += f", {under} tone{'' if under == 1 else 's'} under the floor"
+                if a0["word"] is not None and a0["word"] != result["word"]:
+                    line += f", A0 estimate {word_text(a0['word'])}"
+                    if "irr" in a0:
+                        line += f" ({a0['irr']:.1f} dB)"
             out.append(line)
         out.append(f"  flags {outcome['flags']:02x}")
     return "\n".join(out) + "\n"
 
 
-def annotate(stream, outcomes):
-    """Add the image rejection of each estimate, and without avoidance where a mask applied."""
+def annotate(stream, outcomes, norm_floor=None):
+    """Add the image rejection of each estimate, and without avoidance where a mask applied.
+
+    With a floor, the A0 estimate of the same packet is added too.
+    """
     starts = [entry["start"] for entry in stream.packets]
     for outcome in outcomes:
         if outcome["results"] is None:
@@ -261,8 +280,14 @@ def annotate(stream, outcomes):
                 result["irr_kept"] = packet.image_rejection(alpha, beta, kept)
             if outcome["mask"]:
                 unmasked = chain.estimate(result["stf"], chain.ltf_stage(
-                    stream.samples[c][event["ltf"]:event["ltf"] + 1024], 0), 0)
-                result["irr_unmasked"] = packet.image_rejection(alpha, beta, unmasked["w"])
+                    stream.samples[c][event["ltf"]:event["ltf"] + 1024], 0), 0, norm_floor=norm_floor)
+                if unmasked["w"] is not None:
+                    result["irr_unmasked"] = packet.image_rejection(alpha, beta, unmasked["w"])
+            if norm_floor is not None:
+                a0 = chain.estimate(result["stf"], result["ltf"], outcome["mask"])
+                if a0["w"] is not None:
+                    a0["irr"] = packet.image_rejection(alpha, beta, a0["w"])
+                result["a0"] = a0
 
 
 def check_marks(stream, outcomes):
@@ -277,34 +302,64 @@ def check_marks(stream, outcomes):
             raise ValueError(f"mark at {marks[window]} too close to the end of the packet at {ltf}")
 
 
-def generate(name, directory):
-    build, seed = CASES[name]
+def check_no_tone(outcomes):
+    """expect.hex has one no-tone flag a packet, so every chain must agree on it."""
+    for number, outcome in enumerate(outcomes):
+        if outcome["results"] and len({result["no_tone"] for result in outcome["results"]}) > 1:
+            raise ValueError(f"outcome {number}: some chains have no tone left and others do")
+
+
+def check_floor(outcomes):
+    """The floor case must give chain 0 another estimate than A0 does."""
+    for outcome in outcomes:
+        if outcome["results"] is None:
+            continue
+        result = outcome["results"][0]
+        if result["a0"]["tones"] > result["tones"] and result["a0"]["word"] != result["word"]:
+            return
+    raise ValueError("no packet of the case leaves a tone of chain 0 out and changes its estimate")
+
+
+def generate(name, directory, revision="a0"):
+    build, seed = {**CASES, **B0_CASES}[name] if revision == "b0" else CASES[name]
+    norm_floor = ratio.REVISION_FLOOR[revision]
     rng = np.random.default_rng(seed)
     stream = Stream()
     for plan in build(rng):
         stream.append(plan, rng)
     stream.pad(TAIL)
 
-    top = Top(threshold=DET_THRESHOLD, vote_threshold=VOTE_THRESHOLD)
+    top = Top(threshold=DET_THRESHOLD, vote_threshold=VOTE_THRESHOLD, norm_floor=norm_floor)
     outcomes = top.run(stream)
     check_marks(stream, outcomes)
-    annotate(stream, outcomes)
+    check_no_tone(outcomes)
+    annotate(stream, outcomes, norm_floor)
+    if name in B0_CASES:
+        check_floor(outcomes)
 
     directory.mkdir(parents=True, exist_ok=True)
     (directory / "stim.hex").write_text("\n".join([HEADER] + stim_lines(stream)) + "\n")
     (directory / "expect.hex").write_text("\n".join([HEADER] + expect_lines(outcomes)) + "\n")
     (directory / "params.txt").write_text(
-        HEADER.replace("// ", "# ") + "\n" + params_text(name, stream, outcomes, chain.DEFAULT_ESTIMATOR))
+        HEADER.replace("// ", "# ") + "\n"
+        + params_text(name, stream, outcomes, chain.DEFAULT_ESTIMATOR, norm_floor))
     return len(stream), len(outcomes)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("cases", nargs="*", default=list(CASES))
-    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("cases", nargs="*")
+    parser.add_argument("--revision", choices=sorted(ratio.REVISION_FLOOR), default="a0")
+    parser.add_argument("--out", type=Path)
     args = parser.parse_args()
-    for name in args.cases:
-        samples, outcomes = generate(name, args.out / name)
+    if args.revision == "b0":
+        cases = args.cases or list(CASES) + list(B0_CASES)
+        out = args.out or ROOT / "build" / "b0" / "tests" / "cases"
+    else:
+        cases = args.cases or list(CASES)
+        out = args.out or ROOT / "tests" / "cases"
+    for name in cases:
+        samples, outcomes = generate(name, out / name, args.revision)
         print(f"{name}: {samples} samples, {outcomes} packets")
 
 

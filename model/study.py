@@ -38,13 +38,14 @@ class Trial:
     """One chain, one packet, every estimator on the same samples."""
 
     def __init__(self, rng, gain_db=1.0, phase_deg=10.0, snr_db=30.0, level_dbfs=-15.0,
-                 cfo_hz=None, jammers=(), taps=4):
+                 cfo_hz=None, jammers=(), taps=4, channel=None):
         self.rng = rng
         self.gain_db, self.phase_deg, self.snr_db = gain_db, phase_deg, snr_db
+        if channel is None:
+            channel = packet.random_channel(rng, taps=taps) if taps > 1 else np.ones(1, dtype=complex)
         self.impairment = ChainImpairment(
             gain_db=gain_db, phase_deg=phase_deg, snr_db=snr_db, level_dbfs=level_dbfs,
-            channel=packet.random_channel(rng, taps=taps) if taps > 1 else np.ones(1, dtype=complex),
-            jammers=list(jammers))
+            channel=channel, jammers=list(jammers))
         self.cfo_hz = rng.uniform(-RANGE_HZ, RANGE_HZ) if cfo_hz is None else cfo_hz
         self.samples, _ = packet.receive(packet.preamble(0, rng), self.impairment, self.cfo_hz, GAP, rng)
         self.alpha, self.beta = packet.imbalance(gain_db, phase_deg)
@@ -285,6 +286,63 @@ def sweep_window(rng, count):
     return table(["range", "packets", "jammers missed", "least", "median", "most", "flagged"], rows)
 
 
+def gain_phase(result):
+    """Phase in degrees of g from the fixed-point gain pass."""
+    R, H, mg = ratio.memory_operands(list(result["stf"]["s_words"]), list(result["ltf"]["c_words"]))
+    trace = ratio.estimate_trace(R, H, mg, result["mask"])
+    return np.degrees(np.angle(complex(*trace["ng"])))
+
+
+# The carrier offset turns g by about -3.3 degrees a kHz between the STF and
+# the LTF, so a phase of g is reached by an offset near phase / -3.3 kHz.
+DEGREES_PER_HZ = -3.3e-3
+
+
+def sweep_floor(rng, count):
+    """B0 floor on norm_shift over ordinary packets, near-zero denominators and deep fades."""
+    floors = (None, 48, 32, 24, 20, 16, 12)
+
+    def packet_of(trial):
+        return trial, trial.run("fixed")
+
+    def spec_trial():
+        return packet_of(Trial(rng, gain_db=rng.uniform(-1.5, 1.5), phase_deg=rng.uniform(-15, 15),
+                               snr_db=rng.uniform(15, 40), level_dbfs=rng.uniform(-25, -10),
+                               cfo_hz=rng.uniform(-RANGE_HZ, RANGE_HZ), taps=int(rng.integers(1, 7))))
+
+    def phase_trial(degrees):
+        while True:
+            target = degrees * rng.choice([-1, 1])
+            trial = Trial(rng, cfo_hz=target / DEGREES_PER_HZ + rng.uniform(-1e3, 1e3))
+            result = trial.run("fixed")
+            if abs(gain_phase(result) - target) < 2.0:
+                return trial, result
+
+    def fade_trial():
+        channel = packet.notch_channel(STF_K[rng.integers(0, 96)], delay=3)
+        return packet_of(Trial(rng, channel=channel))
+
+    rows = []
+    for label, make in (("default", lambda: packet_of(Trial(rng))),
+                        ("all ranges at random", spec_trial),
+                        ("flat, SNR 40 dB", lambda: packet_of(Trial(rng, snr_db=40.0, taps=1))),
+                        ("g near +-45 deg", lambda: phase_trial(45.0)),
+                        ("g near +-135 deg", lambda: phase_trial(135.0)),
+                        ("deep fade", fade_trial)):
+        packets = [make() for _ in range(count)]
+        for floor in floors:
+            rejection, left_out, no_tone = [], [], 0
+            for trial, result in packets:
+                kept = chain.estimate(result["stf"], result["ltf"], result["mask"], "fixed", norm_floor=floor)
+                w = kept["w"] if kept["w"] is not None else 0j
+                rejection.append(packet.image_rejection(trial.alpha, trial.beta, w))
+                left_out.append(result["tones"] - kept["tones"])
+                no_tone += kept["no_tone"]
+            rows.append([label, "none" if floor is None else floor, *summary(rejection),
+                         f"{min(rejection):.1f}", f"{np.mean(left_out):.2f}", max(left_out), no_tone])
+    return table(["packets", "floor", "median", "10%", "least", "left out", "most", "no tone"], rows)
+
+
 SWEEPS = {
     "imbalance": sweep_imbalance,
     "snr": sweep_snr,
@@ -297,6 +355,7 @@ SWEEPS = {
     "range": sweep_range,
     "cancel": sweep_cancel,
     "window": sweep_window,
+    "floor": sweep_floor,
 }
 
 

@@ -325,6 +325,77 @@ def test_gain_window_keeps_coefficient():
     assert outcomes[2]["words"] != outcomes[0]["words"]
 
 
+# B0 FLOOR
+def faded_packet(seed, faded=30):
+    rng = np.random.default_rng(seed)
+    impairment = packet.ChainImpairment(gain_db=1.0, phase_deg=-8.0, snr_db=40.0, level_dbfs=-15.0,
+                                        channel=packet.notch_channel(tones.STF_K[faded], delay=3))
+    samples, _ = packet.receive(packet.preamble(0, rng), impairment, 5e3, 100, rng)
+    stf = chain.stf_stage(samples[100 + 256:100 + 896], 0x400)
+    ltf = chain.ltf_stage(samples[100 + 1536:100 + 2560], 0)
+    operands = chain.fixed_ratio.memory_operands(list(stf["s_words"]), list(ltf["c_words"]))
+    return stf, ltf, operands
+
+
+def test_floor_none_is_a0():
+    ratio = chain.fixed_ratio
+    assert ratio.REVISION_FLOOR["a0"] is None
+    for seed in (21, 22):
+        stf, ltf, operands = faded_packet(seed)
+        a0 = ratio.estimate_trace(*operands, 0)
+        assert max(norm for _, _, _, norm in a0["rho"]) >= ratio.REVISION_FLOOR["b0"]
+        for floor in (None, 74):
+            trace = ratio.estimate_trace(*operands, 0, norm_floor=floor)
+            assert (trace["w"], trace["tones"], trace["total"]) == (a0["w"], a0["tones"], a0["total"])
+            assert trace["left_out"] == []
+        assert chain.estimate(stf, ltf, 0, norm_floor=None) == chain.estimate(stf, ltf, 0)
+
+
+def test_floor_leaves_tones_out():
+    ratio = chain.fixed_ratio
+    stf, ltf, operands = faded_packet(23)
+    a0 = ratio.estimate_trace(*operands, 0)
+    floor = ratio.REVISION_FLOOR["b0"]
+    below = [t for t, _, _, norm in a0["rho"] if norm >= floor]
+    assert 0 < len(below) < 96
+    b0 = ratio.estimate_trace(*operands, 0, norm_floor=floor)
+    assert b0["rho"] == a0["rho"] and b0["left_out"] == below
+    assert b0["tones"] == 96 - len(below) and not b0["no_tone"]
+    kept = [(re, im) for t, re, im, _ in a0["rho"] if t not in below]
+    assert b0["total"] == (sum(re for re, _ in kept), sum(im for _, im in kept))
+    assert b0["w"] != a0["w"]
+
+    # one tone exactly at the floor goes, one just above it stays
+    norms = sorted({norm for _, _, _, norm in a0["rho"]})
+    floor = norms[-1]
+    trace = ratio.estimate_trace(*operands, 0, norm_floor=floor)
+    assert trace["left_out"] == [t for t, _, _, norm in a0["rho"] if norm == floor]
+    result = chain.estimate(stf, ltf, 0, norm_floor=ratio.REVISION_FLOOR["b0"])
+    assert result["tones"] == b0["tones"] and not result["no_tone"]
+
+
+def test_floor_below_every_tone_is_no_tone():
+    ratio = chain.fixed_ratio
+    stf, ltf, operands = faded_packet(24)
+    least = min(norm for _, _, _, norm in ratio.estimate_trace(*operands, 0)["rho"])
+    for floor in (0, least):
+        trace = ratio.estimate_trace(*operands, 0, w_previous=123 - 45j, norm_floor=floor)
+        assert trace["no_tone"] and trace["tones"] == 0 and not trace["gain_range"]
+        assert trace["w"] == 123 - 45j and len(trace["left_out"]) == 96
+        word, count, gain_range = ratio.estimate_words(stf["s_words"], ltf["c_words"], 0, 0x12345678, floor)
+        assert (word, count, gain_range) == (0x12345678, 0, False)
+        result = chain.estimate(stf, ltf, 0, norm_floor=floor)
+        assert result["no_tone"] and result["word"] is None and result["tones"] == 0
+    assert not ratio.estimate_trace(*operands, 0, norm_floor=least + 1)["no_tone"]
+
+
+def test_floor_matches_b0_patch():
+    patch = (ROOT / "eco" / "b0" / "rtl.patch").read_text()
+    match = re.search(r"^\+\s*localparam\s+logic\s+\[6:0\]\s+NORM_FLOOR\s*=\s*7'd(\d+)\s*;", patch, re.M)
+    assert match, "NORM_FLOOR not found in eco/b0/rtl.patch"
+    assert int(match.group(1)) == chain.fixed_ratio.REVISION_FLOOR["b0"]
+
+
 # SEQUENCER
 def test_ltf_offsets():
     accepted = [n for n in range(3000) if ltf_offset_accepted(n)]

@@ -511,6 +511,92 @@ D is in units of Hs, and Hs is scaled so that the largest channel of the
 packet fills 16 bits. The floor is therefore relative to the packet's
 strongest tone.
 
+B0 sets NORM_FLOOR to 16. A tone is summed and counted only while
+norm_shift < 16, that is with \|D\|^2 >= 2^56. The strongest tones of a
+packet have a norm_shift of 7 to 9, so the floor lies 18 to 27 dB below them.
+The test is norm_shift[6:4] = 0, so each lane needs the AND of three of the
+flops' QN outputs with its enable. In the reference model, ``estimate``, ``estimate_trace`` and
+``estimate_words`` take the floor as ``norm_floor`` (None for A0), and
+``REVISION_FLOOR`` holds the value of each revision.
+
+We chose the value with the floor sweep of the reference model
+(``python3 model/study.py floor``, 100 packets a row, one chain each, seed 1).
+The packets of a row are the same for every floor. "default" is the packet of
+the other sweeps (gain 1 dB, phase 10 degrees, SNR 30 dB, -15 dBFS, an offset
+within 20 kHz, four taps), and "all ranges" draws every impairment from the
+ranges of the specification. The rows near +-45 and +-135 degrees keep only
+packets whose g lies within 2 degrees of that phase, where tones with
+m(k) = +-1 have a denominator near zero. The deep fade is the two-notch
+channel of the ``deepfade`` case at a random tone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packets
+     - A0 median dB
+     - A0 10% dB
+     - B0 median dB
+     - B0 10% dB
+     - tones left out, mean
+     - most
+   * - default
+     - 47.7
+     - 38.9
+     - 48.5
+     - 39.9
+     - 2.1
+     - 14
+   * - all ranges
+     - 44.3
+     - 33.9
+     - 46.1
+     - 37.6
+     - 3.0
+     - 30
+   * - flat channel, SNR 40 dB
+     - 52.3
+     - 43.6
+     - 51.9
+     - 43.6
+     - 1.0
+     - 16
+   * - g near +-45 degrees
+     - 41.7
+     - 32.8
+     - 44.3
+     - 38.4
+     - 8.6
+     - 26
+   * - g near +-135 degrees
+     - 33.9
+     - 26.3
+     - 35.4
+     - 28.1
+     - 8.0
+     - 20
+   * - deep fade
+     - 27.2
+     - 21.5
+     - 47.4
+     - 41.8
+     - 16.3
+     - 29
+
+No packet of the sweep lost all its tones. The other floors of the sweep
+bracket the choice:
+
+- 32 and above leave out almost nothing, one tone with a zero denominator in
+  a deep fade at 48, and change no figure.
+- 24 lifts only the deep fade, to 27.2 dB at the 10th percentile.
+- 20 lifts the deep fade to 37.5 dB and the packets near +-45 degrees by
+  2.3 dB at the 10th percentile, and needs a comparator over five bits.
+- 12 leaves out over a quarter of the tones of ordinary packets, costs the flat
+  channel 1.0 dB of median and does worse than 16 in the deep fade.
+
+The flat channel at 40 dB SNR, where every tone is clean, gives up 0.4 dB of
+median at 16 and keeps its 10th percentile. Every other row gains, the deep
+fade by 20 dB.
+
 Ports
 -----
 

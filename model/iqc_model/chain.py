@@ -83,16 +83,20 @@ def mean_ratio(rho, limit):
     return np.mean(kept) if len(kept) else 0j
 
 
-def estimate(stf, ltf, mask, estimator=None, refit=False, limit=None):
+def estimate(stf, ltf, mask, estimator=None, refit=False, limit=None, norm_floor=None):
     """Coefficient the chain writes for one packet.
 
     Returns a dict with `word` (32-bit, None when no tone is used), `w`
     (its value), `tones`, `no_tone` and `gain_range`. With `gain_range` the
     fixed-point estimator found |g| outside its window, and the chain keeps
     its coefficient instead of `word`. The floating-point estimator has no
-    such check.
+    such check. norm_floor is the B0 floor of the fixed-point estimator
+    (None for A0); a packet whose tones all lie below it counts as one with
+    no tone used.
     """
     estimator = estimator or DEFAULT_ESTIMATOR
+    if norm_floor is not None and estimator != "fixed":
+        raise ValueError("the normalization floor needs the fixed-point estimator")
     used = used_tones(mask)
     tones = int(np.count_nonzero(used))
     if tones == 0:
@@ -102,7 +106,11 @@ def estimate(stf, ltf, mask, estimator=None, refit=False, limit=None):
     if estimator == "fixed":
         if fixed_ratio is None:
             raise RuntimeError("fixed-point ratio estimator not available")
-        word, tones, gain_range = fixed_ratio.estimate_words(stf["s_words"], ltf["c_words"], mask)
+        word, tones, gain_range = fixed_ratio.estimate_words(stf["s_words"], ltf["c_words"], mask,
+                                                             norm_floor=norm_floor)
+        if tones == 0:
+            return {"word": None, "w": None, "tones": 0, "no_tone": True, "gain_range": False,
+                    "estimator": estimator}
         return {"word": word, "w": coefficient_value(word), "tones": tones, "no_tone": False,
                 "gain_range": gain_range, "estimator": estimator}
 
@@ -113,7 +121,7 @@ def estimate(stf, ltf, mask, estimator=None, refit=False, limit=None):
 
 
 def train(samples, detect_index, ltf_index, threshold, mask_of, estimator=None, refit=False,
-          limit=None):
+          limit=None, norm_floor=None):
     """Whole training of one chain on its own stream.
 
     mask_of is called with this chain's pending peak map and returns the
@@ -122,6 +130,6 @@ def train(samples, detect_index, ltf_index, threshold, mask_of, estimator=None, 
     stf = stf_stage(samples[detect_index:detect_index + 640], threshold)
     mask = mask_of(stf["peak_map"])
     ltf = ltf_stage(samples[ltf_index:ltf_index + 1024], mask)
-    result = estimate(stf, ltf, mask, estimator, refit, limit)
+    result = estimate(stf, ltf, mask, estimator, refit, limit, norm_floor)
     result.update({"stf": stf, "ltf": ltf, "mask": mask})
     return result

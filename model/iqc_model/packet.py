@@ -77,6 +77,17 @@ def random_channel(rng, taps=4, spread=6.0):
     return response
 
 
+def notch_channel(k, delay):
+    """Channel whose response is zero at frequency indices k and -k."""
+    first = np.zeros(delay + 1, dtype=complex)
+    first[0] = 1
+    first[delay] = -np.exp(2j * np.pi * k * delay / 512)
+    second = first.copy()
+    second[delay] = -np.exp(-2j * np.pi * k * delay / 512)
+    response = np.convolve(first, second)
+    return response / np.sqrt(np.sum(np.abs(response) ** 2))
+
+
 @dataclass
 class Jammer:
     frequency: float          # Hz from the channel centre

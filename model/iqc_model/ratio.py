@@ -16,6 +16,11 @@ RECIP_DIGITS = 8
 RESIDUAL_BITS = 21
 SHIFT_LIMIT = 20
 
+# NORMALIZATION FLOOR
+# B0 sums a tone only while its norm_shift is below the floor, that is with
+# |D|^2 >= 2^(72 - floor). A0 has no floor.
+REVISION_FLOOR = {"a0": None, "b0": 16}
+
 
 # INTEGER HELPERS
 def wrap(value, bits):
@@ -200,8 +205,12 @@ def gain_product(tone, h):
 
 
 # FIXED-POINT ESTIMATOR
-def estimate_trace(R, H, mg, mask, w_previous=0j):
-    """The fixed-point estimator with its intermediate values, for benches."""
+def estimate_trace(R, H, mg, mask, w_previous=0j, norm_floor=None):
+    """The fixed-point estimator with its intermediate values, for benches.
+
+    With norm_floor, a tone whose norm_shift is not below it is left out of
+    the ratio sums and the count, as in B0.
+    """
     tones = tone_operands(R, H, mg)
     used = used_tones(mask)
     trace = {"used": used}
@@ -244,7 +253,9 @@ def estimate_trace(R, H, mg, mask, w_previous=0j):
 
     # RATIO PASS
     total_re = total_im = 0
+    count = 0
     rho = []
+    left_out = []
     for t in used:
         tone = tones[t]
         s1, s2 = tone["s1"], tone["s2"]
@@ -260,13 +271,16 @@ def estimate_trace(R, H, mg, mask, w_previous=0j):
         n_re_t = saturate(((rs_re * q_re - rs_im * q_im) >> 14) - (p_re << 4), 22)
         n_im_t = saturate(((rs_re * q_im + rs_im * q_re) >> 14) - (p_im << 4), 22)
         rho_re, rho_im, norm = tone_core(n_re_t, n_im_t, d_re, d_im)
+        rho.append((t, rho_re, rho_im, norm))
+        if norm_floor is not None and norm >= norm_floor:
+            left_out.append(t)
+            continue
         total_re += rho_re
         total_im += rho_im
-        rho.append((t, rho_re, rho_im, norm))
-    trace.update(rho=rho, total=(total_re, total_im))
+        count += 1
+    trace.update(rho=rho, total=(total_re, total_im), left_out=left_out)
 
     # MEAN
-    count = len(used)
     if count == 0:
         trace.update(w=complex(w_previous), tones=0, no_tone=True, gain_range=False)
         return trace
@@ -278,7 +292,7 @@ def estimate_trace(R, H, mg, mask, w_previous=0j):
     return trace
 
 
-def estimate(R, H, mg, mask, w_previous=0j):
+def estimate(R, H, mg, mask, w_previous=0j, norm_floor=None):
     """Fixed-point coefficient estimate of one packet.
 
     R: the 96 STF tones read from S, complex integers (24-bit I and Q).
@@ -290,8 +304,10 @@ def estimate(R, H, mg, mask, w_previous=0j):
     Returns (w, tones_used, no_tone, gain_range), w in the units of
     w_previous. With no tone used, w is w_previous and no_tone is True. With
     gain_range True the estimate is formed as usual, and the chain discards it.
+    norm_floor is the B0 floor on norm_shift, None for A0. A packet whose
+    tones all lie below the floor ends as one with no tone used.
     """
-    trace = estimate_trace(R, H, mg, mask, w_previous)
+    trace = estimate_trace(R, H, mg, mask, w_previous, norm_floor)
     return trace["w"], trace["tones"], trace["no_tone"], trace["gain_range"]
 
 
@@ -309,7 +325,7 @@ def memory_operands(s_words, c_words):
     return R, H, mg
 
 
-def estimate_words(s_words, c_words, mask, previous=0):
+def estimate_words(s_words, c_words, mask, previous=0, norm_floor=None):
     """Estimate from memory images: returns (estimate word, tones used, gain_range).
 
     previous is the 32-bit estimate word before the packet, which is
@@ -317,7 +333,7 @@ def estimate_words(s_words, c_words, mask, previous=0):
     """
     R, H, mg = memory_operands(s_words, c_words)
     w_previous = complex(wrap(previous >> 16, 16), wrap(previous, 16))
-    w, tones, _, gain_range = estimate(R, H, mg, mask, w_previous)
+    w, tones, _, gain_range = estimate(R, H, mg, mask, w_previous, norm_floor)
     word = ((int(w.real) & 0xFFFF) << 16) | (int(w.imag) & 0xFFFF)
     return word, tones, gain_range
 

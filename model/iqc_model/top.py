@@ -72,11 +72,12 @@ def sequence(detect, ltf):
 class Top:
     """Register state of the top and its chains across packets."""
 
-    def __init__(self, threshold=0x400, vote_threshold=2, estimator=None, refit=False):
+    def __init__(self, threshold=0x400, vote_threshold=2, estimator=None, refit=False, norm_floor=None):
         self.threshold = threshold
         self.vote_threshold = vote_threshold
         self.estimator = estimator
         self.refit = refit
+        self.norm_floor = norm_floor
         self.words = [0] * CHAINS
         self.tones = [0] * CHAINS
         self.peak_maps = [0] * CHAINS
@@ -92,7 +93,8 @@ class Top:
         results = []
         for c in range(CHAINS):
             ltf = chain.ltf_stage(samples[c][ltf_at:ltf_at + LTF_SAMPLES], self.mask)
-            result = chain.estimate(stf[c], ltf, self.mask, self.estimator, self.refit)
+            result = chain.estimate(stf[c], ltf, self.mask, self.estimator, self.refit,
+                                    norm_floor=self.norm_floor)
             result.update({"stf": stf[c], "ltf": ltf})
             if not result["no_tone"] and not result["gain_range"]:
                 self.words[c] = result["word"]

@@ -1,0 +1,55 @@
+--- a/rtl/iqc_ratio_lane.sv
++++ b/rtl/iqc_ratio_lane.sv
+@@ -450,8 +450,6 @@
+   logic [5:0] scale_m;                // right shift of M plus 14
+   logic [6:0] norm_early;
+ 
+-  // Nothing reads norm_shift in this revision. It is kept through synthesis so
+-  // that a metal fix can compare it with a floor.
+   (* keep *)
+   logic [6:0] norm_shift;             // leading zeros of |D|^2 of the tone in slot 2
+   logic signed [21:0] scaled_m;
+@@ -487,8 +485,14 @@
+ 
+   assign accumulate_enable = !gain_mode && slot == 4'd2 && valid[2] && !special[2];
+   assign count_enable = !gain_mode && slot == 4'd2 && valid[2] && !special[2];
+-  assign accumulate = accumulate_enable;
+-  assign count = count_enable;
++  // B0 leaves out of the mean each tone whose |D|^2 lies below the floor.
++  localparam logic [6:0] NORM_FLOOR = 7'd16;
++
++  logic above_floor;
++
++  assign above_floor = norm_shift < NORM_FLOOR;
++  assign accumulate = accumulate_enable && above_floor;
++  assign count = count_enable && above_floor;
+   assign special_valid = !gain_mode && slot == 4'd2 && valid[2] && special[2];
+ 
+   assign busy = buffer_valid || gain_tone || gain_previous || (|valid);
+--- a/rtl/iqc_regfile.sv
++++ b/rtl/iqc_regfile.sv
+@@ -231,6 +231,15 @@
+     end
+   end
+ 
++  // STICKY PEAK FLAG
++  // Set when a new peak result has a chain's peak_any, cleared by a STATUS
++  // read. The set wins over the clear.
++  logic peak_seen;
++
++  always_ff @(posedge clk) begin
++    peak_seen <= !rst && ((peak_update && |peak_any) || (peak_seen && !status_read_clear));
++  end
++
+   // SHADOW
+   // This shadow serves the mask, and each column has one for its own peak
+   // maps. The tag is the group of the value whose word 0 was read last.
+@@ -266,7 +275,7 @@
+   logic [31:0] status_word;
+   logic [31:0] read_word;
+ 
+-  assign status_word = {7'd0, timing_error, no_estimate, peak_status, done};
++  assign status_word = {6'd0, peak_seen, timing_error, no_estimate, peak_status, done};
+ 
+   always_comb begin
+     case (addr)
