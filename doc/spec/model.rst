@@ -120,7 +120,10 @@ Test vectors
 ``python3 model/gen_cases.py`` rewrites every case under ``tests/cases``
 (``python3 model/gen_cases.py short`` just one). Each case has three files,
 and the first line of each says that it is generated and must not be edited
-(a ``//`` comment in the hex files, which ``$readmemh`` skips).
+(a ``//`` comment in the hex files, which ``$readmemh`` skips). With
+``--revision b0 --out DIR`` the generator writes every case with the B0
+floor of the ratio lanes, and the B0 case ``floor`` as well; ``make
+b0-sources`` puts them under ``build/b0/tests/cases``.
 
 ``stim.hex`` has one line per valid sample of the stream, which the testbench
 drives one every seven cycles. A line is 65 hex digits. The first digit holds
@@ -408,6 +411,9 @@ offset  masked  no avoid median  no avoid 10%  avoid median  avoid 10%  limit me
 0.4     0.0     26.7             16.0          26.7          16.0       37.5          31.4
 0.5     0.0     21.4             11.8          21.4          11.8       30.3          20.5
 ======  ======  ===============  ============  ============  =========  ============  ===========
+
+The B0 floor of the ratio lanes (``python3 model/study.py floor``) is chosen
+in the B0 section of the ratio unit's notes.
 
 Detector threshold (``python3 model/study.py detector``, 100 packets at SNR
 25 dB for the signal, 100 with one jammer on an STF tone for each SJR). The
