@@ -58,6 +58,7 @@ include tools/flow.mk
 include flow/top/top.mk
 include checks/checks.mk
 include eco/b0/b0.mk
+include flow/eco/eco.mk
 
 # The views' rules come with the top's make file.
 views: $(CHAIN_VIEWS)

@@ -70,6 +70,8 @@ checks-selftest: xprop-selftest
 	$(call expect_fail,python3 checks/scan_shift.py $(CHECK_CASES)/two_chains.v 2 --settle-ns 0 \
 	  --work $(CHECK_DIR)/selftest/scan_protocol --simulator "$(SCAN_SIMULATOR)",scan_shift)
 	$(call expect_fail,python3 checks/slvt_share.py $(CHECK_CASES)/slvt_heavy.v,slvt_share)
+	$(call expect_fail,python3 checks/base_xor.py $(CHECK_CASES)/base_a0.txt $(CHECK_CASES)/base_b0_moved.txt \
+	  --layers $(PLATFORM)/KLayout/asap7.lyp,base_xor)
 	$(call expect_fail,python3 checks/utilization.py $(CHECK_CASES)/crowded.def --synth $(CHECK_CASES)/crowded.v,utilization)
 	$(call expect_fail,python3 checks/channels.py $(CHECK_CASES)/wide_spine.def \
 	  --lef $(CHECK_CASES)/partition.lef,channels)

@@ -242,6 +242,35 @@ A trial on placed netlists of both levels, without parasitics, ran through
 linking, constraints and reporting in about four minutes and 2 GB for one mode
 and corner.
 
+Base layers of a respin
+-----------------------
+
+B0 is a metal-only respin, so every mask through M1 and V0 must be the one
+that A0 taped out. ``base_xor.py`` takes the A0 and the B0 GDS of one level
+and the kit's KLayout layer properties, and compares every layer that the
+properties do not name as a metal or via above M1 (M2 to M9, V1 to V9, Pad).
+That is the wells, fins, gates, active, implants and threshold layers, the
+local interconnect, V0, M1 with its pin shapes, and the cell boundaries, with
+fill and taps, flat through the whole hierarchy. At the top the partitions'
+own GDS come in as well. A layer that the properties do not name counts as a
+base layer.
+
+Each layer is merged and compared in tiles of 25 um, so a new V1 via whose M1
+pad lies inside a cell's pin leaves M1 as it was, while any pad that reaches
+past the pin shows. Any difference on any base layer fails the check, and the
+first differences are printed with their layer and box. The table above the
+verdict gives each layer's flat shape count in both files. The check runs as
+``make b0-xor`` for both levels.
+
+``tests/cases/checks/base_a0.txt`` is a small level in GDS text form with two
+cells. ``base_b0_metal.txt`` adds M2 wires and two V1 vias, and passes
+against it. In ``base_b0_moved.txt`` the second cell also stands one site
+(54 nm) further east, and the check fails::
+
+    base_xor: FAIL, 12 differences on 5 of 5 base layers of level in
+      tests/cases/checks/base_a0.txt and tests/cases/checks/base_b0_moved.txt,
+      first: well 1/0 (0.648, 0.540) to (0.702, 1.080) um; ...
+
 Continuous integration
 ----------------------
 

@@ -1,0 +1,249 @@
+# NAMES
+# Names in the database escape the brackets of the RTL's names.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet [db_name $name]]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    return $net
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name"
+    }
+    return $inst
+}
+
+proc new_net {name} {
+    set block [ord::get_db_block]
+    if {[$block findNet [db_name $name]] ne "NULL"} {
+        error "eco: net $name exists already"
+    }
+    set net [odb::dbNet_create $block [db_name $name]]
+    $net setSigType SIGNAL
+    return $net
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# PLACES
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc net_source_xy {net} {
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        return [iterm_xy $driver]
+    }
+    set port [lindex [$net getBTerms] 0]
+    if {$port eq ""} {
+        error "eco: net [$net getName] has no driver"
+    }
+    set box [$port getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The pin of a net nearest a point, where a new load taps it.
+proc tap_xy {net point} {
+    lassign $point x y
+    set best {}
+    foreach iterm [$net getITerms] {
+        lassign [iterm_xy $iterm] pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $pin_x $pin_y]
+        }
+    }
+    if {![llength $best]} {
+        return [net_source_xy $net]
+    }
+    return [lrange $best 1 2]
+}
+
+# SPARE CELLS
+# A spare gate is free while its output is open and every input is on its
+# group's tie net. A spare flop is free while its D input is tied.
+set ::eco_touched {}
+set ::eco_used {}
+
+proc touch {net} {
+    if {[lsearch -exact $::eco_touched $net] < 0} {
+        lappend ::eco_touched $net
+    }
+}
+
+proc spare_is_free {inst} {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isSpecial]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && ![string match SDFH* [[$inst getMaster] getName]]} {
+                return 0
+            }
+        } elseif {$pin ni {CLK SE SI}} {
+            if {$net eq "NULL" || [$net getName] ne "spare_${group}_low"} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Free spares of a kind as {instance distance} by distance from the mean of
+# the given points (DBU), nearest first.
+proc spare_candidates {kind points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0] / double([llength $points])}]
+        set y [expr {$y + [lindex $point 1] / double([llength $points])}]
+    }
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp "^spare_\\d+_${kind}\$" [$inst getName]] || [lsearch -exact $::eco_used $inst] >= 0 || ![spare_is_free $inst]} {
+            continue
+        }
+        lassign [spare_xy $inst] spare_x spare_y
+        lappend found [list $inst [expr {abs($spare_x - $x) + abs($spare_y - $y)}]]
+    }
+    return [lsort -real -index 1 $found]
+}
+
+proc use_spare {inst distance purpose} {
+    lappend ::eco_used $inst
+    puts [format "eco: %-22s %-44s %.1f um from its nets' pins" [$inst getName] $purpose [ord::dbu_to_microns [expr {round($distance)}]]]
+    return $inst
+}
+
+proc take_spare {kind points purpose} {
+    set nearest [lindex [spare_candidates $kind $points] 0]
+    if {![llength $nearest]} {
+        error "eco: no free spare $kind left for $purpose"
+    }
+    return [use_spare {*}$nearest $purpose]
+}
+
+# Moves the named inputs of a spare off their tie net onto the given nets,
+# and its output, if named, onto a net. Spare gates are dont_touch, which
+# also bars their pins from new nets, so the flag is lifted for the edit.
+proc wire_spare {inst inputs output_pin output} {
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    dict for {pin net} $inputs {
+        set iterm [$inst findITerm $pin]
+        set tie [$iterm getNet]
+        if {$tie ne "NULL"} {
+            touch $tie
+            $iterm disconnect
+        }
+        $iterm connect $net
+        touch $net
+    }
+    if {$output_pin ne ""} {
+        set iterm [$inst findITerm $output_pin]
+        if {[$iterm getNet] ne "NULL"} {
+            touch [$iterm getNet]
+            $iterm disconnect
+        }
+        $iterm connect $output
+        touch $output
+    }
+    $inst setDoNotTouch $keep
+}
+
+proc spare_xy {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc spare_group {inst} {
+    regexp {^spare_(\d+)_} [$inst getName] -> group
+    return $group
+}
+
+# FROZEN CELLS
+# Every instance with its master, place, orientation and status, fill included.
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $cells
+}
+
+proc compare_cells {before after} {
+    set changed {}
+    dict for {name cell} $before {
+        if {![dict exists $after $name]} {
+            lappend changed "$name removed"
+        } elseif {[dict get $after $name] ne $cell} {
+            lappend changed "$name was $cell, is [dict get $after $name]"
+        }
+    }
+    dict for {name cell} $after {
+        if {![dict exists $before $name]} {
+            lappend changed "$name added"
+        }
+    }
+    if {[llength $changed]} {
+        error "eco: [llength $changed] cells changed, first [lrange $changed 0 4]"
+    }
+    puts "eco: [dict size $after] cells, none added, removed, moved or resized"
+}
+
+# REROUTE
+# Every touched net loses its wires, and the incremental global route gives
+# it new guides. The detailed router keeps every other wire where it can.
+# Antenna cures may only bridge in metal, since a diode or buffer would be a
+# new cell.
+proc reroute {bottom_layer top_layer drc_report} {
+    foreach net $::eco_touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -verbose
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -bridge_antennas -output_drc $drc_report
+    if {![file exists $drc_report] || [file size $drc_report] > 0} {
+        error "eco: the router left violations or no report, see $drc_report"
+    }
+    puts "eco: [llength $::eco_touched] nets rerouted"
+}

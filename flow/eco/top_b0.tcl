@@ -1,0 +1,196 @@
+source flow/top/lib.tcl
+source flow/eco/lib.tcl
+set_thread_count $threads
+
+# A0 LAYOUT
+# The A0 database already holds the partition's abstract, and the timing
+# views are the B0 partition's.
+set ::clock_tree_built 1
+read_libraries {slow fast}
+read_db $::env(ECO_START)
+read_sdc $sdc
+source $rc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+run_hook route
+set block [ord::get_db_block]
+set before [cell_snapshot]
+
+# REGISTERS
+# Synthesis keeps the RTL's register names. A scan flop has QN only, which
+# holds the register's complement. Buffers and inverters behind QN carry the
+# register or its complement across the die, so of the nets that carry the
+# polarity asked for, the one with a pin nearest the given point is tapped.
+# Where the netlist has no net of that polarity, a spare inverter gives it.
+proc register_flop {pattern} {
+    if {![info exists ::eco_flops]} {
+        set ::eco_flops [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst findITerm QN] ne "NULL"} {
+                dict set ::eco_flops [string map {\\ {}} [$inst getName]] $inst
+            }
+        }
+    }
+    set found [dict values [dict filter $::eco_flops key $pattern]]
+    if {[llength $found] != 1} {
+        error "eco: $pattern matches [llength $found] flops"
+    }
+    return [lindex $found 0]
+}
+
+proc register_net {pattern polarity point} {
+    set flop [register_flop $pattern]
+    set complement [[$flop findITerm QN] getNet]
+    set pending [list [list $complement 0]]
+    set best {}
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net carries
+        set pending [lrange $pending 1 end]
+        if {$carries == $polarity} {
+            lassign [tap_xy $net $point] x y
+            set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+            if {![llength $best] || $distance < [lindex $best 1]} {
+                set best [list $net $distance]
+            }
+        }
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB)} $master]} {
+                lappend pending [list [[$inst findITerm Y] getNet] $carries]
+            } elseif {[string match INV* $master]} {
+                lappend pending [list [[$inst findITerm Y] getNet] [expr {!$carries}]]
+            }
+        }
+    }
+    if {[llength $best]} {
+        return [lindex $best 0]
+    }
+    set name "[string map {\\ {}} [$flop getName]]_true"
+    set inverter [take_spare INVx1 [list [tap_xy $complement $point] $point] $name]
+    set net [new_net $name]
+    wire_spare $inverter [dict create A $complement] Y $net
+    incr ::gates
+    return $net
+}
+
+proc register_count {pattern} {
+    set count 0
+    while {![catch {register_flop [format $pattern $count]}]} {
+        incr count
+    }
+    return $count
+}
+
+# The register file's pins of the flag's inputs, as the point at which the
+# inputs are tapped.
+set read_clear [find_net u_regfile.status_read_clear]
+set read_data [register_flop {u_regfile.core_rdata\[25\]$_*}]
+set read_data_input [[$read_data findITerm D] getNet]
+set regfile {0 0}
+foreach point [list [net_source_xy $read_clear] [iterm_xy [$read_data findITerm D]] [iterm_xy [[register_flop {u_regfile.peak_update$_*}] findITerm QN]]] {
+    lset regfile 0 [expr {[lindex $regfile 0] + [lindex $point 0] / 3}]
+    lset regfile 1 [expr {[lindex $regfile 1] + [lindex $point 1] / 3}]
+}
+
+set gates 0
+global_route -start_incremental
+set chain_flag {gen_column\[0\].u_column.gen_status\[%d\].gen_*.flags\[0\]$_DFF_P_}
+set peak_any {}
+set chains [register_count $chain_flag]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend peak_any [register_net [format $chain_flag $chain] 1 $regfile]
+}
+if {[llength $peak_any] != 8} {
+    error "eco: found peak_any of [llength $peak_any] chains"
+}
+set peak_update [register_net {u_regfile.peak_update$_*} 1 $regfile]
+set release_stages [register_count {release_delay\[%d\]$_*}]
+set reset [register_net "release_delay\\\[[expr {$release_stages - 1}]\\\]\$_*" 0 $regfile]
+
+# STICKY PEAK FLAG
+# The gates of the specification's table, each from the group nearest the
+# pins that it joins. The flag lives in the register file, so each input is
+# tapped at its pin nearest the register file. The spare flop stores the
+# flag's complement, so its QN is peak_seen and its D is next_n | rst.
+proc taps {nets} {
+    return [lmap net $nets {tap_xy $net $::regfile}]
+}
+
+set prefix u_regfile.peak_seen
+set any_low [new_net $prefix.any_low]
+wire_spare [take_spare OR4x1 [taps [lrange $peak_any 0 3]] [$any_low getName]] \
+    [dict create A [lindex $peak_any 0] B [lindex $peak_any 1] C [lindex $peak_any 2] D [lindex $peak_any 3]] Y $any_low
+set any_high [new_net $prefix.any_high]
+wire_spare [take_spare OR4x1 [taps [lrange $peak_any 4 7]] [$any_high getName]] \
+    [dict create A [lindex $peak_any 4] B [lindex $peak_any 5] C [lindex $peak_any 6] D [lindex $peak_any 7]] Y $any_high
+set any [new_net $prefix.any]
+wire_spare [take_spare OR2x2 [concat [taps [list $any_low $any_high]] [list $regfile]] [$any getName]] \
+    [dict create A $any_low B $any_high] Y $any
+set keep_n [new_net $prefix.keep_n]
+wire_spare [take_spare INVx1 [taps [list $read_clear]] [$keep_n getName]] [dict create A $read_clear] Y $keep_n
+incr gates 4
+
+set flop [take_spare SDFHx1 [list $regfile] u_regfile.peak_seen]
+set peak_seen [[$flop findITerm QN] getNet]
+set next_n [new_net $prefix.next_n]
+wire_spare [take_spare AOI22x1 [concat [taps [list $peak_update $any $keep_n]] [list [spare_xy $flop]]] [$next_n getName]] \
+    [dict create A1 $peak_update A2 $any B1 $peak_seen B2 $keep_n] Y $next_n
+set next [new_net $prefix.next_inverted]
+wire_spare [take_spare OR2x2 [concat [taps [list $next_n $reset]] [list [spare_xy $flop]]] [$next getName]] \
+    [dict create A $next_n B $reset] Y $next
+wire_spare $flop [dict create D $next] {} {}
+touch $peak_seen
+incr gates 2
+
+# The read data register takes the flag at a STATUS read, where bit 25 of
+# its present input is 0.
+set read_pin [iterm_xy [$read_data findITerm D]]
+set read [new_net $prefix.read]
+wire_spare [take_spare AND2x2 [concat [taps [list $read_clear]] [list [spare_xy $flop] $read_pin]] [$read getName]] \
+    [dict create A $read_clear B $peak_seen] Y $read
+set bit [new_net u_regfile.core_rdata_next_25]
+set gate [take_spare OR2x2 [list [net_source_xy $read] [net_source_xy $read_data_input] $read_pin] [$bit getName]]
+set keep [$read_data isDoNotTouch]
+$read_data setDoNotTouch 0
+[$read_data findITerm D] disconnect
+[$read_data findITerm D] connect $bit
+$read_data setDoNotTouch $keep
+wire_spare $gate [dict create A $read B $read_data_input] Y $bit
+incr gates 2
+puts "eco: $gates spare gates and one spare flop in groups [lsort -integer -unique [lmap inst $::eco_used {spare_group $inst}]]"
+
+# ROUTE
+lassign [split $signal_layers -] bottom_layer top_layer
+file mkdir $build/reports
+reroute $bottom_layer $top_layer $build/reports/eco.drc.rpt
+compare_cells $before [cell_snapshot]
+
+# SUPPLY
+global_connect
+
+# RESULTS
+# As in the fill stage, the database and DEF are written before extraction.
+# The partitions' own setup shows here as the minimum period at their clock
+# pins, which the partition's sign-off judges, so the stage ends with the
+# fill stage's checks and the new wires' slew, load and fanout below.
+run_hook finish_checks
+save_stage 6_finish
+set final $build/final
+file mkdir $final
+write_def $final/$design.def
+write_verilog $final/$design.v
+
+# PARASITICS
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $final/$design.spef
+read_spef $final/$design.spef
+read_sdc $sdc
+report_stage 6_finish
+report_cells 6_finish
+report_clock_skew > $build/reports/6_finish.skew.rpt
+report_clock_skew -hold >> $build/reports/6_finish.skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_finish.limits.rpt
+if {[file size $build/reports/6_finish.limits.rpt] > 0} {
+    error "eco: slew, load or fanout over a limit, see $build/reports/6_finish.limits.rpt"
+}
