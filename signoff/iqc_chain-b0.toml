@@ -31,11 +31,11 @@ reason = "each V1 via of a rewired net has its M1 pad inside a cell's M1 pin, so
 
 [[mode]]
 name = "func"
-sdc = ["constraints/iqc_chain.sdc"]
+sdc = ["constraints/iqc_chain.sdc", "constraints/iqc_chain_b0.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/iqc_chain.sdc"]
+sdc = ["constraints/iqc_chain.sdc", "constraints/iqc_chain_b0.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -514,10 +514,20 @@ strongest tone.
 B0 sets NORM_FLOOR to 16. A tone is summed and counted only while
 norm_shift < 16, that is with \|D\|^2 >= 2^56. The strongest tones of a
 packet have a norm_shift of 7 to 9, so the floor lies 18 to 27 dB below them.
-The test is norm_shift[6:4] = 0, so each lane needs the AND of three of the
-flops' QN outputs with its enable. In the reference model, ``estimate``, ``estimate_trace`` and
-``estimate_words`` take the floor as ``norm_floor`` (None for A0), and
-``REVISION_FLOOR`` holds the value of each revision.
+The test is norm_shift[6:4] = 0, a NAND2 and a NOR2 a lane. In the reference
+model, ``estimate``, ``estimate_trace`` and ``estimate_words`` take the floor
+as ``norm_floor`` (None for A0), and ``REVISION_FLOOR`` holds the value of each
+revision.
+
+The enable's own paths into the sums had 28 to 30 ps of slack in A0, too
+little for a gate behind it. The metal fix therefore puts the test's AND2 on
+the input of the enable's AND tree with the most slack, the gain-mode flop's
+output at a three-input AND that feeds only the enable (54.6 and 50.0 ps).
+The test itself reaches the sums through that AND in two cycles, because
+norm_shift holds from six cycles before its tone is summed. The lane asserts
+in simulation that norm_shift did not change at the edge before a tone is
+summed, and the B0 constraints give the paths from norm_shift a multicycle
+of two.
 
 We chose the value with the floor sweep of the reference model
 (``python3 model/study.py floor``, 100 packets a row, one chain each, seed 1).

@@ -9,13 +9,15 @@
    (* keep *)
    logic [6:0] norm_shift;             // leading zeros of |D|^2 of the tone in slot 2
    logic signed [21:0] scaled_m;
-@@ -487,8 +485,14 @@
+@@ -487,8 +485,16 @@
  
    assign accumulate_enable = !gain_mode && slot == 4'd2 && valid[2] && !special[2];
    assign count_enable = !gain_mode && slot == 4'd2 && valid[2] && !special[2];
 -  assign accumulate = accumulate_enable;
 -  assign count = count_enable;
 +  // B0 leaves out of the mean each tone whose |D|^2 lies below the floor.
++  // norm_shift holds from six cycles before the tone is summed, so the test
++  // has two cycles to reach the sums.
 +  localparam logic [6:0] NORM_FLOOR = 7'd16;
 +
 +  logic above_floor;
@@ -26,6 +28,28 @@
    assign special_valid = !gain_mode && slot == 4'd2 && valid[2] && special[2];
  
    assign busy = buffer_valid || gain_tone || gain_previous || (|valid);
+@@ -503,6 +509,12 @@
+     .reset_seen (reset_seen)
+   );
+ 
++  logic [6:0] norm_held;
++
++  always_ff @(posedge clk) begin
++    norm_held <= norm_shift;
++  end
++
+   always_ff @(posedge clk) begin
+     if (reset_seen && rst === 1'b0 && clear === 1'b0) begin
+       assert (!recip_load || power == '0 || power[35:32] != 4'd0)
+@@ -511,6 +523,8 @@
+         else $error("lane %0d: reciprocal not ready for its tone", LANE);
+       assert (gain_mode || !load_done || !buffer_valid)
+         else $error("lane %0d: tone written over a full buffer", LANE);
++      assert (!accumulate_enable || norm_shift == norm_held)
++        else $error("lane %0d: norm_shift changed in the cycle before its tone was summed", LANE);
+     end
+   end
+ `endif
 --- a/rtl/iqc_regfile.sv
 +++ b/rtl/iqc_regfile.sv
 @@ -231,6 +231,15 @@

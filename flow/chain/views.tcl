@@ -20,14 +20,21 @@ read_db $build/$stage.odb
 
 # CONSTRAINTS
 # The driving cell at the clock port would be counted into every arc of the
-# model, so the view is written from a copy of the SDC without it.
-set source [open $sdc]
-set lines [split [read $source] \n]
-close $source
+# model, so the view is written from a copy of the SDC without it. A metal
+# revision's own constraints (VIEW_SDC) follow the partition's.
+set sources [list $sdc]
+if {[info exists ::env(VIEW_SDC)]} {
+    lappend sources {*}$::env(VIEW_SDC)
+}
 set copy [open $views/iqc_chain.views.sdc w]
-foreach line $lines {
-    if {![string match set_driving_cell* [string trim $line]]} {
-        puts $copy $line
+foreach file $sources {
+    set source [open $file]
+    set lines [split [read $source] \n]
+    close $source
+    foreach line $lines {
+        if {![string match set_driving_cell* [string trim $line]]} {
+            puts $copy $line
+        }
     }
 }
 close $copy

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_libraries {slow fast}
 read_db $::env(ECO_START)
 read_sdc $sdc
+read_sdc constraints/iqc_chain_b0.sdc
 source $rc_file
 read_spef $::env(ECO_SPEF)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -97,37 +98,48 @@ proc slack_at {iterm} {
     return [expr {[string is double -strict $slack] ? $slack : 1e9}]
 }
 
-# LOAD SHARES
-# ANDs take over every load of the enable, which also stands for the tone
-# count's enable. Loads within this many ps of the lane's worst A0 slack get
-# an AND of their own, and the others share ANDs of at most this many loads,
-# split from west to east. The slacks are read before any edit.
-set critical_window 20.0
-set loads_per_gate 8
-foreach lane $lanes {
-    set enable [find_net "u_ratio.g_lane\[$lane\].u_lane.accumulate_enable"]
-    set loads {}
-    foreach load [loads_of $enable] {
-        lappend loads [list $load [slack_at $load] [lindex [iterm_xy $load] 0]]
-    }
-    set worst [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 1}]]
-    set critical {}
-    set others {}
-    foreach load $loads {
-        if {[lindex $load 1] <= $worst + $critical_window} {
-            lappend critical [lindex $load 0]
-        } else {
-            lappend others $load
+# GATING POINT
+# The enable comes from a tree of AND gates over the lane's slot, valid,
+# special and gain-mode flops. The floor enters at the input of that tree
+# with the most A0 slack, through one AND2, where every gate between it and
+# the enable is an AND that feeds nothing else. The slacks are read before any
+# edit.
+proc is_and {inst} {
+    return [regexp {^AND[2-5]x} [[$inst getMaster] getName]]
+}
+
+proc and_inputs {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend pins $iterm
+        set net [$iterm getNet]
+        set driver [driver_of $net]
+        if {$driver ne "" && [llength [loads_of $net]] == 1 && [is_and [$driver getInst]]} {
+            lappend pins {*}[and_inputs [$driver getInst]]
         }
     }
-    set shares($lane) [list [list 0 $critical]]
-    set others [lsort -integer -index 2 $others]
-    set count [expr {int(ceil([llength $others] / double($loads_per_gate)))}]
-    for {set share 0} {$share < $count} {incr share} {
-        set size [expr {int(ceil([llength $others] / double($count - $share)))}]
-        lappend shares($lane) [list 1 [lmap load [lrange $others 0 [expr {$size - 1}]] {lindex $load 0}]]
-        set others [lrange $others $size end]
+    return $pins
+}
+
+foreach lane $lanes {
+    set enable [find_net "u_ratio.g_lane\[$lane\].u_lane.accumulate_enable"]
+    set driver [driver_of $enable]
+    if {$driver eq "" || ![is_and [$driver getInst]]} {
+        error "eco: lane $lane's enable has no AND driver"
     }
+    set best {}
+    foreach pin [and_inputs [$driver getInst]] {
+        set slack [slack_at $pin]
+        if {![llength $best] || $slack > [lindex $best 1]} {
+            set best [list $pin $slack]
+        }
+    }
+    set gating($lane) [lindex $best 0]
+    puts [format "eco: lane %d gates %s/%s, %.1f ps of A0 slack" $lane [[$gating($lane) getInst] getName] \
+        [[$gating($lane) getMTerm] getName] [lindex $best 1]]
 }
 
 # COMPARATOR
@@ -163,44 +175,26 @@ proc floor_chain {prefix floor low high positive} {
 }
 
 # REWIRING
-# Each share gets AND2(above_floor, enable), placed by the enable's driver and the
-# share's loads alone: norm_shift holds its value from six cycles before the
-# tone is summed, so the enable's path is the one that counts. The critical
-# shares of every lane take their spares first, since they need the groups
-# between the enable's driver and its loads.
+# Each lane's floor test and an AND2 of it with the gating point's net, which
+# then drives the gating point.
 global_route -start_incremental
 set gates 0
 set lowest 0
 while {!(($floor >> $lowest) & 1)} {
     incr lowest
 }
-set order {}
 foreach lane $lanes {
-    set above($lane) [floor_chain "u_ratio.g_lane\[$lane\].u_lane" $floor $lowest [expr {$width - 1}] 1]
-    set copy 0
-    foreach share $shares($lane) {
-        lappend order [list $lane $copy {*}$share]
-        incr copy
-    }
-}
-
-foreach entry [lsort -integer -index 2 $order] {
-    lassign $entry lane copy tier share
     set prefix "u_ratio.g_lane\[$lane\].u_lane"
-    set enable [find_net "$prefix.accumulate_enable"]
-    set name [expr {$copy ? "$prefix.accumulate_$copy" : "$prefix.accumulate"}]
-    set points [list [net_source_xy $enable]]
-    foreach load $share {
-        lappend points [iterm_xy $load]
-    }
-    set gate [take_spare AND2x2 $points $name]
-    set accumulate [new_net $name]
-    foreach load $share {
-        $load disconnect
-        $load connect $accumulate
-    }
-    wire_spare $gate [dict create A $above($lane) B $enable] Y $accumulate
-    puts "eco: [llength $share] loads of $prefix.accumulate_enable to $name"
+    set above [floor_chain $prefix $floor $lowest [expr {$width - 1}] 1]
+    set pin $gating($lane)
+    set source [$pin getNet]
+    set name "$prefix.accumulate_floor"
+    set gate [take_spare AND2x2 [list [net_source_xy $source] [iterm_xy $pin]] $name]
+    set gated [new_net $name]
+    $pin disconnect
+    $pin connect $gated
+    touch $source
+    wire_spare $gate [dict create A $source B $above] Y $gated
     incr gates
 }
 

@@ -6,6 +6,7 @@
 B0 := $(BUILD)/b0
 B0_RTL := $(B0)/rtl
 B0_PATCH := eco/b0/rtl.patch
+B0_CHAIN_SDC := constraints/iqc_chain_b0.sdc
 B0_CHAIN := $(BUILD)/iqc_chain-b0
 B0_TOP := $(BUILD)/iqc_top-b0
 B0_CHAIN_FINAL := $(B0_CHAIN)/final/iqc_chain
@@ -44,15 +45,16 @@ $(B0_TOP_SYNTH): $(B0_RTL)/.patched $(TOP_SDC) tools/synth.tcl flow/kit.tcl $(B0
 		$(SYNTH_TOOL) tools/synth.tcl,$(@D)/synth.log)
 
 # PARTITION
-$(B0_CHAIN)/6_finish.odb: flow/eco/chain_b0.tcl flow/eco/lib.tcl $(B0_PATCH) $(CHAIN_FLOW) $(CHAIN_SDC)
+$(B0_CHAIN)/6_finish.odb: flow/eco/chain_b0.tcl flow/eco/lib.tcl $(B0_PATCH) $(CHAIN_FLOW) $(CHAIN_SDC) $(B0_CHAIN_SDC)
 	$(call a0_product,$(CHAIN)/6_finish.odb)
 	$(call a0_product,$(CHAIN_FINAL).spef)
 	$(call eco_layout,flow/eco/chain_b0.tcl,$(B0_CHAIN),tools/hooks,ECO_START=$(CHAIN)/6_finish.odb ECO_SPEF=$(CHAIN_FINAL).spef ECO_PATCH=$(B0_PATCH) FLOW_THREADS=$(THREADS))
 
 $(B0_CHAIN_FINAL).def $(B0_CHAIN_FINAL).v $(B0_CHAIN_FINAL).spef: $(B0_CHAIN)/6_finish.odb
 
-$(B0_CHAIN)/views/iqc_chain_%.lib: $(B0_CHAIN)/6_finish.odb flow/chain/views.tcl $(CHAIN_FLOW) $(CHAIN_SDC)
-	$(call logged,FLOW_BUILD=$(B0_CHAIN) FLOW_THREADS=$(THREADS) VIEW_CORNER=$* VIEW_STAGE=6_finish $(LAYOUT) flow/chain/views.tcl,$(B0_CHAIN)/logs/views_$*.log)
+$(B0_CHAIN)/views/iqc_chain_%.lib: $(B0_CHAIN)/6_finish.odb flow/chain/views.tcl $(CHAIN_FLOW) $(CHAIN_SDC) $(B0_CHAIN_SDC)
+	$(call logged,FLOW_BUILD=$(B0_CHAIN) FLOW_THREADS=$(THREADS) VIEW_CORNER=$* VIEW_STAGE=6_finish VIEW_SDC=$(B0_CHAIN_SDC) \
+		$(LAYOUT) flow/chain/views.tcl,$(B0_CHAIN)/logs/views_$*.log)
 
 # The top keeps the A0 abstract, since outline and pins are frozen. The B0
 # one must read the same.
