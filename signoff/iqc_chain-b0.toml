@@ -12,8 +12,9 @@ gds = "build/iqc_chain-b0/final/iqc_chain.gds"
 # placed. Every cell, pin and shape through M1 stays where A0 has it, but a new
 # connection to a cell's M1 pin lands a V1 via, whose M1 pad lies inside the
 # pin. The nets whose V1 vias change are those below: the tie nets of the
-# spare groups used, the enables and their new shares, the floor test, and
-# three QN nets of norm_shift[4] and norm_shift[5], which the test reads.
+# spare groups used, the enables' gated inputs, the floor test, the QN nets of
+# lane 1's norm_shift[4] and norm_shift[5], which the test reads, and the
+# gain-mode flop's QN, which the gating AND2 of each lane taps.
 [frozen]
 start = "build/iqc_chain/final/iqc_chain.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
@@ -23,9 +24,9 @@ except = [
     "u_ratio.g_lane*.u_lane.accumulate*",
     "u_ratio.g_lane*.u_lane.above_floor*",
     "u_ratio.g_lane*.u_lane.norm_shift*",
-    "u_ratio._00006_",
     "u_ratio._01979_",
     "u_ratio._01980_",
+    "u_ratio._02186_",
 ]
 reason = "each V1 via of a rewired net has its M1 pad inside a cell's M1 pin, so the M1 mask is unchanged, which the base-layer XOR of the two GDS files shows"
 

@@ -16,7 +16,7 @@ gds = "build/iqc_top-b0/final/iqc_top.gds"
 # below: the flag's own nets, the tie nets of the spare groups used, the
 # spare flop's QN (peak_seen, also a scan link), the read data's present input
 # of bit 25, the nets of peak_update, status_read_clear and the chains'
-# peak_any where the flag taps them, and seven nets whose wires the router
+# peak_any where the flag taps them, and the nets whose wires the router
 # moved to make way.
 [frozen]
 start = "build/iqc_top/final/iqc_top.def"
@@ -28,23 +28,18 @@ except = [
     "u_regfile.core_rdata_next_25",
     "spare_*_low",
     "scan_link_24636",
-    "net13462",
     "u_regfile._0215_",
+    "u_regfile._0546_",
     "u_regfile.status_read_clear",
-    "_3679_",
-    "_3680_",
-    "net1541",
-    "net1554",
-    "net5212",
-    "net5691",
-    "net6345",
-    "_1595_",
-    "gen_column*u_readback._0227_",
-    "gen_column*u_readback._0253_",
-    "gen_column*u_readback._0260_",
-    "net8977",
-    "u_regfile._0168_",
     "u_sequencer._020_",
+    "_3683_",
+    "_3684_",
+    "_3685_",
+    "net10569",
+    "net1541",
+    "net4896",
+    "net5447",
+    "net6246",
 ]
 reason = "each V1 via of a rewired or moved net has its M1 pad inside a cell's M1 pin, so the M1 mask is unchanged, which the base-layer XOR of the two GDS files shows"
 
