@@ -64,21 +64,33 @@ include flow/eco/eco.mk
 views: $(CHAIN_VIEWS)
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command on each, then
-# the project's own checks. A level whose misses all stand in signoff/pending
-# ends OPEN with exit 0, so the run goes on to the next step. The top's run
-# reads the partition's, so it starts only after that has ended; with make -j2
-# the partition's run goes on beside the top's layout.
+# Both levels of A0 and of the B0 respin from a clean checkout to GDS, the
+# sign-off command on each, then the project's own checks. A level whose
+# misses all stand in signoff/pending ends OPEN with exit 0, so the run goes on
+# to the next step. A top's run reads its partition's, so it starts only after
+# that has ended; with make -j2 the partition's run goes on beside the top's
+# layout, and B0 follows A0, whose finished layouts it starts from.
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-chain signoff-top
+.PHONY: signoff signoff-chain signoff-top signoff-chain-b0 signoff-top-b0 checks-b0
 signoff-chain: gds
 	signoff run signoff/iqc_chain.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_chain
 
 signoff-top: top-gds signoff-chain
 	signoff run signoff/iqc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_top
 
+signoff-chain-b0: signoff-top b0-chain-gds b0-synth
+	signoff run signoff/iqc_chain-b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_chain-b0
+
+signoff-top-b0: signoff-chain-b0 b0-top-gds b0-xor
+	signoff run signoff/iqc_top-b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_top-b0
+
+# The B0 layouts keep A0's chains, which the ECOs must not break.
+checks-b0:
+	$(MAKE) -k scan-chain scan-top CHECK_DIR=$(BUILD)/checks-b0 \
+	  CHECK_CHAIN_DEF=$(B0_CHAIN_FINAL).def CHECK_TOP_DEF=$(B0_TOP_FINAL).def
+
 # Every own check runs, and the target fails while any of them misses, listed
 # in signoff/pending or not.
-signoff: signoff-top
-	$(MAKE) -k checks
+signoff: signoff-top signoff-top-b0
+	$(MAKE) -k checks checks-b0
