@@ -79,7 +79,7 @@ signoff-chain: gds
 signoff-top: top-gds signoff-chain
 	signoff run signoff/iqc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_top
 
-signoff-chain-b0: signoff-top b0-chain-gds b0-synth
+signoff-chain-b0: signoff-top b0-sources b0-chain-gds b0-synth
 	signoff run signoff/iqc_chain-b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_chain-b0
 
 signoff-top-b0: signoff-chain-b0 b0-top-gds b0-xor
