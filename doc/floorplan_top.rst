@@ -233,7 +233,7 @@ the partition that the top also uses is shared where both draw the same
 shapes. The file carries no time stamp, so the same layout always streams to
 the same file, which the sign-off of the level above compares by checksum.
 ``make top-picture`` draws ``doc/images/top_routed.png`` from the final DEF,
-with the partitions as outlines. The picture is that of ``top-finish-4``: the
+with the partitions as outlines. The picture is that of ``top-finish-6``: the
 spine's east-west buses run through the M6 bands over the middle partitions,
 and the column buses climb the channels between them.
 

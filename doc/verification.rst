@@ -554,3 +554,14 @@ passed all 12 B0 runs in 38.8 s, both with other jobs on the machine, and
 ``bench-probes`` passed ``peaks`` and ``access`` with the probes.
 The A0 cases that ``python3 model/gen_cases.py`` writes are byte for byte
 those in ``tests/cases``.
+
+The B0 lane asserts that ``norm_shift`` did not change at the edge before a
+tone is summed, which the two-cycle constraint of the floor test rests on. In
+a copy of the B0 RTL that loads ``norm_shift`` at slot 1 instead of slot 9,
+the workload run failed on it::
+
+  %Error: iqc_ratio_lane.sv:530: Assertion failed in
+    iqc_tb.dut.u_chain0.u_ratio.g_lane[1].u_lane: lane 1: norm_shift changed
+    in the cycle before its tone was summed
+
+The whole sign-off runs of both B0 levels are in ``runs/eco-b0.rst``.

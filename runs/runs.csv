@@ -59,4 +59,12 @@ top-finish-1,fill,15.8,0.0,10.2,1,0,22895,3031.4,83.0,top-route-first.rst,top; r
 top-finish-2,fill,17.6,0.0,10.0,1,0,22529,3043.5,83.0,top-grid-drop.rst,top; M7 straps every 5.4 um for the drop at sign-off; routed and filled layout and GDS; signed off in signoff-top-1.rst
 finish-6,fill,38.0,0.0,11.7,0,0,36915,5375,57.4,signoff-chain-3.rst,gain window of review case R1 (148 cells) on the frozen outline; routed and filled layout and GDS; whole sign-off in signoff-chain-3.rst
 top-finish-3,fill,17.0,0.0,10.2,1,0,25047,3216.7,83.0,signoff-top-2.rst,reworked reset distribution and register port of review case R2 and the peak strobe of R3 on finish-6; routed and filled layout and GDS; whole sign-off in signoff-top-2.rst
-top-finish-4,fill,29.0,0.0,10.1,1,0,22715,2999.3,83.0,signoff-top-2.rst,the top's abstract closes M5 40 nm past the partition's north and south edges against the supply via overhang of M5.S.2; no M5 line end of the top faces a partition edge within 63 nm; routed and filled layout and GDS, not signed off
+top-finish-4,fill,29.0,0.0,10.1,1,0,22715,2999.3,83.0,signoff-top-2.rst,the top's abstract closes M5 40 nm past the partition's north and south edges against the supply via overhang of M5.S.2; no M5 line end of the top faces a partition edge within 63 nm; routed and filled layout and GDS; its DRC alone drew the same six M5.S.2 markers (signoff-top-3.rst)
+finish-7,fill,22.4,0.0,12.5,1,0,36655,5343.0,57.6,signoff-chain-4.rst,B0 hooks of the ratio lanes kept through synthesis (31247 synthesized cells); make signoff from a clean checkout at 80910b5; SIGNOFF PASS
+top-finish-5,fill,16.5,0.0,10.3,1,0,24535,3175.6,83.2,signoff-top-3.rst,on finish-7 with the abstract's 40 nm M5 apron; make signoff from a clean checkout at 80910b5; failed only on the stale M5.S.2 pending row
+top-finish-6,fill,10.4,0.0,10.2,1,0,24319,3122.8,83.2,signoff-top-3.rst,on finish-7 with M5 closed 100 nm past the partition's north and south edges; SIGNOFF PASS at 88c3e43
+b0-eco-1,eco,-67.3,,12.4,,0,36655,5343.0,57.6,eco-b0.rst,B0 floor test ANDed behind each lane's enable in five spare AND2 on finish-7; sign-off setup -53.6 ps from norm_shift
+b0-eco-2,eco,-25.0,,12.5,,0,36655,5343.0,57.6,eco-b0.rst,trial with the floor test registered in a spare flop; its clock-to-QN of 108 ps lands on the enable
+b0-eco-3,eco,2.1,0.0,12.5,,0,36655,5343.0,57.6,eco-b0.rst,floor test ANDed into the gain-mode input of the enable's AND tree with two cycles from norm_shift; 6 spare gates; SIGNOFF PASS
+top-b0-eco-1,eco,16.6,0.0,,,0,24535,3175.6,83.2,eco-b0.rst,sticky any-peak flag from one spare flop and nine spare gates on top-finish-5
+top-b0-eco-2,eco,9.9,0.0,10.2,,0,24319,3122.8,83.2,eco-b0.rst,the same on top-finish-6 with the views of b0-eco-3
