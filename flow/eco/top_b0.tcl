@@ -171,9 +171,9 @@ global_connect
 
 # RESULTS
 # As in the fill stage, the database and DEF are written before extraction.
-# The partitions' own setup shows here as the minimum period at their clock
-# pins, which the partition's sign-off judges, so the stage ends with the
-# fill stage's checks and the new wires' slew, load and fanout below.
+# The stage ends with the fill stage's checks and the new wires' slew, load
+# and fanout below. Its setup and hold are read from the reports, as at the
+# fill stage.
 run_hook finish_checks
 save_stage 6_finish
 set final $build/final
