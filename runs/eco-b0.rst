@@ -6,8 +6,9 @@ changes of the specification from the spare cells that A0 placed: the floor
 test of each ratio lane in the partition, and the sticky any-peak flag at
 STATUS[25] in the top. No cell was added, removed, moved or resized, and the
 router redid only the nets that the change touched. The A0 layouts are those
-of the clean rebuild at commit 80910b5. Every run used four threads, and a
-second run of each ECO wrote the same DEF (same SHA-256).
+of the clean rebuild at commit 80910b5 for the partition (``finish-7``) and
+the top's layout with the wider M5 apron (``top-finish-6``). The ECOs ran with
+the flow's thread counts (eight for the partition, six for the top).
 
 Partition
 ---------
@@ -16,67 +17,36 @@ The floor comes from the B0 patch, ``NORM_FLOOR = 7'd16``, so a tone is summed
 only while norm_shift[6:4] = 0. The register record and the netlist agree
 that each norm_shift flop's QN is the register's complement, and the RTL's
 net ``norm_shift[i]`` is an inverter's output. Each lane takes two gates for
-the test, ``NAND2(n5, n4)`` and then ``NOR2(x6, .)``, and ANDs of the test with
-``accumulate_enable`` take over the enable's loads::
+the test, ``NAND2(x4, x5)`` and then ``NOR2(x6, .)``.
 
-  eco: NORM_FLOOR 16, lanes 0 1, norm_shift of 7 bits
-  eco: 9 spare gates in groups 54 55 61 62 68 69 76
-  eco: 24 nets rerouted
+The first version of the script ANDed the test with ``accumulate_enable`` in
+five spare AND2 that took over the enable's loads. The enable reaches the
+sums' adders through about fifteen gates and had only 28 to 30 ps of slack in
+A0, and the spare groups stand 12 to 18 um apart, so that version missed
+setup by 53.6 ps at sign-off, from ``norm_shift[5]`` through the test. A spare
+flop that registered the test, as a later trial did, met the test's own path
+but added its 108 ps from clock to QN (RVT, on a scan link) to the enable:
+-25.0 ps in the layout's timing.
+
+The script now puts the AND2 where the enable's AND tree has the most slack:
+it walks the tree from the enable's driver through the AND gates that feed
+nothing else, and takes the input with the most A0 slack. In both lanes that
+is the gain-mode flop's QN at a three-input AND (54.6 and 50.0 ps). The test
+reaches the sums in two cycles (``constraints/iqc_chain_b0.sdc``), because
+norm_shift holds from six cycles before its tone is summed, which the B0 lane
+asserts in simulation::
+
+  eco: lane 0 gates u_ratio._16349_/B, 54.6 ps of A0 slack
+  eco: lane 1 gates remap9050/B, 50.0 ps of A0 slack
+  eco: 6 spare gates in groups 55 61 68 76
+  eco: 17 nets rerouted
   eco: 215597 cells, none added, removed, moved or resized
 
-A single AND2 for all 15 loads of lane 0 lost 45 ps on the enable's own path,
-since the spare groups stand 12 to 18 um apart and the loads had 28 ps of
-slack in A0. The loads within 20 ps of the lane's worst A0 slack therefore get
-an AND of their own from the groups between the enable's driver and its loads
-(61 and 68), and the others share ANDs of at most eight loads.
-
-.. list-table::
-   :header-rows: 1
-
-   * - lane
-     - test
-     - ANDs (loads)
-   * - 0
-     - spare_55 NAND2, NOR2
-     - spare_61 (2), spare_62 (7), spare_54 (6)
-   * - 1
-     - spare_76 NAND2, NOR2
-     - spare_68 (2), spare_69 (3)
-
-Routing closed in the first iteration with no violation. The base-layer XOR
-of the two GDS files passed on 19 layers and 10,011,979 shapes. M1 has 8
-shapes more, the pads of new V1 vias, all inside the cells' M1 pins.
-
-The sign-off run (``--only frozen,equiv,routing,placement,slack``) gave:
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-   * - equiv (against the B0 RTL synthesized as A0)
-     - PASS, 6 of 6
-   * - routing, placement
-     - PASS
-   * - frozen
-     - cells_added, cells_removed, cells_resized and cells_moved 0,
-       nets_rerouted 24; layer/M1 failed on 23 nets with new V1 vias, and
-       passed in a run of its own once those nets were listed under
-       ``except``
-   * - slack
-     - FAIL, setup -53.6 ps at SS on 34 endpoints, from
-       ``u_ratio.g_lane[0].u_lane.norm_shift[5]`` to ``u_ratio.sum_re[43]``;
-       hold +12.4 ps at FF
-
-The failing paths run through the floor test. norm_shift holds the tone's
-value from six cycles before the cycle in which the tone is summed, so these
-paths have two cycles, but the constraints time them in one. With a
-multicycle of two on the paths through ``above_floor``, in a scratch copy of
-the partition's constraints, sign-off's slack, sdc, exceptions and
-constrained checks passed, with +0.2 ps of setup at SS, on the enable's path
-from ``u_ratio.g_lane[1].u_lane.slot[1]`` to ``u_ratio.sum_re[43]``. The
-layout's own timing of the same database read -67.3 ps without and -8.2 ps
-with the multicycle.
+Routing closed with no violation, and the layout's own timing read +2.1 ps
+of setup and +12.5 ps of hold at the end. The base-layer XOR of the two GDS
+files passed on 19 layers and 10,011,979 shapes; M1 has five shapes more, the
+pads of new V1 vias inside the cells' M1 pins, whose nets the frozen table
+lists.
 
 Top
 ---
@@ -91,50 +61,77 @@ against 320).
 
 ::
 
-  eco: 9 spare gates and one spare flop in groups 68 83 147
-  eco: 25 nets rerouted
-  eco: 735519 cells, none added, removed, moved or resized
+  eco: 9 spare gates and one spare flop in groups 17 40 83 147
+  eco: 26 nets rerouted
+  eco: 737027 cells, none added, removed, moved or resized
 
 The flop is spare_83_SDFHx1, and its QN is ``peak_seen``. The base-layer XOR
-passed on 22 layers and 103,531,523 shapes, with the B0 partition's GDS in all
+passed on 22 layers and 103,543,109 shapes, with the B0 partition's GDS in all
 eight places. The layout's worst setup slack in the functional mode is
-+16.6 ps, against +16.5 ps for A0.
++9.9 ps and its hold +10.2 ps, against +10.4 and +10.2 ps for A0. The top's
+ECO ends with the fill stage's checks and its own slew, load and fanout
+report, which is empty.
 
-The top reads the B0 partition's timing views, whose minimum period carries
-the partition's own setup miss. The top's ECO therefore ends with the fill
-stage's checks and its own slew, load and fanout report, which is empty.
-Sign-off of the top (same checks as the partition):
+Sign-off
+--------
+
+Both levels had a whole sign-off run with their B0 configurations, at commit
+db3bbf7, the partition's first, each ``-j 8 --record``. Each configuration
+holds the A0 limits and a frozen table that starts from the A0 DEF and keeps
+ports, placement, base layers, pins, pin order, outline and clock tree, and
+layers V0 and M1 but for the listed nets whose new V1 vias land inside a
+cell's M1 pin::
+
+  SIGNOFF PASS iqc_chain-b0: 27 passed; not applicable: lock, antenna,
+    rebuilt, levels, goals, faults, record
+  SIGNOFF PASS iqc_top-b0: 29 passed; not applicable: lock, antenna,
+    rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - result
-   * - equiv (against the B0 RTL synthesized with the B0 partition's view)
-     - PASS, 6 of 6
-   * - routing, placement
-     - PASS
-   * - frozen
-     - cells_added, cells_removed, cells_resized and cells_moved 0,
-       nets_rerouted 110; layer/M1 failed on 30 nets, 23 of them rewired and
-       7 moved by the router to make way, and passed in a run of its own
-       once those were listed under ``except``
-   * - slack
-     - FAIL on min_period/func/SS only, -67.3 ps at each partition's clock
-       pin; setup +16.5 ps at SS, hold +9.2 ps at FF
+   * - figure
+     - ``iqc_chain-b0`` (``b0-eco-3``)
+     - ``iqc_top-b0`` (``top-b0-eco-2``)
+   * - setup WNS at SS, functional (ps)
+     - +12.2 (A0 +34.0)
+     - +2.5 (A0 +2.5)
+   * - hold WNS at FF (ps)
+     - +12.4 (A0 +12.4)
+     - +8.6 (A0 +8.6)
+   * - cells added, removed, resized, moved
+     - 0
+     - 0
+   * - nets rerouted (frozen check)
+     - 17
+     - 42
+   * - equivalence with the B0 RTL
+     - pass
+     - pass
+   * - bench, gate-level runs
+     - 15 and 24 items pass
+     - pass
+   * - coverage, lines / branches
+     - 99.2% / 98.6%
+     - 99.3% / 98.7%
+   * - mutants, all / control
+     - 26 of 30 / 18 of 20
+     - 26 of 30 / 17 of 20
+   * - drop, power
+     - 0.44%, 41.6 mW
+     - 1.36%, 339.9 mW
+   * - DRC, LVS
+     - pass
+     - pass in the 282 windows drawn
+
+The partition's exceptions check counts three multicycles, the B0
+constraint's. The scan shift check (``make checks-b0``) passed on both B0
+layouts with the chains of A0 (4 of 1,386 flops, and 19 at the top), the
+spare flop that holds ``peak_seen`` still on its chain. The figures are in ``runs/signoff.csv``.
 
 Open
 ----
 
-- The multicycle on the floor test is not in the committed constraints, and
-  no assertion in the RTL or bench yet shows that norm_shift is stable in the
-  two cycles before a tone is summed. Until both are in, the partition's
-  sign-off fails its slack check, and the top's fails on the partition's
-  minimum period.
-- With the multicycle, the enable's path meets setup by 0.2 ps at sign-off,
-  but the partition's timing views, which come from the layout's own
-  extraction, would still carry the -8.2 ps. The top was not run on such
-  views.
-- The ``except`` lists name the nets of these runs. A new floor, or a router
-  that moves other neighbours, changes them.
-- Whole sign-off runs of both levels were not made.
+- The frozen tables list the nets of these runs by name. A new floor, or a
+  router that moves other neighbours, changes them.
+- The top's DRC drew 282 of its 1,408 windows, as in A0.
