@@ -69,17 +69,18 @@ views: $(CHAIN_VIEWS)
 # misses all stand in signoff/pending ends OPEN with exit 0, so the run goes on
 # to the next step. A top's run reads its partition's, so it starts only after
 # that has ended; with make -j2 the partition's run goes on beside the top's
-# layout, and B0 follows A0, whose finished layouts it starts from.
+# layout. B0 starts from A0's finished layouts, which its rules do not name as
+# prerequisites, so it runs in a make of its own once A0's sign-off has ended.
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-chain signoff-top signoff-chain-b0 signoff-top-b0 checks-b0
+.PHONY: signoff signoff-chain signoff-top signoff-chain-b0 signoff-top-b0 signoff-b0 checks-b0
 signoff-chain: gds
 	signoff run signoff/iqc_chain.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_chain
 
 signoff-top: top-gds signoff-chain
 	signoff run signoff/iqc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_top
 
-signoff-chain-b0: signoff-top b0-sources b0-chain-gds b0-synth
+signoff-chain-b0: b0-sources b0-chain-gds b0-synth
 	signoff run signoff/iqc_chain-b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_chain-b0
 
 signoff-top-b0: signoff-chain-b0 b0-top-gds b0-xor
@@ -90,7 +91,10 @@ checks-b0:
 	$(MAKE) -k scan-chain scan-top CHECK_DIR=$(BUILD)/checks-b0 \
 	  CHECK_CHAIN_DEF=$(B0_CHAIN_FINAL).def CHECK_TOP_DEF=$(B0_TOP_FINAL).def
 
+signoff-b0: signoff-top-b0
+
 # Every own check runs, and the target fails while any of them misses, listed
 # in signoff/pending or not.
-signoff: signoff-top signoff-top-b0
+signoff: signoff-top
+	$(MAKE) signoff-b0
 	$(MAKE) -k checks checks-b0
