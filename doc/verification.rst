@@ -106,8 +106,10 @@ Comparison rules
 Runs
 ----
 
-The runs are listed in the design description. The times are wall-clock
-seconds of the Verilator build, measured with other jobs on the machine.
+The runs are listed in the design description. The times are the wall-clock
+seconds that Verilator reported for each run in the bench check of the
+partition's mutant run in the record "Mutant survivors of both levels", with
+other jobs on the machine. Together the 11 runs took 34.0 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +124,7 @@ seconds of the Verilator build, measured with other jobs on the machine.
        on every chain, false peaks at -10 dBFS), every sample and result,
        and the figures
      - O1, O2, O3
-     - 6.1
+     - 4.8
    * - ``+test=resets``
      - core reset in mid-traffic and mid-packet with a detect mark on edge 7
        (dropped), one with a sample and detect mark on edge 8 (taken), a
@@ -131,7 +133,7 @@ seconds of the Verilator build, measured with other jobs on the machine.
        write with a read at the third edge after the release, and a core reset
        between a jammed packet and a clean one
      - L1, L4
-     - 3.1
+     - 2.9
    * - ``+test=registers``
      - ID and reset values, four patterns in every read-write register, writes
        to every read-only register and to a spread of unmapped addresses,
@@ -140,7 +142,7 @@ seconds of the Verilator build, measured with other jobs on the machine.
        timing-mark error so that the error meets the clearing read in every
        relative cycle
      - L4
-     - 3.8
+     - 2.6
    * - ``+test=override``
      - per-chain override values, 60 random writes of OVERRIDE and
        OVERRIDE_EN while streaming (full-scale coefficients reach both
@@ -150,24 +152,27 @@ seconds of the Verilator build, measured with other jobs on the machine.
        vote threshold 0, where no tone is used and ESTIMATE and TONES keep
        their values
      - L2
-     - 2.7
+     - 2.0
    * - ``+test=jammer``
      - all of ``tests/cases/jammer``, the shadow of the mask and of a peak map
        read across a packet's update, and vote thresholds 0 to 9 on the last
-       peak maps
+       peak maps, then ``tests/cases/edge``, one packet with CW jammers at STF
+       tones 91 to 94 and 52 on every chain, whose mask makes tone 95 the last
+       used tone of the gain pass and hands it to lane 1 alone as the scan
+       ends
      - L5
-     - 4.3
+     - 4.8
    * - ``+test=marks``
      - all of ``tests/cases/marks``: detect at periods 0 to 4, a restart, LTF
        marks one sample late, off the grid, past the time-out, missing, a period
        early and twice
      - L2
-     - 10.8
+     - 7.9
    * - ``+test=deepfade``
      - ``tests/cases/deepfade``, chain 3 with two STF tones at about 1 LSB,
        against the A0 estimate of the model
      - L3
-     - 1.6
+     - 0.8
    * - ``+test=offset``
      - all of ``tests/cases/offset``: no offset, 156.25 kHz (seven chains
        refuse their estimate for the gain range, chain 6 does not), +20 and
@@ -176,7 +181,7 @@ seconds of the Verilator build, measured with other jobs on the machine.
        TONES bit 8 and in its no-estimate flag, and every corrected sample is
        checked with the kept coefficient
      - R1
-     - 5.6
+     - 4.3
    * - ``+test=peaks``
      - a jammed packet of ``tests/cases/jammer``, two STATUS reads after it
        with no packet between them, then a false detect mark on a CW jammer
@@ -188,7 +193,7 @@ seconds of the Verilator build, measured with other jobs on the machine.
        aborted packet, and the B0 flag of the top's section, modelled from
        the strobe and ``status_read_clear``, reads 1 then 0
      - R3, R4
-     - 1.3
+     - 1.7
    * - ``+test=access``
      - core resets swept over a request in steps of two ``core_clk`` cycles
        from C1 to C49 after the edge R0 that takes it: 25 reads of
@@ -203,7 +208,7 @@ seconds of the Verilator build, measured with other jobs on the machine.
        cycles before to 24 after the end of a core reset. With the probes,
        the acknowledge edge C13 is checked against ``u_regfile.core_ack``
      - R2
-     - 1.5
+     - 1.0
    * - ``+test=weak``
      - ``tests/cases/weak``, one packet over multipath channels at -30 to
        -45 dBFS. The largest channel magnitude of chains 0 and 3 to 6 lies
@@ -214,7 +219,7 @@ seconds of the Verilator build, measured with other jobs on the machine.
        gain sums of chains 5 to 7 are small enough for their last bit to
        reach the normalized gain
      -
-     - 1.3
+     - 1.1
 
 The requirements' sample latency (8 cycles), the coefficient deadline (4,480
 cycles) and the stream rate are checked in every run that streams, and the
@@ -337,29 +342,27 @@ Results
      - pass, cycles_per_sample 7.000, latency_cycles 7, coef_cycles 3,899
      - pass
    * - resets, registers, override, jammer, marks, deepfade, offset, peaks,
-       access
+       access, weak
      - pass
      - pass
    * - peaks and access with the probes
      - pass
      - not run
-   * - weak
-     - fails, ``tests/cases/weak`` is not in the repository yet; passes on a
-       copy of the case written by the model into a scratch folder
-     - fails, as in Verilator
 
 Every estimate of every packet equals the model's. The comparison was at
 first allowed 2 LSB per component, and a mutant that flips the last bit of a
 product in the estimator's multiply-accumulate survived it, so the estimate is
 now compared bit for bit. The rows are of ``make -f tests/bench.mk bench``,
 ``bench-probes`` and ``make -f tools/sim.mk bench-four-state`` on the RTL of
-commit b46c634 with this bench. Together the Verilator runs took 35.9 seconds
-without ``weak`` (1.3 seconds on the scratch case), and the probe runs 2.7
-seconds, with other jobs on the machine. A second pass under more load took
-41.1 seconds, above the 40 seconds that the sign-off command asks of all runs
-together. The RTL assertions
-that used to fire in the four-state runs at power-up now wait for a first
-reset, and every four-state run exits without error.
+commit 06d303e with this bench, the jammer run with the packet ``edge``. With
+other jobs on the machine (load average 6 to 19) the Verilator runs took
+44.5 and 39.4 seconds together in two passes, and 34.0 seconds in the
+sign-off command's bench check, against the 40 seconds that the command asks
+of all runs together. The ``edge`` packet adds about 1.2 seconds to the jammer
+run. The probe runs took 2.2 seconds, and the four-state runs 66 seconds with
+their build. The four-state workload run prints the same three figures. The
+RTL assertions that used to fire in the four-state runs at power-up wait for
+a first reset, and every four-state run exits without error.
 
 Gaps
 ----
@@ -386,66 +389,40 @@ Gaps
 - The STATUS reads of the access run show a request performed again after
   the reset only when that happens after the new error flag, at about edge 17
   after the release. A repeat at edges 8 to 16 shows only in the read data.
+- The specification bounds the estimator's cycles but does not fix them, so a
+  change that moves ``status_done`` by a cycle or two is seen only where it
+  also changes a result.
+- The chain's own reset release (samples from chain edge 3) is hidden behind
+  the top's input registers, which are in reset until top edge 8. Only the
+  chain unit bench checks it.
+- A gain pass whose last used tone goes to lane 1 alone occurs only in the
+  packet ``edge``, with one mask.
 
 Mutants
 -------
 
-Of the survivors of the top's draw (run record "Mutants of the top"), we made
-each by hand in a copy of the RTL, in every form that the record's line and
-words allow, with the form selected at run time. On the RTL of the record (commit ba813e7) each
-form ran until a run failed, or on every run where none did, and the 45 forms
-of survivor 16 on deepfade, workload, jammer and weak. The forms of survivors
-0, 5 and 16 and the surviving form of 91 ran again on the RTL of commit
-b46c634, with the same outcome.
+The last whole sign-off runs of both levels left 13 survivors, which the run
+record "Mutant survivors of both levels" analyses one by one. Survivor 91 of
+the top's draw, ``gain_previous`` of lane 1 inverted when it holds, ends the
+gain pass before the power term of the last used tone is added, when lane 1
+takes that tone alone as the scan of the tones ends. The packet ``edge`` of
+the jammer run has such a mask (STF tones 91 to 94 and 52 jammed) and catches
+it, on chain 0's estimate and its corrected samples. The other twelve change
+nothing at the ports, and no test is added for them. With this bench the
+sign-off command's mutant check catches 26 of 30 mutants and 18 of 20 in
+control logic on the partition, and 26 of 30 and 19 of 20 on the top.
 
-.. list-table::
-   :header-rows: 1
+We made every survivor by hand in a copy of the RTL outside the repository,
+in the instance of the sign-off's draw and selected at run time, and ran all
+11 runs with a trace of the top's outputs. The twelve passed every run with
+traces equal to those of the unchanged RTL, and survivor 91 failed the jammer
+run alone. The sign-off's own mutant netlist of the top, built with this
+bench, fails the jammer run with ``+signoff_mutant=91`` and passes it with no
+mutant selected.
 
-   * - survivor
-     - forms made
-     - caught by
-   * - 0, bit 5 of the channel magnitude OR stuck at 0
-     - the OR's output, the fed-back magnitude, the I part, the Q part and
-       the first OR's output (5)
-     - ``weak`` alone, each form
-   * - 16, bit 0 of a partial-product XOR stuck at 1
-     - the output or any input of either XOR of line 23, at each of its nine
-       uses (45), and all uses at once
-     - ``weak``, each form; ``workload`` or ``jammer`` already
-   * - 5, ``if (start)`` in IDLE stuck at 1
-     - the condition
-     - none
-   * - 91, ``gain_previous`` inverted
-     - the output, either data input and the select of its multiplexer on
-       line 213, its reset value, its reads; the constant that clears
-       ``gain_tone`` on that line set to 1
-     - ``deepfade`` already, but the last form: none
-
-The top's draw of the RTL at commit d7f762f plants survivor 0 in
-``u_chain0``, which the weak run first drove at -30 dBFS, where its largest
-channel magnitude has bit 6 set. At -39 dBFS the sign-off's mutant 0 of that
-draw fails the weak run (``+signoff_mutant=0`` on the mutant bench of
-``runs/signoff-top-2.rst``), and mutant 16 of the same draw, which only the
-weak run caught, still fails it.
-
-Every form of survivor 16 already fails ``workload`` or ``jammer`` at the
-record's commit, so the sign-off's survivor must be a form that we did not
-make. ``weak`` catches all of them as well.
-
-Survivor 5 starts the estimator again after every ``done``, on S and C that
-its phase no longer owns. The chain ignores that run, and the next packet's
-detect mark clears it long before its own RATIO phase, so nothing at the ports
-or in the registers changes. Only power and the estimator's ``busy`` outside
-its phase show it.
-
-Of survivor 91 we found no form on its line that changes ``gain_previous`` and
-passes the deepfade run. The one change on that line that survives every run
-sets ``gain_tone`` instead of clearing it at the last slot. It only keeps a
-lane busy in the first slot of each later gain frame, which delays ``done`` by
-one or two cycles (1,080 against 1,082 cycles from ``start`` on chain 0 of the
-workload's first packet). The specification gives the estimator's time as a
-bound, which it still meets, so no run can see it. The sign-off's own text of
-survivors 16 and 91 should settle which changes they are.
+Earlier draws of the top left survivors in the fetch's channel magnitude
+(bit 5 of the OR stuck at 0) and in a partial-product XOR of the lane's
+multiplier, and the weak run catches both.
 
 Revision B0
 -----------

@@ -131,6 +131,19 @@ def case_weak(rng):
     return [PacketPlan(plans, detect_period=2, data_symbols=0, gap=64, name="weak input")]
 
 
+# Jammers on STF tones 91 to 94 and 52 mask those tones and their mirrors. The
+# gain pass then hands its last used tone, 95, to lane 1 in a cycle of five in
+# which lane 0 gets none, as the scan of the tones ends.
+EDGE_TONES = [91, 92, 93, 94, 52]
+
+
+def case_edge(rng):
+    jammed = {c: [Jammer(stf_frequency(t), 3.0, rng.uniform(0, 2 * np.pi)) for t in EDGE_TONES]
+              for c in range(8)}
+    return [PacketPlan(chains(rng, level=-15.0, snr=30.0, jammers=jammed), detect_period=2,
+                       data_symbols=0, gap=64, name="jammers on STF tones 91 to 94 and 52 on every chain")]
+
+
 # B0 leaves chain 0's faded tones out of its mean, and A0 sums them. The
 # offset turns g to about -45 degrees, where tones with m(k) = +-1 have a
 # near-zero denominator on every chain.
@@ -151,6 +164,7 @@ CASES = {
     "deepfade": (case_deepfade, 15),
     "offset": (case_offset, 16),
     "weak": (case_weak, 26),
+    "edge": (case_edge, 28),
 }
 
 # Cases that only the B0 bench runs
@@ -320,6 +334,14 @@ def check_floor(outcomes):
     raise ValueError("no packet of the case leaves a tone of chain 0 out and changes its estimate")
 
 
+def check_edge(outcomes):
+    """The mask must be the jammed tones and their mirrors, so that tone 95 is the last used tone."""
+    masked = sum(1 << t for t in EDGE_TONES) | sum(1 << (STF_TONES - 1 - t) for t in EDGE_TONES)
+    for number, outcome in enumerate(outcomes):
+        if outcome["mask"] != masked:
+            raise ValueError(f"outcome {number}: mask {tone_list(outcome['mask'])}, expected {tone_list(masked)}")
+
+
 def generate(name, directory, revision="a0"):
     build, seed = {**CASES, **B0_CASES}[name] if revision == "b0" else CASES[name]
     norm_floor = ratio.REVISION_FLOOR[revision]
@@ -336,6 +358,8 @@ def generate(name, directory, revision="a0"):
     annotate(stream, outcomes, norm_floor)
     if name in B0_CASES:
         check_floor(outcomes)
+    if name == "edge":
+        check_edge(outcomes)
 
     directory.mkdir(parents=True, exist_ok=True)
     (directory / "stim.hex").write_text("\n".join([HEADER] + stim_lines(stream)) + "\n")

@@ -1480,6 +1480,14 @@ module iqc_tb;
     end
     write_case_registers();
     stop_stream();
+
+    // jammers at the upper band edge, no shadow reads
+    shadow_mask_record = -1;
+    shadow_peak_record = -1;
+    shadow_read_record = -1;
+    load_case("edge");
+    play_case("edge");
+    stop_stream();
   endtask
 
   task automatic run_plain_case(input string name);

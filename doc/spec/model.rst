@@ -205,6 +205,16 @@ avoidance.
      - carrier offsets of 0, +156.25, +20, -20 and -230 kHz, SNR 30 dB; the
        gain window flags chains 0 to 5 and 7 at 156.25 kHz and every chain at
        -230 kHz
+   * - ``weak``
+     - 3,328
+     - 1
+     - inputs from -30 to -45 dBFS, below the specified -25 dBFS, so that the
+       low bits of the channel words and gain sums reach the normalizations
+   * - ``edge``
+     - 3,328
+     - 1
+     - jammers on STF tones 91 to 94 and 52 on every chain, which mask those
+       tones and their mirrors and leave tone 95 as the last used tone
 
 Every case uses DET_THRESHOLD 0x400 and vote threshold 2. In ``deepfade``,
 chain 3 reaches 36.0 dB with both faded tones in the mean and 56.1 dB without

@@ -164,7 +164,7 @@
      check_error_clear(what);
    endtask
  
-@@ -1697,7 +1766,8 @@
+@@ -1705,7 +1774,8 @@
      if (kind != EV_COMMIT) begin
        fail($sformatf("jammed packet %0d was not accepted", jammed));
      end
@@ -174,7 +174,7 @@
      core_reset_assert();
      repeat (6) @(posedge core_clk);
      core_reset_release();
-@@ -2133,8 +2203,7 @@
+@@ -2141,8 +2211,7 @@
    // A jammed packet commits its peak maps, then a false detect mark on a jammer alone runs the STF
    // transform and the detector and aborts at sample 1,536 for want of an LTF mark.
    // With k the edge that takes the LTF-marked sample, peak_update rises at k + 7 and the STATUS field
@@ -184,7 +184,7 @@
  
    task automatic run_peaks();
      logic [31:0] value;
-@@ -2178,6 +2247,7 @@
+@@ -2186,6 +2255,7 @@
      for (int c = 0; c < CHAINS; c++) begin
        model_peak[c] = expect_peak(jammed, c);
      end
@@ -192,7 +192,7 @@
      model_mask = expect_mask(jammed);
      wait_cycle(at + 40);
      if (probes) begin
-@@ -2192,10 +2262,11 @@
+@@ -2200,10 +2270,11 @@
        end
      end
  
@@ -207,7 +207,7 @@
      if (probes) begin
        if (b0_reads.size() != 2) begin
          fail($sformatf("%0d STATUS read strobes for two reads", b0_reads.size()));
-@@ -2242,9 +2313,10 @@
+@@ -2250,9 +2321,10 @@
        fail("no timing-mark error after the training without an LTF mark");
      end
      sticky_error = 1'b0;
@@ -221,7 +221,7 @@
      end
      read_map(ADDR_MASK, map);
      if (map !== kept_mask) begin
-@@ -2320,7 +2392,7 @@
+@@ -2328,7 +2400,7 @@
        coef_switch[c] = 0;
      end
      if (!(test_name inside {"workload", "resets", "registers", "override", "jammer", "marks", "deepfade",
@@ -230,7 +230,7 @@
        fail($sformatf("no run named %s", test_name));
        finish_run();
      end
-@@ -2376,7 +2448,7 @@
+@@ -2384,7 +2456,7 @@
  
    initial begin
      wait (setup_done);
