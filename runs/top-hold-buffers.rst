@@ -83,10 +83,57 @@ buffers cost area and, on the top's worst setup path, 130 ps (five buffers
 between ``u_chain3/peak_map[74]`` and the column counter,
 ``runs/signoff-top-3.rst``).
 
+Trial without the global-route hold repair
+------------------------------------------
+
+``top-hold-1`` restarts from the clock-tree database of ``top-finish-6``
+with one line less in the route stage, the ``repair_timing -hold`` on global
+routes, so that hold is repaired only on extracted wires. It ran the route and
+finish stages at four threads in a scratch build (the make flow runs the top
+at six), without a GDS. Sign-off's slack and electrical checks read it
+(``signoff run signoff/iqc_top.toml --only slack,electrical``, SIGNOFF
+PARTIAL, both checks pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-finish-6``
+     - ``top-hold-1``
+   * - hold buffers (``flow/top/hold_report.py``)
+     - 5,224
+     - 2,573
+   * - of them, partition outputs to the column counters
+     - 1,332
+     - 183
+   * - of them, sample inputs to the input strips
+     - 1,541
+     - 1,277
+   * - cells placed, cell area
+     - 24,319, 3,122.8 um2
+     - 21,669, 2,894.5 um2
+   * - setup / hold in the layout tool, functional mode
+     - +10.4 / +10.2 ps
+     - +18.7 / +10.1 ps
+   * - sign-off setup at SS / hold at FF
+     - +2.5 / +8.6 ps
+     - +16.1 / +8.3 ps
+   * - router violations, antenna faults
+     - 0, 0
+     - 0, 0
+
+The repair on extracted wires added 34 buffers. The sample inputs keep most
+of theirs, which the repair after the clock tree put in on placement
+estimates (1,889 buffers at a worst -91.9 ps).
+
 Open
 ----
 
-- Hold repair on global-route estimates alone, or with no margin there and
-  the 10 ps margin only on extracted wires, has not been tried. It needs a
-  new top layout and a new sign-off run of both top revisions.
+- ``top-hold-1`` is a trial. Taking it into the flow needs a new top
+  layout at the flow's thread count, a whole sign-off run of it, the B0
+  top's ECO on it with new ``[frozen]`` exceptions, and that revision's
+  sign-off run.
+- The repair after the clock tree, on placement estimates, still puts
+  about 1,300 buffers on the sample inputs that the finished layout does
+  not need. Repairing hold there with a smaller margin has not been tried.
 - The spread between ``top-finish-3`` and ``top-finish-4`` is not explained.
