@@ -126,6 +126,15 @@ The repair on extracted wires added 34 buffers. The sample inputs keep most
 of theirs, which the repair after the clock tree put in on placement
 estimates (1,889 buffers at a worst -91.9 ps).
 
+A second trial, ``top-hold-2``, left out the hold repair after the clock
+tree as well, from the placed database of ``top-finish-6``. The tree stage
+ended with 18,126 cells against 19,993, but the route stage's routability
+check stopped it: a first detailed routing of a copy left 21,245 violations
+among 18,259 nets (``top-finish-6``: 5,163 among 20,126), in 4.6 um tiles on
+the spine at x = 250 to 260 um and 405 to 420 um, y = 105 to 109 um. We have
+not found why fewer cells crowd the spine more, so the repair after the tree
+stays.
+
 Open
 ----
 
@@ -135,5 +144,6 @@ Open
   sign-off run.
 - The repair after the clock tree, on placement estimates, still puts
   about 1,300 buffers on the sample inputs that the finished layout does
-  not need. Repairing hold there with a smaller margin has not been tried.
+  not need. Leaving it out crowded the spine (``top-hold-2``), and a smaller
+  margin there has not been tried.
 - The spread between ``top-finish-3`` and ``top-finish-4`` is not explained.
