@@ -127,7 +127,12 @@ cell's M1 pin::
 The partition's exceptions check counts three multicycles, the B0
 constraint's. The scan shift check (``make checks-b0``) passed on both B0
 layouts with the chains of A0 (4 of 1,386 flops, and 19 at the top), the
-spare flop that holds ``peak_seen`` still on its chain. The figures are in ``runs/signoff.csv``.
+spare flop that holds ``peak_seen`` still on its chain.
+
+The top's ECO was run again on ``top-finish-7`` (``top-b0-eco-3``,
+``runs/signoff-top-4.rst``): the same gates in the same groups, 26 nets
+rerouted, and one net traded in the frozen table. Its whole run ended
+SIGNOFF PASS, and ``runs/signoff.csv`` holds its figures.
 
 Open
 ----

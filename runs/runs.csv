@@ -70,3 +70,5 @@ top-b0-eco-1,eco,16.6,0.0,,,0,24535,3175.6,83.2,eco-b0.rst,sticky any-peak flag 
 top-b0-eco-2,eco,9.9,0.0,10.2,,0,24319,3122.8,83.2,eco-b0.rst,the same on top-finish-6 with the views of b0-eco-3
 top-hold-1,fill,18.7,0.0,10.1,1,0,21669,2894.5,83.2,top-hold-buffers.rst,trial on the clock-tree database of top-finish-6 without the hold repair on global routes and with hold repaired on extracted wires only; 2573 hold buffers against 5224; sign-off slack +16.1 ps setup and +8.3 ps hold; no GDS
 top-hold-2,cts,,,,,,18126,2604.0,,top-hold-buffers.rst,trial from the placed database of top-finish-6 without the hold repairs after the clock tree and on global routes; stopped by the routability check at the start of the route stage (21245 violations predicted on the spine)
+top-finish-7,fill,18.7,0.0,10.1,1,0,21669,2894.5,83.2,signoff-top-4.rst,on finish-7 from the clock-tree database of top-finish-6 with hold repaired on extracted wires only; DEF equal to top-hold-1; SIGNOFF PASS with +16.1 ps setup and +8.3 ps hold
+top-b0-eco-3,eco,17.3,0.0,10.1,,0,21669,2894.5,83.2,signoff-top-4.rst,sticky any-peak flag from one spare flop and nine spare gates on top-finish-7 with the views of b0-eco-3; 26 nets rerouted; SIGNOFF PASS with +16.2 ps setup and +8.3 ps hold

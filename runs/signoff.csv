@@ -35,32 +35,32 @@ iqc_chain-b0,wire_length_um,187512
 iqc_top,bench_coef_cycles,3899
 iqc_top,bench_cycles_per_sample,7
 iqc_top,bench_latency_cycles,7
-iqc_top,cell_area_um2,3122.85
+iqc_top,cell_area_um2,2894.45
 iqc_top,core_area_um2,137901
 iqc_top,die_area_um2,137901
 iqc_top,excepted_endpoints,992
 iqc_top,exceptions,12
-iqc_top,hold_slack_ns,0.008648
+iqc_top,hold_slack_ns,0.008319
 iqc_top,max_delays_ns,10.8929
 iqc_top,period_ns,0.8929
-iqc_top,power_mw,339.854
-iqc_top,setup_slack_ns,0.002496
+iqc_top,power_mw,339.674
+iqc_top,setup_slack_ns,0.016097
 iqc_top,synth_cells,11717
 iqc_top,timed_endpoints,18474
-iqc_top,wire_length_um,506079
+iqc_top,wire_length_um,505170
 iqc_top-b0,bench_coef_cycles,3899
 iqc_top-b0,bench_cycles_per_sample,7
 iqc_top-b0,bench_latency_cycles,7
-iqc_top-b0,cell_area_um2,3122.85
+iqc_top-b0,cell_area_um2,2894.45
 iqc_top-b0,core_area_um2,137901
 iqc_top-b0,die_area_um2,137901
 iqc_top-b0,excepted_endpoints,992
 iqc_top-b0,exceptions,12
-iqc_top-b0,hold_slack_ns,0.008647
+iqc_top-b0,hold_slack_ns,0.008319
 iqc_top-b0,max_delays_ns,10.8929
 iqc_top-b0,period_ns,0.8929
-iqc_top-b0,power_mw,339.854
-iqc_top-b0,setup_slack_ns,0.002457
+iqc_top-b0,power_mw,339.674
+iqc_top-b0,setup_slack_ns,0.01622
 iqc_top-b0,synth_cells,11689
 iqc_top-b0,timed_endpoints,18476
-iqc_top-b0,wire_length_um,506361
+iqc_top-b0,wire_length_um,505459

@@ -135,13 +135,13 @@ the spine at x = 250 to 260 um and 405 to 420 um, y = 105 to 109 um. We have
 not found why fewer cells crowd the spine more, so the repair after the tree
 stays.
 
+The route stage has since dropped that repair. ``top-finish-7``, the top
+laid out again by the flow at six threads, has the trial's DEF byte for byte
+(``runs/signoff-top-4.rst``).
+
 Open
 ----
 
-- ``top-hold-1`` is a trial. Taking it into the flow needs a new top
-  layout at the flow's thread count, a whole sign-off run of it, the B0
-  top's ECO on it with new ``[frozen]`` exceptions, and that revision's
-  sign-off run.
 - The repair after the clock tree, on placement estimates, still puts
   about 1,300 buffers on the sample inputs that the finished layout does
   not need. Leaving it out crowded the spine (``top-hold-2``), and a smaller

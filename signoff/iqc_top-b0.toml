@@ -37,8 +37,8 @@ except = [
     "_3685_",
     "net10569",
     "net1541",
-    "net4896",
     "net5447",
+    "net6052",
     "net6246",
 ]
 reason = "each V1 via of a rewired or moved net has its M1 pad inside a cell's M1 pin, so the M1 mask is unchanged, which the base-layer XOR of the two GDS files shows"

@@ -18,10 +18,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
+# Hold is left to the repair on extracted wires. On these estimates the hold
+# repair asked for about 15 buffers an endpoint on paths that the finished
+# layout met with tens of picoseconds to spare.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build/reports/5_route.overflow.rpt
 estimate_parasitics -global_routing
