@@ -24,3 +24,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 52% utilization at 1.6:1 gives a die of
+# 149.472 x 93.15 um (13,923.3 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 13924
