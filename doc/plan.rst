@@ -235,6 +235,11 @@ top's tree reaches the eight partitions on equal terms.
   ``u_gate_smoother``, ``u_gate_ratio``) stop the training units when idle.
   Each is an ICGx1 with its enable from the controller and its test enable on
   ``scan_en``, so that shift clocks every flop.
+- Behind the ratio estimator's gate, each lane writes its tone buffer through
+  six more gates, one for each of its write enables (``load_r_re``,
+  ``load_r_im``, ``load_r_sum``, ``load_p``, ``load_hm``, ``load_a``), also
+  opened by ``scan_en``. They hold 213 bits a lane, which would otherwise take
+  a load multiplexer each.
 - The four FFT banks run on the FFT's gated clock and memory A on the
   averager's. The compensator, controller, port registers and memories S and
   C run on the free clock.

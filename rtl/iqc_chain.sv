@@ -407,23 +407,24 @@ module iqc_chain (
   logic [63:0] c_rdata;
 
   iqc_ratio u_ratio (
-    .clk        (ratio_clk),
-    .rst        (rst),
-    .clear      (clear),
-    .start      (ratio_start),
-    .mask       (mask),
-    .s_ce       (ratio_s_ce),
-    .s_addr     (ratio_s_addr),
-    .s_rdata    (s_rdata),
-    .c_ce       (ratio_c_ce),
-    .c_addr     (ratio_c_addr),
-    .c_rdata    (c_rdata),
-    .estimate   (ratio_estimate),
-    .tones      (ratio_tones),
-    .done       (ratio_done),
-    .no_tone    (ratio_no_tone),
-    .gain_range (ratio_gain_range),
-    .busy       (ratio_busy)
+    .clk         (ratio_clk),
+    .test_enable (scan_en),
+    .rst         (rst),
+    .clear       (clear),
+    .start       (ratio_start),
+    .mask        (mask),
+    .s_ce        (ratio_s_ce),
+    .s_addr      (ratio_s_addr),
+    .s_rdata     (s_rdata),
+    .c_ce        (ratio_c_ce),
+    .c_addr      (ratio_c_addr),
+    .c_rdata     (c_rdata),
+    .estimate    (ratio_estimate),
+    .tones       (ratio_tones),
+    .done        (ratio_done),
+    .no_tone     (ratio_no_tone),
+    .gain_range  (ratio_gain_range),
+    .busy        (ratio_busy)
   );
 
   // MEMORY S

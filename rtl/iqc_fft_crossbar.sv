@@ -72,20 +72,15 @@ module iqc_fft_crossbar (
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        row <= '0;
-        word <= '0;
-      end else begin
-        row <= ({7{read_x_hit}} & read_row_x)
-             | ({7{read_y_hit}} & read_row_y)
-             | ({7{write_x_hit}} & write_row_x)
-             | ({7{write_y_hit}} & write_row_y)
-             | ({7{single_hit}} & single_row)
-             | ({7{load_hit}} & load_write_rows[7*bank +: 7]);
-        word <= ({48{write_x_hit}} & x_result)
-              | ({48{write_y_hit}} & y_result)
-              | ({48{load_hit}} & load_sum);
-      end
+      row <= ({7{read_x_hit}} & read_row_x)
+           | ({7{read_y_hit}} & read_row_y)
+           | ({7{write_x_hit}} & write_row_x)
+           | ({7{write_y_hit}} & write_row_y)
+           | ({7{single_hit}} & single_row)
+           | ({7{load_hit}} & load_write_rows[7*bank +: 7]);
+      word <= ({48{write_x_hit}} & x_result)
+            | ({48{write_y_hit}} & y_result)
+            | ({48{load_hit}} & load_sum);
     end
 
     assign bank_ce[bank] = ce;

@@ -3,6 +3,7 @@ module iqc_ratio #(
   parameter int LANES = iqc_pkg::LANES
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst,
   input  logic        clear,
   input  logic        start,
@@ -548,6 +549,7 @@ module iqc_ratio #(
       .LANE(lane)
     ) u_lane (
       .clk(clk),
+      .test_enable(test_enable),
       .rst(rst),
       .clear(clear),
       .restart(pass_start),

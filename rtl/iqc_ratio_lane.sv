@@ -3,6 +3,7 @@ module iqc_ratio_lane #(
   parameter int LANE = 0
 ) (
   input  logic               clk,
+  input  logic               test_enable,      // scan enable, holds the buffer's clock gates open
   input  logic               rst,
   input  logic               clear,
   input  logic               restart,          // frame counter to its start, tones dropped
@@ -156,30 +157,84 @@ module iqc_ratio_lane #(
   logic signed [20:0] buffer_a_sum;
   logic buffer_valid;
 
-  always_ff @(posedge clk) begin
-    if (load_r_re) begin
-      buffer_r_re <= data_r_re;
-    end
-    if (load_r_im) begin
-      buffer_r_im <= data_r_im;
-    end
-    if (load_r_sum) begin
-      buffer_r_sum <= data_r_sum;
-    end
-    if (load_p) begin
-      buffer_p_re <= data_p_re;
-      buffer_p_im <= data_p_im;
-    end
-    if (load_hm) begin
-      buffer_hm_re <= data_hm_re;
-      buffer_hm_dif <= data_hm_dif;
-      buffer_hm_nsum <= data_hm_nsum;
-    end
-    if (load_a) begin
-      buffer_a_re <= data_a_re;
-      buffer_a_im <= data_a_im;
-      buffer_a_sum <= data_a_sum;
-    end
+  // Each group of the buffer is written through a clock gate of its own
+  // rather than a load multiplexer on every bit.
+  logic buffer_r_re_clk;
+  logic buffer_r_im_clk;
+  logic buffer_r_sum_clk;
+  logic buffer_p_clk;
+  logic buffer_hm_clk;
+  logic buffer_a_clk;
+
+  iqc_clock_gate u_gate_r_re (
+    .clk         (clk),
+    .enable      (load_r_re),
+    .test_enable (test_enable),
+    .gated_clk   (buffer_r_re_clk)
+  );
+
+  always_ff @(posedge buffer_r_re_clk) begin
+    buffer_r_re <= data_r_re;
+  end
+
+  iqc_clock_gate u_gate_r_im (
+    .clk         (clk),
+    .enable      (load_r_im),
+    .test_enable (test_enable),
+    .gated_clk   (buffer_r_im_clk)
+  );
+
+  always_ff @(posedge buffer_r_im_clk) begin
+    buffer_r_im <= data_r_im;
+  end
+
+  iqc_clock_gate u_gate_r_sum (
+    .clk         (clk),
+    .enable      (load_r_sum),
+    .test_enable (test_enable),
+    .gated_clk   (buffer_r_sum_clk)
+  );
+
+  always_ff @(posedge buffer_r_sum_clk) begin
+    buffer_r_sum <= data_r_sum;
+  end
+
+  iqc_clock_gate u_gate_p (
+    .clk         (clk),
+    .enable      (load_p),
+    .test_enable (test_enable),
+    .gated_clk   (buffer_p_clk)
+  );
+
+  always_ff @(posedge buffer_p_clk) begin
+    buffer_p_re <= data_p_re;
+    buffer_p_im <= data_p_im;
+  end
+
+  iqc_clock_gate u_gate_hm (
+    .clk         (clk),
+    .enable      (load_hm),
+    .test_enable (test_enable),
+    .gated_clk   (buffer_hm_clk)
+  );
+
+  always_ff @(posedge buffer_hm_clk) begin
+    buffer_hm_re <= data_hm_re;
+    buffer_hm_dif <= data_hm_dif;
+    buffer_hm_nsum <= data_hm_nsum;
+  end
+
+  iqc_clock_gate u_gate_a (
+    .clk         (clk),
+    .enable      (load_a),
+    .test_enable (test_enable),
+    .gated_clk   (buffer_a_clk)
+  );
+
+  always_ff @(posedge buffer_a_clk) begin
+    buffer_a_re <= data_a_re;
+    buffer_a_im <= data_a_im;
+    buffer_a_sum <= data_a_sum;
   end
 
   // TONES IN FLIGHT

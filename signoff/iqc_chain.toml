@@ -26,7 +26,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first placement; scan enable also forces the five clock gates open through their test pins"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement; scan enable also forces the clock gates open through their test pins"
 
 [[crossing]]
 scheme = "reset"

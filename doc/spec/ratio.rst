@@ -362,6 +362,8 @@ packet. A tone takes 14 products and the gain pass 5.
 
 Tones are dealt to the lanes in turn. One shared fetch unit reads S and C
 once a cycle at most and writes the operands of a tone into the lane's buffer.
+Each of the buffer's six write enables drives a clock gate, so a buffer
+register is clocked only when it is written.
 In the gain pass lane n is served in cycle n of every 5. In the ratio pass
 lane n is served in cycles 5n to 5n + 2 of every 14, with the tone and its
 channel word, the mirror channel word and the factor word. A scan looks at one

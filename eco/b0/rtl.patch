@@ -1,6 +1,6 @@
 --- a/rtl/iqc_ratio_lane.sv
 +++ b/rtl/iqc_ratio_lane.sv
-@@ -450,8 +450,6 @@
+@@ -505,8 +505,6 @@
    logic [5:0] scale_m;                // right shift of M plus 14
    logic [6:0] norm_early;
  
@@ -9,7 +9,7 @@
    (* keep *)
    logic [6:0] norm_shift;             // leading zeros of |D|^2 of the tone in slot 2
    logic signed [21:0] scaled_m;
-@@ -487,8 +485,16 @@
+@@ -542,8 +540,16 @@
  
    assign accumulate_enable = !gain_mode && slot == 4'd2 && valid[2] && !special[2];
    assign count_enable = !gain_mode && slot == 4'd2 && valid[2] && !special[2];
@@ -28,7 +28,7 @@
    assign special_valid = !gain_mode && slot == 4'd2 && valid[2] && special[2];
  
    assign busy = buffer_valid || gain_tone || gain_previous || (|valid);
-@@ -503,6 +509,12 @@
+@@ -558,6 +564,12 @@
      .reset_seen (reset_seen)
    );
  
@@ -41,7 +41,7 @@
    always_ff @(posedge clk) begin
      if (reset_seen && rst === 1'b0 && clear === 1'b0) begin
        assert (!recip_load || power == '0 || power[35:32] != 4'd0)
-@@ -511,6 +523,8 @@
+@@ -566,6 +578,8 @@
          else $error("lane %0d: reciprocal not ready for its tone", LANE);
        assert (gain_mode || !load_done || !buffer_valid)
          else $error("lane %0d: tone written over a full buffer", LANE);

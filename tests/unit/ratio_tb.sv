@@ -28,23 +28,24 @@ module ratio_tb;
   always #1 clk = ~clk;
 
   iqc_ratio u_dut (
-    .clk      (clk),
-    .rst      (rst),
-    .clear    (clear),
-    .start    (start),
-    .mask     (mask),
-    .s_ce     (s_ce),
-    .s_addr   (s_addr),
-    .s_rdata  (s_rdata),
-    .c_ce     (c_ce),
-    .c_addr   (c_addr),
-    .c_rdata  (c_rdata),
-    .estimate (estimate),
-    .tones    (tones),
-    .done       (done),
-    .no_tone    (no_tone),
-    .gain_range (gain_range),
-    .busy       (busy)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .rst         (rst),
+    .clear       (clear),
+    .start       (start),
+    .mask        (mask),
+    .s_ce        (s_ce),
+    .s_addr      (s_addr),
+    .s_rdata     (s_rdata),
+    .c_ce        (c_ce),
+    .c_addr      (c_addr),
+    .c_rdata     (c_rdata),
+    .estimate    (estimate),
+    .tones       (tones),
+    .done        (done),
+    .no_tone     (no_tone),
+    .gain_range  (gain_range),
+    .busy        (busy)
   );
 
   // MEMORIES
