@@ -67,10 +67,8 @@ stands on the lower one::
 The lowest pin of the upper SRAM (``rd_out[0]``) can only be reached on M4
 against the top edge of the lower one. In ``route-2`` the upper SRAMs stood
 1.08 um higher, which put their pins between the M4 tracks (0.048 um pitch),
-and the router stopped::
-
-  [ERROR DRT-0073] No access point for u_sram_f3.u_ram/rd_out[0] (fakeram7_128x64).
-  356 pins have none
+and the router stopped because it found no access point for 356 pins, the
+first ``u_sram_f3.u_ram/rd_out[0]``.
 
 The gap is now 0.96 um, 20 tracks. ``finish-1`` routed with no violation and
 went on to fill, extraction and GDS: +19.4 ps setup and +9.4 ps hold on the

@@ -10,11 +10,10 @@ equivalence job.
 Synthesis and placement
 -----------------------
 
-The synthesis estimate now meets the clock::
-
-  Note: [FLOW-040] 32300 cells, 5400 of them registers, area 7238.5; the clock
-  of 893 ps is met with 2 ps to spare, by an estimate of the layout
-  SLVT share: 11.1% of 32300 cells
+The synthesis estimate now meets the clock. The netlist has 32,300 cells,
+5,400 of them registers, with a cell area of 7,238.5 um2, and by the
+synthesis tool's estimate of the layout it meets the 893 ps clock with 2 ps to
+spare. SLVT cells are 11.1% of the total.
 
 .. list-table::
    :header-rows: 1

@@ -9,11 +9,10 @@ froze the partition's RTL. We synthesized it (``synth-4``), sized the die to
 Synthesis
 ---------
 
-::
-
-  Note: [FLOW-040] 30725 cells, 5421 of them registers, area 7114.6; the clock
-  of 893 ps is met with 1 ps to spare, by an estimate of the layout
-  SLVT share: 7.0% of 30725 cells
+The netlist has 30,725 cells, 5,421 of them registers, with a cell area of
+7,114.6 um2 by the Liberty views, and by the synthesis tool's estimate of the
+layout it meets the 893 ps clock with 1 ps to spare. SLVT cells are 7.0% of
+the total.
 
 ``checks/utilization.py`` counts the cells by their LEF sizes, 4,363 um2, and
 with the SRAMs' 2,869 um2 the netlist takes 46.7% of the first die.

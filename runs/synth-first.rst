@@ -77,15 +77,14 @@ The plan sizes the partition from this run: 8,049 um2 at 52% gives a die of
 Timing
 ------
 
-The synthesis estimate missed the clock::
-
-  Note: [FLOW-040] 36637 cells, 6666 of them registers, area 8049.2; the clock
-  of 893 ps is missed by 219 ps, by an estimate of the layout
-  Note: [FLOW-042] the clock is out of reach, so gatesyn aims at what is in
-  reach ... and other paths may miss by as much as the worst
+The synthesis estimate missed the clock. The netlist has 36,637 cells, 6,666
+of them registers, with a cell area of 8,049.2 um2, and by the synthesis
+tool's estimate of the layout it misses the 893 ps clock by 219 ps. Where one
+path is out of reach, synthesis relaxes its aim for the whole clock, so the
+other paths may miss by as much as the worst.
 
 Once the clock is out of reach, every path is built to the slower aim, so the
-path that the note names (``u_detector`` power sum) is not the cause. We
+worst path of the report (``u_detector`` power sum) is not the cause. We
 synthesized the units alone under the same clock: each met it, the ratio
 estimator by 1 ps, the FFT by 1 ps, the detector by 3 ps, the smoother and
 compensator by 0 ps. The partition with the ratio estimator as a black box met

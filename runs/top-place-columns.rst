@@ -35,11 +35,9 @@ Column bands (top-place-29 to 31)
 ---------------------------------
 
 The band of 24 rows in the middle of the spine was enough for the column
-registers, but the routability check before global routing failed::
-
-  [WARNING GRT-9042] The design may not route: nearly half of such dies stayed
-  open, the others took long. A first detailed routing leaves 45494 violations
-  among 21398 nets, 5.3 a net where they lie
+registers, but the routability check before global routing failed. A first
+detailed routing of a copy left 45,494 violations among 21,398 nets, 5.3 a
+net where they lie.
 
 Synthesis had flattened the columns, so only their registers carried their
 names into the regions, and 4,309 of their gates were packed at 80 to 100%

@@ -16,11 +16,9 @@ south strip for the input registers, the north strip for the output
 registers, the spine for the column registers, the sequencer and the vote, and
 the west strip for the register file. The placer treats a region as a fence
 for everything else, so the logic outside the units was left the gaps between
-the partitions::
-
-  [INFO GPL-1003] Available Free Area          3392.9414
-  [INFO GPL-1013] Total timing-driven delta area: 1831.69 (+328.56%)
-  [ERROR DPL-0036] Detailed placement failed.
+the partitions, 3,392.9 um2 of free area. Timing-driven placement then
+inflated the cells there by 1,831.7 um2 (+329%), and detailed placement
+failed.
 
 The input and output regions of the two chains of a column were also the same
 box, and legalization failed on 315 of their cells. We gave each column one

@@ -149,9 +149,8 @@ The column bands of the floorplan are eight rows high and end 40 um short of
 the centre, where the vote's region now holds nothing but still fences 80 um
 of the spine and both middle gaps. The columns fill their bands to 83 to 96%.
 With the partition's current views (149.472 x 93.15 um) column 1's band is
-too small, and placement stops in ``top-place-24``::
-
-  [ERROR GPL-0301] Utilization 100.295 % exceeds 100% in region column1.
+too small, and placement stops in ``top-place-24`` with the region
+``column1`` filled to 100.3%.
 
 To see the RTL on that partition, we placed it on a copy of the floorplan with
 column bands of 24 rows and the vote's region shrunk to 1 um

@@ -96,9 +96,7 @@ Global routing
 --------------
 
 A trial global route of this placement left 30% of the gcells over capacity,
-up to 524% near the vote (298.7, 104.9)::
-
-  [WARNING GRT-9012] 30% of the die asks for more than detailed routing can fill, up to 524% near (298.7, 104.9) um.
+up to 524% near the vote (298.7, 104.9).
 
 The M6 bands are used: of the M6 route guides, 350,000 um run over the
 partitions and 147,000 um in the channels. The load is the 768 bits of the

@@ -9,10 +9,8 @@ Crosstalk buffers (top-route-1)
 -------------------------------
 
 Repair on the global routes buffered almost every net that runs over a
-partition::
-
-  [INFO RSZ-9972] Found 9459 net(s) into or over blocks that need sharper edges.
-  [INFO RSZ-0038] Inserted 11958 buffers in 10327 nets.
+partition. The layout tool found 9,459 nets into or over the blocks that it
+judged to need sharper edges, and put 11,958 buffers into 10,327 nets.
 
 The layout tool cures nets over hardened blocks against crosstalk unasked, and
 no sign-off limit calls for it. The 12,000 buffers filled the spine, and the
@@ -25,10 +23,8 @@ global routes then inserted 609 buffers in 608 nets (``top-route-2``).
 Pins under the partition's obstruction (top-route-2)
 ----------------------------------------------------
 
-Detailed routing stopped after its first round::
-
-  [WARNING DRT-9910] 5781 violations are left after 1 rounds; this layout does not close.
-  [INFO DRT-9984] Why: violations at obstructions, pins or supply wires do not move.
+Detailed routing stopped after its first round with 5,781 violations, which
+lay at obstructions, pins or supply wires and did not move between rounds.
 
 Of these, 2,845 were M6 shorts and 1,189 M5 shorts with a partition, all at
 its pins, for example ``net:_2188_ inst:u_chain0`` at (19.813, 103.104) on M6.
@@ -40,9 +36,7 @@ centre line, the wide obstruction beside the track still asked for the
 wide-metal spacing, and the next run left 7,569 violations, 2,388 of them M5
 spacing to the partition. With a design rule width of 0.024 um on that
 obstruction, which is the width of the partition's wires beside its pins,
-detailed routing closed (``top-route-3``)::
-
-  [INFO DRT-0199]   Number of violations = 0.
+detailed routing closed with no violation (``top-route-3``).
 
 Pins against the straps (top-route-3)
 -------------------------------------
