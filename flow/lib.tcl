@@ -290,3 +290,13 @@ proc place_spares {sites} {
     set_dont_touch [get_cells -filter "ref_name !~ SDFH*" spare_*]
     return $group
 }
+
+# The late rising clock arrival at a pin, at the slow corner.
+proc late_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    with_output_to_variable text [list report_arrival -scene slow $pin]
+    if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "no rising arrival at [get_full_name $pin]"
+    }
+    return $late
+}

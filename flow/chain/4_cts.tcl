@@ -61,15 +61,6 @@ proc leaf_driver {net} {
     error "clock net [$net getName] has no driver"
 }
 
-proc late_arrival {iterm} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    with_output_to_variable text [list report_arrival -scene slow $pin]
-    if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-        error "no rising arrival at [get_full_name $pin]"
-    }
-    return $late
-}
-
 # Each SRAM gets a buffer of its own beside its clock pin, a copy of the
 # nearest leaf buffer that switches with the bulk of its tree, on that
 # buffer's input. Hung on the leaf itself, the 25 fF pin and its wire took

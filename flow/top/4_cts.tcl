@@ -14,6 +14,24 @@ clock_tree_synthesis -max_skew $max_skew -max_slew $clock_slew
 report_cts -out_file $build/reports/4_cts.tree.rpt
 detailed_placement
 
+# SCAN ORDER
+# The chains were stitched by place before the tree existed. A link between
+# flops whose clock paths part near the root carries the early and late
+# derates of most of the latency, and asks for hold buffers however short it
+# is. Each chain is therefore stitched again with the flops of one leaf net
+# next to each other, leaves in the order in which the chain first reached
+# them and flops in their old order within a leaf.
+source flow/top/scan_order.tcl
+
+# PORT STRIPS
+# The sample inputs count from one register's clock arrival, and none of the
+# clock path that it shares with an input strip is credited, so the early and
+# late derates of the whole latency come on top of the skew, and each input bit
+# asked for four to five hold buffers. The input strips therefore take their
+# clock one leaf buffer earlier, and the output strips one buffer later, which
+# keeps the port registers centred on their mean.
+source flow/top/strips.tcl
+
 # PORT BUDGETS
 # Read again with the trees built, so that the port delays count from the
 # registers' mean arrival.

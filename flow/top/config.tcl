@@ -79,6 +79,7 @@ set routed_setup_margin 15.0
 # CLOCK TREE
 set clock_wire_layer M5
 set max_skew 30
+set strip_lead 32.0
 set clock_slew 50
 set hold_margin 10
 

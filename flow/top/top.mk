@@ -65,7 +65,7 @@ $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/top/2_pdn.tcl $(TOP_FLOW)
 $(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/top/3_place.tcl flow/top/spares.tcl flow/top/scan.tcl flow/top/modes.tcl $(TOP_FLOW)
 	$(call top_stage,3_place)
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/top/4_cts.tcl flow/top/modes.tcl $(TOP_FLOW)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/top/4_cts.tcl flow/top/scan_order.tcl flow/top/strips.tcl flow/top/modes.tcl $(TOP_FLOW)
 	$(call top_stage,4_cts)
 
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/top/5_route.tcl flow/top/modes.tcl $(TOP_FLOW)
