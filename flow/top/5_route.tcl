@@ -48,6 +48,51 @@ extract_parasitics -ext_model_file $rcx_rules -for_timing
 read_sdc $sdc
 run_hook routed_repair
 
+# PORT BUFFERS
+# Sign-off wants a buffer at every port that switches, and repair can take a
+# port buffer out like any other. An input that meets logic directly gets a
+# buffer back beside its pin, and its nets are routed again.
+set block [ord::get_db_block]
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_nets $net
+            break
+        }
+    }
+}
+if {[llength $port_nets]} {
+    global_route -start_incremental
+    foreach net $port_nets {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -location [list $x $y] -buffer_name port_buffer -net_name port_buffer]
+        puts "port buffers: [$net getName] buffered again"
+    }
+    detailed_placement
+    foreach net $port_nets {
+        foreach iterm [$net getITerms] {
+            set other [[[$iterm getInst] findITerm Y] getNet]
+            foreach touched [list $net $other] {
+                if {[$touched getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$touched getWire]
+                }
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $build/reports/5_route.drc.rpt
+    extract_parasitics -ext_model_file $rcx_rules -for_timing
+}
+
 # RESULTS
 run_hook route_checks
 save_stage 5_route
