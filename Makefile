@@ -67,34 +67,41 @@ views: $(CHAIN_VIEWS)
 # Both levels of A0 and of the B0 respin from a clean checkout to GDS, the
 # sign-off command on each, then the project's own checks. A level whose
 # misses all stand in signoff/pending ends OPEN with exit 0, so the run goes on
-# to the next step. A top's run reads its partition's, so it starts only after
-# that has ended; with make -j2 the partition's run goes on beside the top's
-# layout. B0 starts from A0's finished layouts, which its rules do not name as
-# prerequisites, so it runs in a make of its own once A0's sign-off has ended.
+# to the next step. B0 starts from A0's finished layouts, which its rules do
+# not name as prerequisites, so the layouts come first, each revision in a make
+# of its own. A top's sign-off reads its partition's, so with make -j2 the two
+# partitions are signed off side by side, and then the two tops.
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-chain signoff-top signoff-chain-b0 signoff-top-b0 signoff-b0 checks-b0
-signoff-chain: gds
+.PHONY: signoff signoff-layouts signoff-runs signoff-chain signoff-top signoff-chain-b0 signoff-top-b0 \
+	signoff-b0 checks-b0
+signoff-chain:
 	signoff run signoff/iqc_chain.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_chain
 
-signoff-top: top-gds signoff-chain
+signoff-top: signoff-chain
 	signoff run signoff/iqc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_top
 
-signoff-chain-b0: b0-sources b0-chain-gds b0-synth
+signoff-chain-b0:
 	signoff run signoff/iqc_chain-b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_chain-b0
 
-signoff-top-b0: signoff-chain-b0 b0-top-gds b0-xor
+signoff-top-b0: signoff-chain-b0
 	signoff run signoff/iqc_top-b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_top-b0
+
+signoff-b0: signoff-top-b0
+signoff-runs: signoff-top signoff-top-b0
+
+signoff-layouts:
+	$(MAKE) gds top-gds
+	$(MAKE) b0-sources b0-synth b0-chain-gds b0-chain-views b0-top-gds b0-xor
 
 # The B0 layouts keep A0's chains, which the ECOs must not break.
 checks-b0:
 	$(MAKE) -k scan-chain scan-top CHECK_DIR=$(BUILD)/checks-b0 \
 	  CHECK_CHAIN_DEF=$(B0_CHAIN_FINAL).def CHECK_TOP_DEF=$(B0_TOP_FINAL).def
 
-signoff-b0: signoff-top-b0
-
 # Every own check runs, and the target fails while any of them misses, listed
 # in signoff/pending or not.
-signoff: signoff-top
-	$(MAKE) signoff-b0
+signoff:
+	$(MAKE) signoff-layouts
+	$(MAKE) signoff-runs
 	$(MAKE) -k checks checks-b0

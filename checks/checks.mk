@@ -83,30 +83,40 @@ checks-selftest: xprop-selftest
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the next, and the closing
-# line counts them.
+# line counts them. The top's sign-off steps take most of the time, so they run
+# beside the others, which run one after another.
 CI_DIR := $(BUILD)/ci
 CI_TOP_EARLY ?= $(BUILD)/iqc_top/synth/iqc_top.v
-CI_STEPS := ci-signoff-chain ci-signoff-top ci-units ci-probes ci-model ci-xprop ci-place ci-floorplan \
+CI_LONG := ci-signoff-top
+CI_SHORT := ci-signoff-chain ci-units ci-probes ci-model ci-xprop ci-place ci-floorplan \
 	ci-equivalence ci-early-chain ci-early-top
+CI_STEPS := $(CI_LONG) $(CI_SHORT)
+CI_JOBS := 6
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-lane $(CI_STEPS)
 
 ci:
-	@mkdir -p $(CI_DIR); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LONG)" > $(CI_DIR)/long.log 2>&1 & long=$$!; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_SHORT)"; \
+	wait $$long; cat $(CI_DIR)/long.log; \
+	passed=$$(grep -c ' passed in ' $(CI_DIR)/steps.txt); \
+	failed=$$(grep -c ' FAILED in ' $(CI_DIR)/steps.txt); \
+	echo "$$passed passed, $$failed failed, of $(words $(CI_STEPS)) steps"; \
+	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
+
+ci-lane:
+	@for step in $(CI_LANE); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
-	  else result=FAILED; failed=$$((failed + 1)); fi; \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; fi; \
 	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s" | tee -a $(CI_DIR)/steps.txt; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	done
 
 ci-signoff-chain:
 	signoff run signoff/iqc_chain.toml --only lock,design,bench -j 4 --out $(CI_DIR)/signoff/iqc_chain
 
 ci-signoff-top:
-	signoff run signoff/iqc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/signoff/iqc_top
+	signoff run signoff/iqc_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/signoff/iqc_top
 
 ci-units:
 	$(MAKE) -C tests/unit all
