@@ -1,4 +1,4 @@
-include = ["signoff/iqc_top.limits.toml", "flow/top/bumps.toml"]
+include = ["signoff/iqc_top.limits.toml", "flow/top/bumps.toml", "build/iqc_top-b0/frozen.toml"]
 name = "iqc_top-b0"
 design = "designs/iqc_top-b0.json"
 patience = 3
@@ -12,36 +12,19 @@ gds = "build/iqc_top-b0/final/iqc_top.gds"
 # B0 wires the sticky peak flag from the spare cells that A0 placed, and the
 # partitions are the B0 partition. Every cell, pin and shape through M1 stays
 # where A0 has it, but a new connection to a cell's M1 pin lands a V1 via,
-# whose M1 pad lies inside the pin. The nets whose V1 vias change are those
-# below: the flag's own nets, the tie nets of the spare groups used, the
-# spare flop's QN (peak_seen, also a scan link), the read data's present input
-# of bit 25, the nets of peak_update, status_read_clear and the chains'
-# peak_any where the flag taps them, and the nets whose wires the router
-# moved to make way.
+# whose M1 pad lies inside the pin. The nets whose V1 vias change are listed
+# in build/iqc_top-b0/frozen.toml, which the B0 top's make rule writes after
+# each ECO run: the flag's own nets, the tie nets of the spare groups used, the
+# spare flop's scan link (peak_seen), status_read_clear, and the nets that the
+# ECO traced from the chains' peak_any flags, peak_update, the last reset
+# release stage and the read data's present input of bit 25, and the nets
+# that the router moved to make way. Those last two kinds have names that
+# synthesis or the layout gave, so they come from the ECO's own record.
 [frozen]
 start = "build/iqc_top/final/iqc_top.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V0", "M1"]
-except = [
-    "u_regfile.peak_seen.*",
-    "u_regfile.peak_update*_true",
-    "u_regfile.core_rdata_next_25",
-    "spare_*_low",
-    "scan_link_24636",
-    "u_regfile._0215_",
-    "u_regfile._0546_",
-    "u_regfile.status_read_clear",
-    "u_sequencer._020_",
-    "_3683_",
-    "_3684_",
-    "_3685_",
-    "net10569",
-    "net1541",
-    "net5447",
-    "net6052",
-    "net6246",
-]
-reason = "each V1 via of a rewired or moved net has its M1 pad inside a cell's M1 pin, so the M1 mask is unchanged, which the base-layer XOR of the two GDS files shows"
+reason = "each V1 via of a rewired net has its M1 pad inside a cell's M1 pin, so the M1 mask is unchanged, which the base-layer XOR of the two GDS files shows"
 
 # Each partition draws what its own whole sign-off run measured on the top's
 # workload bench.

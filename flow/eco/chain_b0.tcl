@@ -7,8 +7,8 @@ if {[info exists ::env(FLOW_THREADS)]} {
 set_thread_count $threads
 
 # A0 LAYOUT
-# The A0 extraction times the loads, so that the most critical ones can be
-# given a gate of their own.
+# The A0 extraction times the inputs of each enable's AND tree, one of which
+# the floor test will gate.
 set ::clock_tree_built 1
 read_libraries {slow fast}
 read_db $::env(ECO_START)
@@ -41,54 +41,51 @@ if {[regexp {^\d*'([dDbBhH])([0-9a-fA-F]+)$} $literal -> base digits]} {
 
 # LANES
 set lanes {}
-foreach net [$block getNets] {
-    if {[regexp {^u_ratio\.g_lane\\\[(\d+)\\\]\.u_lane\.accumulate_enable$} [$net getName] -> lane]} {
-        lappend lanes $lane
-    }
+set lane_count [register_count {u_ratio.g_lane\[%d\].u_lane.norm_shift\[0\]$_*}]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    lappend lanes $lane
 }
-set lanes [lsort -integer $lanes]
-set width 0
-while {[$block findInst [db_name "u_ratio.g_lane\[[lindex $lanes 0]\].u_lane.norm_shift\[$width\]\$_DFF_P_"]] ne "NULL"} {
-    incr width
+if {![llength $lanes]} {
+    error "eco: found no norm_shift register of a lane"
 }
-if {![llength $lanes] || !$width} {
-    error "eco: found [llength $lanes] lanes and $width bits of norm_shift"
-}
+set width [register_count {u_ratio.g_lane\[0\].u_lane.norm_shift\[%d\]$_*}]
 if {$floor <= 0 || $floor >= (1 << $width)} {
     error "eco: a floor of $floor leaves the comparison with $width bits constant"
 }
 puts "eco: NORM_FLOOR $floor, lanes $lanes, norm_shift of $width bits"
 
-# The scan flops have QN only. The netlist tells whether QN is the register's
-# complement: the RTL's net norm_shift[i] is then an inverter's output. Returns
-# the net of x[i] (polarity 1) or !x[i] (polarity 0), from a spare inverter
-# where the netlist has no such net.
-proc norm_shift_bit {prefix bit polarity} {
-    set flop [find_inst "$prefix.norm_shift\[$bit\]\$_DFF_P_"]
+# The scan flops have QN only, so the RTL's net norm_shift[i], which synthesis
+# keeps, is an inverter's output. The inversions back to the flop are counted
+# to be sure that it carries the register's value. The layout's repair may
+# still fold that inverter into a load, and the net is then made anew from QN
+# through a spare inverter under its RTL name.
+proc norm_shift_net {prefix bit} {
+    set name "$prefix.norm_shift\[$bit\]"
+    set flop [register_flop "[glob_quote $name]\$_*"]
     set output [[$flop findITerm QN] getNet]
-    set named [find_net "$prefix.norm_shift\[$bit\]"]
-    set driver [driver_of $named]
-    if {$output eq $named} {
-        set inverted 0
-    } elseif {$driver ne "" && [string match INV* [[[$driver getInst] getMaster] getName]] \
-            && [[[$driver getInst] findITerm A] getNet] eq $output} {
-        set inverted 1
-    } else {
-        error "eco: the polarity of [$flop getName] at QN is not clear from the netlist"
-    }
-    if {$polarity} {
-        return $named
-    }
-    if {$inverted} {
-        return $output
-    }
-    set name "$prefix.norm_shift_n\[$bit\]"
     set net [[ord::get_db_block] findNet [db_name $name]]
     if {$net eq "NULL"} {
         set inverter [take_spare INVx1 [list [net_source_xy $output]] $name]
         set net [new_net $name]
         wire_spare $inverter [dict create A $output] Y $net
+        trace_record $output $flop QN
         incr ::gates
+        return $net
+    }
+    set inverted 0
+    set trace $net
+    while {$trace ne $output} {
+        set driver [driver_of $trace]
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+            error "eco: $name does not come from [$flop getName] through buffers and inverters"
+        }
+        if {$kind eq "INV"} {
+            set inverted [expr {!$inverted}]
+        }
+        set trace [[[$driver getInst] findITerm A] getNet]
+    }
+    if {!$inverted} {
+        error "eco: $name carries the complement of its register"
     }
     return $net
 }
@@ -103,7 +100,8 @@ proc slack_at {iterm} {
 # special and gain-mode flops. The floor enters at the input of that tree
 # with the most A0 slack, through one AND2, where every gate between it and
 # the enable is an AND that feeds nothing else. The slacks are read before any
-# edit.
+# edit. An AND2 before the kept enable itself, which reaches the sums with
+# 28 to 30 ps of A0 slack, missed setup by 3.6 ps at sign-off.
 proc is_and {inst} {
     return [regexp {^AND[2-5]x} [[$inst getMaster] getName]]
 }
@@ -125,8 +123,12 @@ proc and_inputs {inst} {
 }
 
 foreach lane $lanes {
-    set enable [find_net "u_ratio.g_lane\[$lane\].u_lane.accumulate_enable"]
-    set driver [driver_of $enable]
+    set prefix "u_ratio.g_lane\[$lane\].u_lane"
+    set count [$block findNet [db_name $prefix.count_enable]]
+    if {$count ne "NULL" && [llength [loads_of $count]]} {
+        error "eco: lane $lane has a count_enable net of its own"
+    }
+    set driver [driver_of [find_net $prefix.accumulate_enable]]
     if {$driver eq "" || ![is_and [$driver getInst]]} {
         error "eco: lane $lane's enable has no AND driver"
     }
@@ -143,32 +145,31 @@ foreach lane $lanes {
 }
 
 # COMPARATOR
-# With n[i] = !x[i], the test x < floor over bits j to k is n[j] at the lowest
-# set bit j of the floor, then n[i] | lower at each higher bit i where the
-# floor has a one and n[i] & lower where it has a zero, lower being the test
-# over the bits below i. Each step is one NAND2 or NOR2, which flips the
-# polarity, so the chain starts from x[j] or n[j] as the polarity asked for at
-# bit k requires.
-proc floor_chain {prefix floor low high positive} {
-    set steps [expr {$high - $low}]
-    set positive [expr {$steps % 2 ? !$positive : $positive}]
-    set compare [norm_shift_bit $prefix $low [expr {!$positive}]]
+# The test x < floor is the complement of x >= floor, which is built from the
+# lowest set bit j of the floor up: x[j] there, then x[i] & lower at each
+# higher bit i where the floor has a one and x[i] | lower where it has a zero,
+# lower being the comparison of the bits below i. The last step takes NAND2 or
+# NOR2, which gives the test itself, and a floor of one bit takes an inverter.
+proc floor_test {prefix floor low high} {
+    set compare [norm_shift_net $prefix $low]
+    if {$low == $high} {
+        set name "$prefix.above_floor"
+        set gate [take_spare INVx1 [list [net_source_xy $compare]] $name]
+        set net [new_net $name]
+        wire_spare $gate [dict create A $compare] Y $net
+        incr ::gates
+        return $net
+    }
     for {set bit [expr {$low + 1}]} {$bit <= $high} {incr bit} {
         set one [expr {($floor >> $bit) & 1}]
-        set kind [expr {$one == $positive ? "NOR2x1" : "NAND2x1"}]
-        set input [norm_shift_bit $prefix $bit [expr {!$positive}]]
-        if {$positive} {
-            set name "$prefix.above_floor_${bit}_n"
-        } elseif {$bit == $high} {
-            set name "$prefix.above_floor"
-        } else {
-            set name "$prefix.above_floor_$bit"
-        }
+        set last [expr {$bit == $high}]
+        set kind [lindex {{OR2x2 NOR2x1} {AND2x2 NAND2x1}} $one $last]
+        set name [expr {$last ? "$prefix.above_floor" : "$prefix.above_floor_${bit}_n"}]
+        set input [norm_shift_net $prefix $bit]
         set gate [take_spare $kind [list [net_source_xy $input] [net_source_xy $compare]] $name]
         set net [new_net $name]
         wire_spare $gate [dict create A $input B $compare] Y $net
         set compare $net
-        set positive [expr {!$positive}]
         incr ::gates
     }
     return $compare
@@ -176,7 +177,9 @@ proc floor_chain {prefix floor low high positive} {
 
 # REWIRING
 # Each lane's floor test and an AND2 of it with the gating point's net, which
-# then drives the gating point.
+# then drives the gating point. Synthesis merges count_enable, the same
+# function, into the enable; a netlist that keeps it apart would need a gate
+# for it too. The gating point's net is a traced one.
 global_route -start_incremental
 set gates 0
 set lowest 0
@@ -185,16 +188,15 @@ while {!(($floor >> $lowest) & 1)} {
 }
 foreach lane $lanes {
     set prefix "u_ratio.g_lane\[$lane\].u_lane"
-    set above [floor_chain $prefix $floor $lowest [expr {$width - 1}] 1]
+    set above [floor_test $prefix $floor $lowest [expr {$width - 1}]]
     set pin $gating($lane)
     set source [$pin getNet]
     set name "$prefix.accumulate_floor"
     set gate [take_spare AND2x2 [list [net_source_xy $source] [iterm_xy $pin]] $name]
     set gated [new_net $name]
-    $pin disconnect
-    $pin connect $gated
-    touch $source
+    move_pin $pin $gated
     wire_spare $gate [dict create A $source B $above] Y $gated
+    trace_record $source [$pin getInst] [[$pin getMTerm] getName]
     incr gates
 }
 
@@ -210,6 +212,9 @@ lassign [split $signal_layers -] bottom_layer top_layer
 file mkdir $build/reports
 reroute $bottom_layer $top_layer $build/reports/eco.drc.rpt
 compare_cells $before [cell_snapshot]
+
+# RECORD
+write_traced $build/reports/eco.traced
 
 # SUPPLY
 global_connect

@@ -22,15 +22,34 @@ include tools/eco.mk
 # $(call a0_product,FILE) fails when an A0 product is missing.
 a0_product = @test -f $(1) || (echo "b0: the A0 product $(1) is missing"; false)
 
+# FROZEN EXCEPTIONS
+# Each level's sign-off configuration includes the nets whose V1 vias its ECO
+# changes. The nets that the ECO creates, and those that it finds by an RTL
+# name, have names that hold through a rebuild of A0. The others are traced
+# from registers or gates to nets that synthesis or the layout's repair named,
+# so their names come from the ECO's record of each run, as do those of the
+# nets that the router moves to make way.
+# $(call frozen_except,RECORD,NAMES)
+define frozen_except
+	{ echo '[frozen]'; echo 'except = ['; \
+	  printf '    "%s",\n' $(foreach name,$(2),'$(name)'); \
+	  awk -F '\t' '!seen[$$1]++ { printf "    \"%s\",\n", $$1 }' $(1); \
+	  echo ']'; } > $@.new
+	mv $@.new $@
+endef
+
+B0_CHAIN_NAMED := spare_*_low u_ratio.g_lane*.u_lane.accumulate_floor u_ratio.g_lane*.u_lane.above_floor* u_ratio.g_lane*.u_lane.norm_shift*
+B0_TOP_NAMED := spare_*_low u_regfile.peak_seen.* u_regfile.core_rdata_next_25 u_regfile.status_read_clear scan_link_spare_*_SDFHx1
+
 .PHONY: b0 b0-synth b0-chain b0-chain-views b0-chain-gds b0-top b0-top-gds b0-xor
 
 b0: b0-synth b0-chain-views b0-top-gds b0-xor
 b0-synth: $(B0_CHAIN_SYNTH) $(B0_TOP_SYNTH)
 b0-chain: $(B0_CHAIN)/6_finish.odb
 b0-chain-views: $(B0_CHAIN_VIEWS)
-b0-chain-gds: $(B0_CHAIN_FINAL).gds
+b0-chain-gds: $(B0_CHAIN_FINAL).gds $(B0_CHAIN)/frozen.toml
 b0-top: $(B0_TOP)/6_finish.odb
-b0-top-gds: $(B0_TOP_FINAL).gds
+b0-top-gds: $(B0_TOP_FINAL).gds $(B0_TOP)/frozen.toml
 
 # REFERENCE NETLISTS
 # The B0 RTL synthesized as A0's, for the equivalence of the ECO layouts. The
@@ -51,6 +70,9 @@ $(B0_CHAIN)/6_finish.odb: flow/eco/chain_b0.tcl flow/eco/lib.tcl $(B0_PATCH) $(C
 	$(call eco_layout,flow/eco/chain_b0.tcl,$(B0_CHAIN),tools/hooks,ECO_START=$(CHAIN)/6_finish.odb ECO_SPEF=$(CHAIN_FINAL).spef ECO_PATCH=$(B0_PATCH) FLOW_THREADS=$(THREADS))
 
 $(B0_CHAIN_FINAL).def $(B0_CHAIN_FINAL).v $(B0_CHAIN_FINAL).spef: $(B0_CHAIN)/6_finish.odb
+
+$(B0_CHAIN)/frozen.toml: $(B0_CHAIN)/6_finish.odb
+	$(call frozen_except,$(B0_CHAIN)/reports/eco.traced,$(B0_CHAIN_NAMED))
 
 $(B0_CHAIN)/views/iqc_chain_%.lib: $(B0_CHAIN)/6_finish.odb flow/chain/views.tcl $(CHAIN_FLOW) $(CHAIN_SDC) $(B0_CHAIN_SDC)
 	$(call logged,FLOW_BUILD=$(B0_CHAIN) FLOW_THREADS=$(THREADS) VIEW_CORNER=$* VIEW_STAGE=6_finish VIEW_SDC=$(B0_CHAIN_SDC) \
@@ -84,6 +106,9 @@ $(B0_TOP)/6_finish.odb: flow/eco/top_b0.tcl flow/eco/lib.tcl $(TOP_FLOW) $(B0_CH
 	@grep -H "worst slack" $(B0_TOP)/reports/6_finish.slack.rpt $(B0_TOP)/reports/6_finish.func.slack.rpt $(B0_TOP)/reports/6_finish.shift.slack.rpt
 
 $(B0_TOP_FINAL).def $(B0_TOP_FINAL).v $(B0_TOP_FINAL).spef: $(B0_TOP)/6_finish.odb
+
+$(B0_TOP)/frozen.toml: $(B0_TOP)/6_finish.odb
+	$(call frozen_except,$(B0_TOP)/reports/eco.traced,$(B0_TOP_NAMED))
 
 $(B0_TOP_FINAL).gds: $(B0_TOP)/6_finish.odb flow/gds.py $(B0_CHAIN_FINAL).gds
 	$(call a0_product,$(TOP)/iqc_chain.lef)

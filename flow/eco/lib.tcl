@@ -30,6 +30,38 @@ proc new_net {name} {
     return $net
 }
 
+# A name as a pattern of string match that matches the name alone.
+proc glob_quote {name} {
+    return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+}
+
+# REGISTERS
+# Synthesis keeps the RTL's register names, with a suffix of its own after a
+# dollar sign. A scan flop has QN only, which holds the register's complement.
+proc register_flop {pattern} {
+    if {![info exists ::eco_flops]} {
+        set ::eco_flops [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst findITerm QN] ne "NULL"} {
+                dict set ::eco_flops [string map {\\ {}} [$inst getName]] $inst
+            }
+        }
+    }
+    set found [dict values [dict filter $::eco_flops key $pattern]]
+    if {[llength $found] != 1} {
+        error "eco: $pattern matches [llength $found] flops"
+    }
+    return [lindex $found 0]
+}
+
+proc register_count {pattern} {
+    set count 0
+    while {![catch {register_flop [format $pattern $count]}]} {
+        incr count
+    }
+    return $count
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -47,6 +79,114 @@ proc loads_of {net} {
         }
     }
     return $loads
+}
+
+# TRACED NETS
+# Nets that an ECO reaches through a register or gate rather than by an RTL
+# name have names that synthesis or the layout gave. Each one goes into the
+# ECO's record, one line each: its name, and the cell and pin that it belongs
+# to.
+set ::eco_traced {}
+
+proc trace_record {net inst pin} {
+    lappend ::eco_traced [lmap name [list [$net getName] [$inst getName] $pin] {string map {\\ {}} $name}]
+}
+
+# The M1 shapes of a net's routing: the M1 pads of its V1 vias and its M1
+# wires, as the router left them.
+proc m1_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M1"} {
+                lappend shapes [list [$via getName] [$shape xMin] [$shape yMin]]
+            }
+        } elseif {[[$shape getTechLayer] getName] eq "M1"} {
+            lappend shapes [list M1 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
+# The M1 shapes of every routed net, by name.
+proc all_shapes {} {
+    set found [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set found [string map {\\ {}} [$net getName]] [m1_shapes $net]
+    }
+    return $found
+}
+
+proc shape_set {shapes} {
+    set found [dict create]
+    dict for {net list} $shapes {
+        foreach shape $list {
+            dict set found $shape 1
+        }
+    }
+    return $found
+}
+
+# A net changed where one of its M1 shapes is new to the layer or gone from
+# it. A new connection to a spare input can land its V1 via exactly on the pad
+# that the spare's tie net leaves, and such a net keeps the layer as it was.
+proc m1_changed {name before_set after_set} {
+    foreach shape [dict get $::eco_after $name] {
+        if {![dict exists $before_set $shape]} {
+            return 1
+        }
+    }
+    foreach shape [dict get $::eco_before $name] {
+        if {![dict exists $after_set $shape]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The record lists the traced nets whose M1 shapes changed, and the nets that
+# the router moved to make way, which the ECO did not touch and whose names
+# the layout gave.
+proc write_traced {file} {
+    set before_set [shape_set $::eco_before]
+    set after_set [shape_set $::eco_after]
+    set touched [lmap net $::eco_touched {string map {\\ {}} [$net getName]}]
+    set record [open $file w]
+    foreach entry [lsort -unique $::eco_traced] {
+        set name [lindex $entry 0]
+        if {![dict exists $::eco_before $name] || ![dict exists $::eco_after $name]} {
+            error "eco: the traced net $name was not rerouted"
+        }
+        if {[m1_changed $name $before_set $after_set]} {
+            puts $record [join $entry \t]
+        } else {
+            puts "eco: $name keeps its M1 shapes and stays out of the record"
+        }
+    }
+    set moved 0
+    dict for {name shapes} $::eco_before {
+        if {$name in $touched || ![dict exists $::eco_after $name]} {
+            continue
+        }
+        if {[m1_changed $name $before_set $after_set]} {
+            puts $record [join [list $name - moved] \t]
+            puts "eco: the router moved $name"
+            incr moved
+        }
+    }
+    close $record
+    puts "eco: $moved nets moved by the router"
 }
 
 # PLACES
@@ -187,6 +327,25 @@ proc wire_spare {inst inputs output_pin output} {
     $inst setDoNotTouch $keep
 }
 
+# Moves a cell's input onto another net. Cells and nets may be dont_touch,
+# which bars the edit, so the flags are lifted for it.
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set keep_old [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $keep_old
+        touch $old
+    }
+    $iterm connect $net
+    touch $net
+    $inst setDoNotTouch $keep
+}
+
 proc spare_xy {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -233,6 +392,7 @@ proc compare_cells {before after} {
 # Antenna cures may only bridge in metal, since a diode or buffer would be a
 # new cell.
 proc reroute {bottom_layer top_layer drc_report} {
+    set ::eco_before [all_shapes]
     foreach net $::eco_touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -245,5 +405,6 @@ proc reroute {bottom_layer top_layer drc_report} {
     if {![file exists $drc_report] || [file size $drc_report] > 0} {
         error "eco: the router left violations or no report, see $drc_report"
     }
+    set ::eco_after [all_shapes]
     puts "eco: [llength $::eco_touched] nets rerouted"
 }

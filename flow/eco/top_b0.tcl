@@ -17,28 +17,14 @@ set block [ord::get_db_block]
 set before [cell_snapshot]
 
 # REGISTERS
-# Synthesis keeps the RTL's register names. A scan flop has QN only, which
-# holds the register's complement. Buffers and inverters behind QN carry the
-# register or its complement across the die, so of the nets that carry the
-# polarity asked for, the one with a pin nearest the given point is tapped.
-# Where the netlist has no net of that polarity, a spare inverter gives it.
-proc register_flop {pattern} {
-    if {![info exists ::eco_flops]} {
-        set ::eco_flops [dict create]
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[$inst findITerm QN] ne "NULL"} {
-                dict set ::eco_flops [string map {\\ {}} [$inst getName]] $inst
-            }
-        }
-    }
-    set found [dict values [dict filter $::eco_flops key $pattern]]
-    if {[llength $found] != 1} {
-        error "eco: $pattern matches [llength $found] flops"
-    }
-    return [lindex $found 0]
-}
+# Buffers and inverters behind a register's QN carry the register or its
+# complement across the die, so of the nets that carry the polarity asked for,
+# the one with a pin nearest the given point is tapped. Where the netlist has no
+# net of that polarity, a spare inverter gives it under the given name. These
+# nets are traced ones, recorded with the pin of the register whose value or
+# complement they carry.
 
-proc register_net {pattern polarity point} {
+proc register_net {pattern polarity point name} {
     set flop [register_flop $pattern]
     set complement [[$flop findITerm QN] getNet]
     set pending [list [list $complement 0]]
@@ -64,22 +50,16 @@ proc register_net {pattern polarity point} {
         }
     }
     if {[llength $best]} {
-        return [lindex $best 0]
+        set net [lindex $best 0]
+        trace_record $net $flop [expr {$polarity ? "Q" : "QN"}]
+        return $net
     }
-    set name "[string map {\\ {}} [$flop getName]]_true"
     set inverter [take_spare INVx1 [list [tap_xy $complement $point] $point] $name]
     set net [new_net $name]
     wire_spare $inverter [dict create A $complement] Y $net
+    trace_record $complement $flop QN
     incr ::gates
     return $net
-}
-
-proc register_count {pattern} {
-    set count 0
-    while {![catch {register_flop [format $pattern $count]}]} {
-        incr count
-    }
-    return $count
 }
 
 # The register file's pins of the flag's inputs, as the point at which the
@@ -93,20 +73,21 @@ foreach point [list [net_source_xy $read_clear] [iterm_xy [$read_data findITerm 
     lset regfile 1 [expr {[lindex $regfile 1] + [lindex $point 1] / 3}]
 }
 
+set prefix u_regfile.peak_seen
 set gates 0
 global_route -start_incremental
-set chain_flag {gen_column\[0\].u_column.gen_status\[%d\].gen_*.flags\[0\]$_DFF_P_}
+set chain_flag {gen_column\[0\].u_column.gen_status\[%d\].gen_*.flags\[0\]$_*}
 set peak_any {}
 set chains [register_count $chain_flag]
 for {set chain 0} {$chain < $chains} {incr chain} {
-    lappend peak_any [register_net [format $chain_flag $chain] 1 $regfile]
+    lappend peak_any [register_net [format $chain_flag $chain] 1 $regfile $prefix.peak_any_$chain]
 }
 if {[llength $peak_any] != 8} {
     error "eco: found peak_any of [llength $peak_any] chains"
 }
-set peak_update [register_net {u_regfile.peak_update$_*} 1 $regfile]
+set peak_update [register_net {u_regfile.peak_update$_*} 1 $regfile $prefix.update]
 set release_stages [register_count {release_delay\[%d\]$_*}]
-set reset [register_net "release_delay\\\[[expr {$release_stages - 1}]\\\]\$_*" 0 $regfile]
+set reset [register_net "release_delay\\\[[expr {$release_stages - 1}]\\\]\$_*" 0 $regfile $prefix.reset]
 
 # STICKY PEAK FLAG
 # The gates of the specification's table, each from the group nearest the
@@ -117,7 +98,6 @@ proc taps {nets} {
     return [lmap net $nets {tap_xy $net $::regfile}]
 }
 
-set prefix u_regfile.peak_seen
 set any_low [new_net $prefix.any_low]
 wire_spare [take_spare OR4x1 [taps [lrange $peak_any 0 3]] [$any_low getName]] \
     [dict create A [lindex $peak_any 0] B [lindex $peak_any 1] C [lindex $peak_any 2] D [lindex $peak_any 3]] Y $any_low
@@ -151,12 +131,9 @@ wire_spare [take_spare AND2x2 [concat [taps [list $read_clear]] [list [spare_xy 
     [dict create A $read_clear B $peak_seen] Y $read
 set bit [new_net u_regfile.core_rdata_next_25]
 set gate [take_spare OR2x2 [list [net_source_xy $read] [net_source_xy $read_data_input] $read_pin] [$bit getName]]
-set keep [$read_data isDoNotTouch]
-$read_data setDoNotTouch 0
-[$read_data findITerm D] disconnect
-[$read_data findITerm D] connect $bit
-$read_data setDoNotTouch $keep
+move_pin [$read_data findITerm D] $bit
 wire_spare $gate [dict create A $read B $read_data_input] Y $bit
+trace_record $read_data_input $read_data D
 incr gates 2
 puts "eco: $gates spare gates and one spare flop in groups [lsort -integer -unique [lmap inst $::eco_used {spare_group $inst}]]"
 
@@ -165,6 +142,9 @@ lassign [split $signal_layers -] bottom_layer top_layer
 file mkdir $build/reports
 reroute $bottom_layer $top_layer $build/reports/eco.drc.rpt
 compare_cells $before [cell_snapshot]
+
+# RECORD
+write_traced $build/reports/eco.traced
 
 # SUPPLY
 global_connect

@@ -122,12 +122,14 @@ dict for {clock chains} $chains_of {
             set previous [new_net $block scan_in_$chain]
             $scan_in connect $previous
         }
+        # A new link takes the name of the flop that drives it, which holds
+        # through a rebuild, so that a metal fix can list the link by name.
         foreach inst $members {
             [$inst findITerm SI] connect $previous
             set output [$inst findITerm QN]
             set previous [$output getNet]
             if {$previous eq "NULL"} {
-                set previous [new_net $block scan_link_[$inst getId]]
+                set previous [new_net $block scan_link_[$inst getName]]
                 $output connect $previous
             }
         }
