@@ -59,6 +59,7 @@ include flow/top/top.mk
 include checks/checks.mk
 include eco/b0/b0.mk
 include flow/eco/eco.mk
+include flow/handoff/handoff.mk
 
 # The views' rules come with the top's make file.
 views: $(CHAIN_VIEWS)
