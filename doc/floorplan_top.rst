@@ -211,15 +211,20 @@ placement looks unroutable.
 Hold costs more at the top than in the partition. The clock reaches the top's
 registers after about 640 ps at SS and 390 ps at FF, and the 5% derates open
 10% of that between the early and the late arrival of one register. Every
-input whose delay counts from 0 therefore needs about 50 ps of path at FF.
-Each sample input carries 3 to 10 hold buffers. The top has 3,955 hold
-buffers in all, half of them from the clock tree stage and half from repair on
-the global routes, where the clock wires are priced by their layers for the
-first time.
+input whose delay counts from 0 therefore needs about 50 ps of path at FF,
+less the input strips' lead (``Clocks`` below). In ``top-finish-8`` the top
+has 1,942 hold buffers: 951 on the sample inputs, 351 at the corrected
+outputs, 242 between the partitions' peak maps and the column registers and
+117 on scan links (``runs/top-clock-strips.rst``). Most of them come from the
+repair after the tree, on placement estimates, and from the setup repair on
+the global routes, which keeps hold as well.
 
 The last repair runs on extracted wires after the constraints are read again
 on them, as sign-off reads them, and aims at 15 ps of setup slack
-(``runs/top-route-first.rst``).
+(``runs/top-route-first.rst``). Repair may take a port buffer out like any
+other, and sign-off wants one at every port that switches, so the route stage
+ends by giving each input that meets logic directly a buffer beside its pin
+and routing its nets again (four in ``top-finish-8``).
 
 Fill and GDS
 ------------
@@ -314,7 +319,7 @@ registers. It takes each partition's insertion delay from the
 206 and 256 ps at the slow corner for a sharp clock edge, so the partition pins
 are clocked about that much ahead of the top's registers.
 
-.. list-table:: Clock trees at the slow corner
+.. list-table:: Clock trees at the slow corner in ``top-finish-8``, by the tree builder
    :header-rows: 1
 
    * - clock
@@ -323,19 +328,32 @@ are clocked about that much ahead of the top's registers.
      - registers apart, derates included (ps)
      - slew at a register (ps)
    * - ``core_clk``
-     - 338
-     - 374 at the partition pins, up to 667 at the top's registers
-     - 142
+     - 414, and 8 in front of the output strips' gates
+     - 353 at the partition pins, up to 629 at the top's registers
+     - 134
      - 50
    * - ``reg_clk``
-     - 17
-     - 158 to 159
-     - 34
-     - 25
+     - 18
+     - 144 to 146
+     - 31
+     - 26
 
 The trees are bounded to 30 ps of skew by the tree builder and 50 ps of slew
 at the register pins. Clock wires are estimated on M5. Hold is repaired at the
 fast corner with a 10 ps margin, with each corner's own partition view loaded.
+
+The sample inputs count from one register's arrival near the mean, and no part
+of the clock path that it shares with an input strip is credited to an input
+delay, so the 5% derates of the whole latency open about 36 ps at FF between
+the reference's early and the input register's late arrival. Each input bit
+then needed four to five hold buffers although the input strips arrive with
+the other registers. After the tree, each input strip's clock gate therefore
+takes its clock at the input of its leaf buffer where that buffer's delay is
+at most 32 ps at SS, and each output strip's clock gate gets a copy of its
+leaf buffer in front, so that the input registers lead and the output
+registers lag by about as much and the port registers stay on their mean
+(``flow/top/strips.tcl``). Sign-off holds the port registers within 5% of the
+period of that mean.
 
 Timing modes in the flow
 ------------------------
@@ -372,11 +390,21 @@ Scan and spares
   inverters over 30 levels, with at most 35 loads on a net, for 3,744 scan
   enable pins: 3,686 scan flops, 50 clock gates and the eight partitions.
 - Spare groups are those of the partition (one each of NAND2, NOR2, INV, AND2,
-  OR2, OR4, NOR4, AOI22, OAI22, XOR2, AO22 and SDFH, with a tie cell). The
-  top's rows are long narrow channels, so each new group goes to the row
-  position farthest from the groups so far, until every row position is
-  within 20 um of each kind of spare cell. That takes 172 groups, 9.0% of the
-  final cell area, well over the 2% share, and leaves no row position more
-  than 14.2 um from a group. A group in a unit's region joins
-  the unit's region. The spare cells are fixed once legalized, and the spare
-  flops take ``core_clk`` and sit on chains 16 and 17.
+  OR2, OR4, NOR4, AOI22, OAI22, XOR2, AO22 and SDFH, with a tie cell, 5.9 um
+  wide). The top's rows are cut around the partitions, so each run of rows
+  with one extent is a channel: the three strips, the spine and the ten pieces
+  of the gaps and the west strip between them. The reach sets the count. A
+  group's far cell lies 3 um from its middle and legalization may move it
+  about 1 um, which leaves a radius r of 16 um for the middles, and along a
+  channel of width w the groups stand 2 sqrt(r^2 - (w/2)^2) apart, 32 um in a
+  10 um channel. That gives 95 groups in 11 channels, 5.5% of the final cell
+  area (the share is at least 2%), with every row position within 16.4 um of a
+  group's middle. A group in a unit's region joins the unit's region. The
+  spare cells are fixed once legalized, and the spare flops take ``core_clk``
+  and sit on chains 16 and 17.
+- After the clock tree each chain is stitched again, with the flops of one
+  leaf net next to each other, leaves in the order in which the chain first
+  reached them. A link between two flops whose clock paths part near the root
+  carries the early and late derates of most of the latency, and asked for
+  hold buffers however short it was; stitched by place alone, 143 links of the
+  columns parted eight to ten clock cells above the capturing flop.
