@@ -33,9 +33,26 @@ def netlist(folder):
     return path
 
 
+def references(folder, mode, corner):
+    """The register that each clock's port delays count from in the top's sign-off, by its effective constraints."""
+    found = [path for code in CORNERS[corner]
+             for path in glob.glob(os.path.join(folder, 'timing', mode, code, 'effective.sdc'))]
+    if len(found) != 1:
+        raise CheckError(f'{len(found)} {mode} {corner} constraints in {folder}/timing, run the sign-off of the top first')
+    pins = {}
+    with open(found[0]) as handle:
+        for clock, pin in re.findall(r'-clock \[get_clocks \{(\S+)\}\].*?-reference_pin \[get_pins \{([^}]+)\}\]',
+                                     handle.read().replace('\\\n', ' ')):
+            pins.setdefault(clock, set()).add(pin)
+    if not pins or any(len(names) != 1 for names in pins.values()):
+        raise CheckError(f'{found[0]} does not give one reference register for each clock: {pins}')
+    return ' '.join(f'{clock} {{{names.pop()}}}' for clock, names in sorted(pins.items()))
+
+
 def run(options, mode, corner):
     log = os.path.join(options.work, f'{mode}_{corner}.log')
     environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_SDC=options.sdc,
+                       FLAT_REFERENCES=references(options.top, mode, corner),
                        FLAT_TOP_NETLIST=netlist(options.top), FLAT_TOP_SPEF=spef(options.top, corner),
                        FLAT_BLOCK_NETLIST=netlist(options.block), FLAT_BLOCK_SPEF=spef(options.block, corner))
     environment.setdefault('FLOW_HOME', '/opt/orfs/flow')
@@ -66,6 +83,9 @@ def main():
         netlist(folder)
         for corner in CORNERS:
             spef(folder, corner)
+    for mode in MODES:
+        for corner in CORNERS:
+            print(f'{NAME}: {mode} {corner} port delays count from {references(options.top, mode, corner)}')
 
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
         results = list(pool.map(lambda job: run(options, *job), [(mode, corner) for mode in MODES for corner in CORNERS]))

@@ -33,10 +33,18 @@ if {$copies != 8} {
 }
 
 # CONSTRAINTS
-# The SDC picks its mode from SIGNOFF_MODE, and takes its port budgets from the
-# built tree once clock_tree_built is set.
+# The SDC picks its mode from SIGNOFF_MODE. Its port budgets count from the
+# register that the top's sign-off picked for each clock, as the top's timing
+# views do.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
+foreach {clock pin} $::env(FLAT_REFERENCES) {
+    if {[llength [get_pins -quiet $pin]] != 1} {
+        puts "FLAT ERROR no register pin $pin for $clock"
+        exit 1
+    }
+    set ::port_reference($clock) $pin
+}
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

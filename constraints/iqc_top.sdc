@@ -58,8 +58,19 @@ set_load 5 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set reg_outside [at_mean_arrival reg_clk]
+
+# Flat analysis of the whole chip names the registers that the top's own
+# sign-off counted from, because the partitions' registers would otherwise
+# move the mean.
+foreach clock {core_clk reg_clk} {
+    if {[info exists ::port_reference($clock)]} {
+        set outside($clock) [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+    } else {
+        set outside($clock) [at_mean_arrival $clock]
+    }
+}
+set core_outside $outside(core_clk)
+set reg_outside $outside(reg_clk)
 
 # Shift mode gives every port half the period of its clock.
 set sample_input_max 360
