@@ -190,10 +190,13 @@ def main():
             for net, wide, *box in metal.get((layer, edge), []):
                 if net == own:
                     continue
+                # Coordinates are compared to the nanometre, so that metal on
+                # the next track, which ends exactly at the opening, is not
+                # counted inside it.
                 reach = args.clearance + (args.wide_spacing - args.rule_width if wide else 0.0)
-                if box[across + 2] <= centre - reach or box[across] >= centre + reach:
+                if round(box[across + 2] - (centre - reach), 3) <= 0 or round(box[across] - (centre + reach), 3) >= 0:
                     continue
-                if box[along + 2] <= start_along or box[along] >= end_along:
+                if round(box[along + 2] - start_along, 3) <= 0 or round(box[along] - end_along, 3) >= 0:
                     continue
                 faults.append(f"{layer} track of {name} on the {edge} edge: net {net} at ({box[0]:.3f} {box[1]:.3f}) ({box[2]:.3f} {box[3]:.3f})")
     if faults:

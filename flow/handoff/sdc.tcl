@@ -45,10 +45,12 @@ proc clock_arrival {pin} {
 
 # PORT DELAYS
 # A delay that counts from a register inside the block becomes a number
-# against the clock edge at the block's own clock port. An input's data
-# leaves later by the register's arrival, late for setup and early for hold,
-# and an output's data is taken earlier by it, early for setup and late for
-# hold.
+# against the clock edge at the block's own clock port. The register's
+# arrival is taken midway between early and late, as the mean arrival that
+# the budgets count from is. Sign-off credits the clock path that the
+# register shares with the port register at the other end, which a number
+# cannot carry, and the early or late arrival without that credit would
+# charge the whole derate of the latency to each port.
 set source [open $out.raw]
 set text [string map [list "\\\n" ""] [read $source]]
 close $source
@@ -70,19 +72,8 @@ foreach line [split $text \n] {
         dict set references $pin [clock_arrival $pin]
     }
     lassign [dict get $references $pin] clock early late
-    set options " $before$after "
-    if {[string match {* -max *} $options]} {
-        set side max
-    } elseif {[string match {* -min *} $options]} {
-        set side min
-    } else {
-        error "handoff: neither -min nor -max in: $line"
-    }
-    if {$direction eq "input"} {
-        set shift [expr {$side eq "max" ? $late : $early}]
-    } else {
-        set shift [expr {$side eq "max" ? -$early : -$late}]
-    }
+    set middle [expr {($early + $late) / 2.0}]
+    set shift [expr {$direction eq "input" ? $middle : -$middle}]
     lappend lines [format "%s %.4f %s%s" $command [expr {$value + $shift}] $before $after]
 }
 
@@ -94,14 +85,16 @@ set head [list \
     "# $design, $mode mode, $corner corner; times in ps" \
     "#" \
     "# Port delays count from the clock edge at the input of the clock port's" \
-    "# driving cell and include the clock's arrival at the register below." \
+    "# driving cell and include the clock's arrival at the register below," \
+    "# midway between its early and late arrival." \
     "# The Liberty view of the same corner carries the part of that arrival" \
     "# after the clock pin in its arcs, so no clock latency is set here." \
     "#" \
-    [format "# %-10s %-9s %9s %9s %9s  %s" clock corner early late mean register]]
+    [format "# %-10s %-9s %9s %9s %9s %9s  %s" clock corner early late midway mean register]]
 dict for {pin arrival} $references {
     lassign $arrival clock early late
-    lappend head [format "# %-10s %-9s %9.2f %9.2f %9.2f  %s" $clock $corner $early $late [mean_clock_arrival $clock] $pin]
+    lappend head [format "# %-10s %-9s %9.2f %9.2f %9.2f %9.2f  %s" $clock $corner $early $late \
+        [expr {($early + $late) / 2.0}] [mean_clock_arrival $clock] $pin]
 }
 if {![dict size $references]} {
     error "handoff: no port delay counts from a register in $mode mode"
