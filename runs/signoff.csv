@@ -2,65 +2,65 @@ name,figure,value
 iqc_chain,bench_coef_cycles,3899
 iqc_chain,bench_cycles_per_sample,7
 iqc_chain,bench_latency_cycles,7
-iqc_chain,cell_area_um2,5342.97
+iqc_chain,cell_area_um2,5331.94
 iqc_chain,core_area_um2,13923.3
 iqc_chain,die_area_um2,13923.3
 iqc_chain,excepted_endpoints,12
 iqc_chain,exceptions,6
-iqc_chain,hold_slack_ns,0.012369
+iqc_chain,hold_slack_ns,0.011652
 iqc_chain,max_delays_ns,10.8929
 iqc_chain,period_ns,0.8929
-iqc_chain,power_mw,41.5751
-iqc_chain,setup_slack_ns,0.034024
-iqc_chain,synth_cells,31247
-iqc_chain,timed_endpoints,23363
-iqc_chain,wire_length_um,187415
+iqc_chain,power_mw,41.518
+iqc_chain,setup_slack_ns,0.047063
+iqc_chain,synth_cells,30506
+iqc_chain,timed_endpoints,23373
+iqc_chain,wire_length_um,185164
 iqc_chain-b0,bench_coef_cycles,3899
 iqc_chain-b0,bench_cycles_per_sample,7
 iqc_chain-b0,bench_latency_cycles,7
-iqc_chain-b0,cell_area_um2,5342.97
+iqc_chain-b0,cell_area_um2,5331.94
 iqc_chain-b0,core_area_um2,13923.3
 iqc_chain-b0,die_area_um2,13923.3
 iqc_chain-b0,excepted_endpoints,504
 iqc_chain-b0,exceptions,8
-iqc_chain-b0,hold_slack_ns,0.012369
+iqc_chain-b0,hold_slack_ns,0.011652
 iqc_chain-b0,max_delays_ns,10.8929
 iqc_chain-b0,multicycles,3
 iqc_chain-b0,period_ns,0.8929
-iqc_chain-b0,power_mw,41.5757
-iqc_chain-b0,setup_slack_ns,0.012249
-iqc_chain-b0,synth_cells,31282
-iqc_chain-b0,timed_endpoints,23363
-iqc_chain-b0,wire_length_um,187512
+iqc_chain-b0,power_mw,41.5186
+iqc_chain-b0,setup_slack_ns,0.034331
+iqc_chain-b0,synth_cells,30615
+iqc_chain-b0,timed_endpoints,23373
+iqc_chain-b0,wire_length_um,185360
 iqc_top,bench_coef_cycles,3899
 iqc_top,bench_cycles_per_sample,7
 iqc_top,bench_latency_cycles,7
-iqc_top,cell_area_um2,2894.45
+iqc_top,cell_area_um2,2761.5
 iqc_top,core_area_um2,137901
 iqc_top,die_area_um2,137901
 iqc_top,excepted_endpoints,992
 iqc_top,exceptions,12
-iqc_top,hold_slack_ns,0.008319
+iqc_top,hold_slack_ns,0.009348
 iqc_top,max_delays_ns,10.8929
 iqc_top,period_ns,0.8929
-iqc_top,power_mw,339.674
-iqc_top,setup_slack_ns,0.016097
-iqc_top,synth_cells,11717
-iqc_top,timed_endpoints,18474
-iqc_top,wire_length_um,505170
+iqc_top,power_mw,339.58
+iqc_top,setup_slack_ns,0.037118
+iqc_top,synth_cells,11600
+iqc_top,timed_endpoints,18320
+iqc_top,wire_length_um,484216
 iqc_top-b0,bench_coef_cycles,3899
 iqc_top-b0,bench_cycles_per_sample,7
 iqc_top-b0,bench_latency_cycles,7
-iqc_top-b0,cell_area_um2,2894.45
+iqc_top-b0,cell_area_um2,2761.5
 iqc_top-b0,core_area_um2,137901
 iqc_top-b0,die_area_um2,137901
 iqc_top-b0,excepted_endpoints,992
 iqc_top-b0,exceptions,12
-iqc_top-b0,hold_slack_ns,0.008319
+iqc_top-b0,hold_slack_ns,0.009367
 iqc_top-b0,max_delays_ns,10.8929
 iqc_top-b0,period_ns,0.8929
-iqc_top-b0,power_mw,339.674
-iqc_top-b0,setup_slack_ns,0.01622
-iqc_top-b0,synth_cells,11689
-iqc_top-b0,timed_endpoints,18476
-iqc_top-b0,wire_length_um,505459
+iqc_top-b0,power_mw,339.58
+iqc_top-b0,setup_slack_ns,0.037218
+iqc_top-b0,synth_cells,11594
+iqc_top-b0,timed_endpoints,18322
+iqc_top-b0,wire_length_um,484529
