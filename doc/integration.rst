@@ -111,7 +111,7 @@ buses take. The B0 folder holds the same A0 copy.
 Sign-off results
 ~~~~~~~~~~~~~~~~
 
-.. list-table:: Worst slack in the sign-off of record, as recorded in ``runs/signoff.csv``
+.. list-table:: Worst slack in release 1.0 (``runs/release-1.0.rst``)
    :header-rows: 1
 
    * - layout
@@ -365,9 +365,9 @@ other end of the path. A number carries neither, so the 5% derates of the
 latency up to the reference register are left to the chip's own timing, in
 which the registers on the other side of each port have their own. Read back
 with the routed netlist and SPEF, every hand-off SDC of both revisions passes
-setup and hold at its corner (``make handoff`` on the layouts of record,
-worst hold +10.9 ps at FF and worst setup +35.2 ps at SS, both in the B0
-top).
+setup and hold at its corner (``make handoff`` in release 1.0: worst hold
++10.9 ps at FF in the top of both revisions, worst setup +25.4 ps at SS in
+the B0 partition, where sign-off reads +34.3 ps).
 
 Resets
 ------
@@ -395,7 +395,7 @@ Power
 -----
 
 The macro has one supply, VDD at 0.7 V, with VSS as its return. Power on the
-workload bench, from the sign-off of record:
+workload bench, from release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +432,7 @@ The static drop is shared between the levels as 0.8% of the supply inside
 the partition and 1.7% at the top (11.9 mV at 0.7 V). The drop figures hold
 for this bump grid.
 
-.. list-table:: Static drop in the sign-off of record
+.. list-table:: Static drop in release 1.0
    :header-rows: 1
 
    * - level
@@ -442,11 +442,11 @@ for this bump grid.
    * - ``iqc_chain``
      - 0.8%
      - 0.44% (``finish-8``)
-     - missing
+     - 0.44% (``b0-eco-4``)
    * - ``iqc_top``
      - 1.7%
-     - missing
-     - missing
+     - 1.36% (``top-finish-8``)
+     - 1.36% (``top-b0-eco-4``)
 
 Scan
 ----

@@ -288,7 +288,7 @@ record now covers both:
   that the ECO did not touch. The ECO now compares the M1 shapes of every net
   before and after its routing, and records such nets as moved.
 
-The sign-off figures of both are in ``runs/signoff-all-2.rst``.
+The sign-off figures of both are in ``runs/release-1.0.rst``.
 
 Open
 ----

@@ -73,7 +73,7 @@ top-hold-2,cts,,,,,,18126,2604.0,,top-hold-buffers.rst,trial from the placed dat
 top-finish-7,fill,18.7,0.0,10.1,1,0,21669,2894.5,83.2,signoff-top-4.rst,on finish-7 from the clock-tree database of top-finish-6 with hold repaired on extracted wires only; DEF equal to top-hold-1; SIGNOFF PASS with +16.1 ps setup and +8.3 ps hold
 top-b0-eco-3,eco,17.3,0.0,10.1,,0,21669,2894.5,83.2,signoff-top-4.rst,sticky any-peak flag from one spare flop and nine spare gates on top-finish-7 with the views of b0-eco-3; 26 nets rerouted; SIGNOFF PASS with +16.2 ps setup and +8.3 ps hold
 synth-5,synthesis,-89.9,,,,,30506,4343.5,51.8,utilization-recovery.rst,tone buffers of the ratio lanes written through six clock gates a lane and the FFT bank write registers without reset; utilization 51.80% by checks/utilization.py; estimate of the synthesis
-finish-8,fill,38.1,0.0,12.0,1,0,36506,5331.9,57.1,signoff-all-2.rst,on synth-5; SIGNOFF PASS in the sign-off of record with +47.1 ps setup and +11.7 ps hold
+finish-8,fill,38.1,0.0,12.0,1,0,36506,5331.9,57.1,release-1.0.rst,on synth-5; SIGNOFF PASS in release 1.0 with +47.1 ps setup and +11.7 ps hold
 top-lead-1,cts,,,,,,,,,top-clock-strips.rst,trial on finish-7 with spare groups along the channels and latency targets for the input strips in the tree builder; stopped by the routability check at the start of the route stage (42653 violations forecast on the spine of column 2)
 top-lead-2,fill,28.0,0.0,10.1,1,0,20760,2801.5,83.0,top-clock-strips.rst,the same on finish-8; the tree came 30 ps later for all but the input strips; 2591 hold buffers
 top-order-1,fill,15.9,0.0,10.2,1,0,20399,2784.0,83.0,top-clock-strips.rst,scan chains stitched again by clock leaf after the tree; 2460 hold buffers (121 on scan links and 1674 on the sample inputs)

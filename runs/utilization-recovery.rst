@@ -119,8 +119,8 @@ Layout and timing
 cells placed (5,331.9 um2), against 36,655 in ``finish-7``, setup +38.1 ps and
 hold +12.0 ps in the finish stage's own report (+22.4 and +12.5 for
 ``finish-7``). The ratio unit bench passed its 297 checks and the sign-off
-bench its 14 items with the same workload figures. In the sign-off of record
-(``runs/signoff-all-2.rst``) the partition ended SIGNOFF PASS with +47.1 ps
+bench its 14 items with the same workload figures. In release 1.0
+(``runs/release-1.0.rst``) the partition ended SIGNOFF PASS with +47.1 ps
 of setup at SS (``finish-7``: +34.0 ps) and +11.7 ps of hold at FF (+12.4),
 41.5 mW on the workload and 0.44% of static drop, and its B0 with +34.3 ps
 and +11.7 ps.
