@@ -15,8 +15,8 @@ both revisions. It ended with exit 0. This run is also the sign-off of record.
 The release bars fail any open item, so the pending list was empty. The
 sign-off command will not write ``runs/signoff.csv`` and apply the release bars
 in one run, and its record check compares a release's figures with that file.
-The file therefore holds the figures that ``--record`` wrote on the same four
-layouts, built from these sources before they were committed, and the record
+The file therefore holds the figures that ``--record`` wrote on the four
+layouts built from these sources before they were committed, and the record
 check of each level found this run's figures within 2% of them.
 
 The layouts equal, byte for byte, those of the working build in which
