@@ -67,7 +67,7 @@ views: $(CHAIN_VIEWS)
 # SIGN-OFF
 # Both levels of A0 and of the B0 respin from a clean checkout to GDS, the
 # sign-off command on each, then the project's own checks. A level whose
-# misses all stand in signoff/pending ends OPEN with exit 0, so the run goes on
+# misses all stand in tb/pending ends OPEN with exit 0, so the run goes on
 # to the next step. B0 starts from A0's finished layouts, which its rules do
 # not name as prerequisites, so the layouts come first, each revision in a make
 # of its own. A top's sign-off reads its partition's, so with make -j2 the two
@@ -101,7 +101,7 @@ checks-b0:
 	  CHECK_CHAIN_DEF=$(B0_CHAIN_FINAL).def CHECK_TOP_DEF=$(B0_TOP_FINAL).def
 
 # Every own check runs, and the target fails while any of them misses, listed
-# in signoff/pending or not.
+# in tb/pending or not.
 signoff:
 	$(MAKE) signoff-layouts
 	$(MAKE) signoff-runs
