@@ -19,9 +19,20 @@ define layout_stage
 endef
 
 # SYNTHESIS
+# A speed grade lays out the netlist of another build, named by
+# CHAIN_NETLIST_FROM, and copies its synthesis folder with the stages that the
+# equivalence check reads.
+ifeq ($(CHAIN_NETLIST_FROM),)
 $(CHAIN)/synth/iqc_chain.v: $(CHAIN_RTL) $(CHAIN_SDC) tools/synth.tcl flow/kit.tcl
 	$(call logged,SYNTH_TOP=iqc_chain SYNTH_OUT=$(@D) SYNTH_SDC=$(CHAIN_SDC) SYNTH_THREADS=$(THREADS) \
 		SYNTH_RTL="$(CHAIN_RTL)" SYNTH_KEEP="$(CHAIN_UNITS)" $(SYNTH_TOOL) tools/synth.tcl,$(@D)/synth.log)
+else
+$(CHAIN)/synth/iqc_chain.v: $(CHAIN_NETLIST_FROM)/iqc_chain.v
+	rm -rf $(@D) $(@D).new
+	mkdir -p $(dir $(@D))
+	cp -r $(<D) $(@D).new
+	mv $(@D).new $(@D)
+endif
 
 # LAYOUT
 $(CHAIN)/1_floorplan.odb: $(CHAIN)/synth/iqc_chain.v flow/chain/1_floorplan.tcl $(CHAIN_FLOW) $(CHAIN_SDC)
