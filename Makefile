@@ -60,6 +60,7 @@ include checks/checks.mk
 include eco/b0/b0.mk
 include flow/eco/eco.mk
 include flow/handoff/handoff.mk
+include flow/grade/grade.mk
 
 # The views' rules come with the top's make file.
 views: $(CHAIN_VIEWS)

@@ -4,10 +4,12 @@ CHECK_CELLS := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 CHECK_CASES := tests/cases/checks
 CHECK_CHAIN_SCAN := 4
 CHECK_TOP_SCAN := 19
-CHECK_CHAIN_PLACED := $(BUILD)/iqc_chain/3_place.def
-CHECK_CHAIN_DEF ?= $(firstword $(wildcard $(BUILD)/iqc_chain/final/iqc_chain.def) $(CHECK_CHAIN_PLACED))
-CHECK_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/iqc_top/final/iqc_top.def) $(BUILD)/iqc_top/3_place.def)
-CHECK_ABSTRACT ?= $(BUILD)/iqc_chain/views/iqc_chain.lef
+CHECK_CHAIN_PLACED := $(CHAIN)/3_place.def
+CHECK_CHAIN_DEF ?= $(firstword $(wildcard $(CHAIN)/final/iqc_chain.def) $(CHECK_CHAIN_PLACED))
+CHECK_TOP_DEF ?= $(firstword $(wildcard $(TOP)/final/iqc_top.def) $(TOP)/3_place.def)
+CHECK_ABSTRACT ?= $(CHAIN)/views/iqc_chain.lef
+SIGNOFF_CHAIN_OUT ?= $(BUILD)/signoff/iqc_chain
+SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/iqc_top
 CHECK_MODELS := --model tb/models/fakeram7_128x64.sv --model tb/models/fakeram_256x64.sv
 
 include tools/checks.mk
@@ -28,7 +30,7 @@ slvt-chain:
 	python3 checks/slvt_share.py $(CHECK_CHAIN_DEF)
 
 utilization:
-	python3 checks/utilization.py $(CHECK_CHAIN_PLACED) --synth $(BUILD)/iqc_chain/synth/iqc_chain.v
+	python3 checks/utilization.py $(CHECK_CHAIN_PLACED) --synth $(CHAIN)/synth/iqc_chain.v
 
 spares-chain:
 	python3 checks/spares.py $(CHECK_CHAIN_DEF) --chains $(CHECK_CHAIN_SCAN)
@@ -54,7 +56,7 @@ spares-top:
 
 # HIERARCHY
 flat-timing:
-	python3 checks/flat_timing.py --top $(BUILD)/signoff/iqc_top --block $(BUILD)/signoff/iqc_chain \
+	python3 checks/flat_timing.py --top $(SIGNOFF_TOP_OUT) --block $(SIGNOFF_CHAIN_OUT) \
 	  --work $(CHECK_DIR)/flat_timing
 
 # BAD INPUTS

@@ -19,10 +19,11 @@ COMPARED = 128
 SHIFT_PERIOD = 10.0
 
 # The flow-mode constraints of the top give scan_en and scan_mode a multicycle
-# of six core periods (the specification's 1.12 GHz). The bench keeps every
-# clock edge at least that far behind a change of either pin, and an assertion
-# in it reports any edge that comes sooner.
-MULTICYCLE_NS = 6 * 0.8929
+# of six core periods, at 1.12 GHz unless CORE_PERIOD (ps) names the speed
+# grade's period. The bench keeps every clock edge at least that far behind a
+# change of either pin, and an assertion in it reports any edge that comes
+# sooner.
+MULTICYCLE_NS = 6 * float(os.environ.get('CORE_PERIOD', '892.9')) / 1000.0
 TEST_PINS = ('scan_en', 'scan_mode')
 
 

@@ -10,10 +10,17 @@ if {$mode ni {flow func shift}} {
 }
 
 # CORE CLOCK
+# The 1.2 GHz grade gives its functional period through CORE_PERIOD.
+set func_period 892.9
+if {[info exists ::CORE_PERIOD]} {
+    set func_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set func_period $::env(CORE_PERIOD)
+}
 if {$mode eq "shift"} {
     set period 10000.0
 } else {
-    set period 892.9
+    set period $func_period
 }
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]

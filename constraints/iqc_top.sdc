@@ -10,10 +10,17 @@ if {$mode ni {flow func shift}} {
 }
 
 # CORE CLOCK
+# The 1.2 GHz grade gives its functional period through CORE_PERIOD.
+set func_period 892.9
+if {[info exists ::CORE_PERIOD]} {
+    set func_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set func_period $::env(CORE_PERIOD)
+}
 if {$mode eq "shift"} {
     set core_period 10000.0
 } else {
-    set core_period 892.9
+    set core_period $func_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]

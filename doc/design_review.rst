@@ -292,3 +292,52 @@ model.
        that packet's estimator reads.
      - Bench ``peaks`` (a false detect mark on a jammer that aborts) and
        ``marks``.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The grade's plan (implementation plan, Speed grade at 1.2 GHz) was reviewed
+against the requirements, the grade's targets and the released design, for
+what breaks when the same RTL runs at 833.3 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - ``synth-5`` fills 51.80% of the partition's core (7,212.7 um2), 27.4 um2
+       under the limit. A synthesis for 833.3 ps that upsizes the FFT's
+       multipliers and the detector's squares by 2.5% in ``u_fft`` or 1.5% in
+       ``u_ratio`` passes 52% on the same outline.
+     - serious
+     - The grade lays out A0's synthesized netlist and reaches the period in
+       layout, by threshold swap at the same footprint, sizing and the
+       clock's skew, with the utilization check run before the first layout.
+     - ``checks/utilization.py`` on the grade's netlist (make
+       ``grade-utilization``).
+   * - G2
+     - A first draft of the grade's limits planned 61,400 and 23,200 cells,
+       which the fixed outlines cannot hold, so the size bar could never bind.
+     - minor
+     - The grade plans A0's 34,700 and 14,700 cells, since its RTL is A0's.
+     - Sign-off ``size`` at ``iqc_chain_1200`` and ``iqc_top_1200``.
+   * - G3
+     - The top's drop would be computed with partitions of 1.12 GHz, 41.6 mW
+       each. At 1.2 GHz each draws at least 44.5 mW plus the leakage of the
+       added SLVT cells.
+     - minor
+     - The grade's top takes the grade partition's measured power from its
+       sign-off report by a make rule (``flow/grade/partition_power.py``).
+     - Sign-off ``ir`` at ``iqc_top_1200``.
+   * - G4
+     - No run drives the 7/8-cycle spacing that the decimators' 160 MS/s gives
+       at 1.2 GHz. The locked bench drives one sample every seven cycles.
+     - minor
+     - A chain unit run streams whole packets at the 7/8 pattern against the
+       model, and the workload power is stated as measured at 171 MS/s.
+     - Chain unit bench, 7/8 runs (``tests/unit/chain.mk``).

@@ -423,3 +423,94 @@ and half of their clock's period in shift mode, where every other port gets
 half its clock's period too. The register port crosses to the core by
 handshake, and every path between ``reg_clk`` and ``core_clk`` is bounded to
 one core period with no hold check.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The 1.2 GHz grade runs ``core_clk`` at 833.3 ps at SS and keeps everything
+else of release 1.0: the RTL and its cycle counts, both outlines
+(149.472 x 93.15 um and 637.632 x 216.27 um), the pin order, the macro places,
+the grid, the bumps and the bench. Its levels are ``iqc_chain_1200`` and
+``iqc_top_1200``, built in ``build/iqc_chain_1200`` and ``build/iqc_top_1200``
+by ``flow/grade/grade.mk`` with the same scripts as A0. The constraints take
+the period from ``CORE_PERIOD``, which the grade's make and sign-off
+configurations set, and every budget that is a share of the period follows it.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period is 59.6 ps shorter. Timed at 833.3 ps with the sign-off command's
+extraction, the released layouts miss as follows (``grade-probe-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - worst setup at 833.3 ps
+     - failing ends
+     - paths
+   * - ``finish-8``
+     - -12.5 ps
+     - 12 of 11,509, -82.5 ps in all
+     - FFT twiddle registers into the butterfly's low partial products
+       (``u_fft.u_butterfly.imag_sine_low``, ``imag_cosine_low``), and the
+       detector's squares (``u_detector.low_square_q``)
+   * - ``top-finish-8``
+     - +7.3 ps
+     - none of the top's own
+     - ``scan_in`` into the partitions and ``timing_ltf_start`` into the
+       sequencer; the partition's own view misses by 21.5 ps
+
+The worst partition path spends 786 ps in logic and wire and launches 43 ps
+after its capture register is clocked, of which 25 ps is returned as common
+path. Eleven of its 16 gates are RVT or LVT, and an SLVT cell of the same
+footprint is faster.
+
+Partition
+~~~~~~~~~
+
+The partition lays out A0's synthesized netlist (``synth-5``), copied into the
+grade's build folder. ``checks/utilization.py`` then reads 51.80% on the same
+outline, 27.4 um2 under the 52% limit, which is 0.6% of the cell area. A
+synthesis for 833.3 ps upsizes the FFT's multipliers and the detector's
+squares, and 2.5% more area in ``u_fft`` alone passes the limit, so the
+period is reached in layout instead:
+
+- placement, tree and every repair aim at 833.3 ps, so that repair swaps
+  thresholds (same footprint) and sizes cells on the paths that miss;
+- the SLVT share may rise to 28% of cells, against 4.5% in ``finish-8``;
+- the tree keeps its 30 ps bound, and repair may move the clock of a register
+  on a path that misses by less than 4% of the period.
+
+Hold does not depend on the period, so the hold margins stay as in A0. The
+port budgets are half the period on each side, 416.65 ps. Of the outside
+half, the top's register, its longest route and the skew between the trees
+take about 285 ps (see the partition ports above), which leaves 131 ps. The
+inside half needs about 90 ps.
+
+Top
+~~~
+
+The top is synthesized again for 833.3 ps with the grade partition's slow
+view, on the same floorplan. Its port budgets are the specification's and do
+not move with the period, so each input path from a port now has
+833.3 - 360 - 27 = 446 ps for the port buffer, the wire to the strip and the
+register's setup, 60 ps less than in A0. The longest of them, the LTF mark
+into the sequencer, met with 8.5 ps to spare at 833.3 ps in ``top-finish-8``.
+The partition ports of the top keep half the period.
+
+The port registers must stay within 5% of the period of their mean arrival,
+41.7 ps, where ``top-finish-8`` reads 40.2 ps at FF.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Switching power grows with the clock, by 1.2 / 1.12 = 1.071. The locked bench
+still drives one sample every seven cycles, which is 171 MS/s at 1.2 GHz, so
+the workload figure of the grade is about 7% above what the 160 MS/s stream
+draws. From the 41.5 mW of ``finish-8`` the partition comes to about 44.5 mW,
+plus the leakage of the added SLVT cells. The SRAMs count 3.22 mW and
+5.36 mW each in the drop. The partition's drop was 0.44% against 0.8% and the
+top's 1.36% against 1.7%, so 7% more current leaves both inside their shares.
+The grade's top takes each partition's power from the grade partition's own
+sign-off run.
