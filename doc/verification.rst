@@ -398,6 +398,32 @@ Gaps
 - A gain pass whose last used tone goes to lane 1 alone occurs only in the
   packet ``edge``, with one mask.
 
+Sample spacing of the 1.2 GHz grade
+-----------------------------------
+
+At 1.2 GHz the decimators deliver 160 MS/s with 7 or 8 core cycles between
+valid samples in turn, 15 cycles for two. The specification accepts any
+spacing of 7 cycles or more, but this bench drives exactly 7, so the chain
+unit bench covers the pattern. The runs of ``CHAIN_SPACED_RUNS`` in
+``tests/unit/chain.mk`` give it ``+gaps=7,8`` or ``+gaps=8,7`` and stream all
+of ``tests/cases/workload`` through each of the eight chains, and ``jammer``,
+``offset``, ``marks`` and ``edge`` through one or two chains, with each
+sequencer command one cycle after its marked sample. Each run compares every
+packet's committed peak map, ``peak_any``, estimate, tones used and status
+strobes with the model, and every corrected sample with z = r - w conj(r) bit
+for bit at exactly 4 cycles from the chain's ``rx_data`` to its
+``corrected_data``. For each packet it prints the cycles from the last LTF
+sample to the edge from which the new coefficient is in effect, and it fails
+above 4,480.
+
+All 14 runs pass, with a latency of 4 cycles on every sample and the
+coefficient in effect 3,805 to 3,894 cycles after the last LTF sample, as at
+seven cycles a sample. The model's self-test shows that no case's outcomes
+change with the spacing: the only window that the model counts in cycles is
+the one in which the sequencer ignores marks, and no case has a mark inside
+it. The top's sequencer, vote and register port are not run at this spacing,
+because the top-level bench is locked at seven cycles.
+
 Mutants
 -------
 

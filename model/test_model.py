@@ -419,6 +419,30 @@ def test_sequencer_rules():
     assert run([100], [1000, 1124]) == [("abort", 1000)]
 
 
+def test_sequencer_busy_window_in_cycles():
+    def run(detects, ltfs, gaps=None, length=6000):
+        detect = np.zeros(length, dtype=bool)
+        ltf = np.zeros(length, dtype=bool)
+        detect[detects] = True
+        ltf[ltfs] = True
+        return [(e["kind"], e.get("ltf", e.get("at"))) for e in sequence(detect, ltf, gaps)]
+
+    # At seven cycles a sample the window in cycles is the window in samples:
+    # marks are ignored up to the 576th sample after the last LTF sample.
+    last = 1124 + 1023
+    for offset in (576, 577):
+        marks = ([100, last + offset], [1124, last + offset + 1024])
+        assert run(*marks, gaps=(7,)) == run(*marks)
+    assert run([100, last + 576], [1124, last + 576 + 1024]) == [("done", 1124)]
+    assert run([100, last + 577], [1124, last + 577 + 1024]) == [("done", 1124), ("done", last + 1601)]
+    # At 7 and 8 cycles 4,032 cycles hold 537 or 538 samples, so a mark 560
+    # samples after the last LTF sample starts a packet there and not at 7.
+    marks = ([100, last + 560], [1124, last + 560 + 1024])
+    assert run(*marks) == [("done", 1124)]
+    for gaps in ((7, 8), (8, 7)):
+        assert run(*marks, gaps=gaps) == [("done", 1124), ("done", last + 1584)]
+
+
 # VECTORS
 def read_stimulus(path):
     lines = [line for line in path.read_text().splitlines() if line and not line.startswith("//")]
@@ -452,6 +476,18 @@ def test_cases_match_model():
             assert block[8:16] == outcome["tones"], (stim.parent.name, n)
             assert block[16:24] == outcome["peak_maps"], (stim.parent.name, n)
             assert block[24:26] == [outcome["mask"], outcome["flags"]], (stim.parent.name, n)
+
+
+def test_cases_do_not_depend_on_spacing():
+    """Every case has the same outcomes at 7 cycles a sample and at 7 and 8 (1.2 GHz)."""
+    cases = sorted((ROOT / "tests" / "cases").glob("*/stim.hex"))
+    assert cases, "no generated cases"
+    for stim in cases:
+        stream = read_stimulus(stim)
+        reference = sequence(stream.detect, stream.ltf)
+        assert reference, stim.parent.name
+        for gaps in ((7,), (7, 8), (8, 7), (8,)):
+            assert sequence(stream.detect, stream.ltf, gaps) == reference, (stim.parent.name, gaps)
 
 
 def main():

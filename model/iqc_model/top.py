@@ -10,9 +10,15 @@ STF_SAMPLES = 640
 LTF_SAMPLES = 1024
 FIRST_LTF = 1024
 LAST_LTF = 1536
+# Core cycles from the last LTF sample until every chain is done, at most, and
+# the least spacing of valid samples in core cycles.
+BUSY_CYCLES = 4032
+SAMPLE_CYCLES = 7
 # Samples from the LTF mark until every chain is done, at most: 1,024 LTF samples
-# and 4,032 cycles. Marks in that window are ignored.
-BUSY_SAMPLES = LTF_SAMPLES + 4032 // 7
+# and 4,032 cycles at the least spacing. Marks in that window are ignored. At a
+# wider spacing the window ends earlier, which sequence() models when given the
+# spacing.
+BUSY_SAMPLES = LTF_SAMPLES + BUSY_CYCLES // SAMPLE_CYCLES
 
 
 def ltf_offset_accepted(offset):
@@ -20,14 +26,40 @@ def ltf_offset_accepted(offset):
     return FIRST_LTF <= offset <= LAST_LTF and (offset - FIRST_LTF) % 128 == 0
 
 
-def sequence(detect, ltf):
+def busy_ends(length, gaps):
+    """First sample after each LTF mark at which marks are taken again, by cycles.
+
+    gaps is the repeating pattern of core cycles from one valid sample to the
+    next, starting at sample 0. Returns a function of the LTF mark's sample
+    that gives the first sample more than BUSY_CYCLES cycles after the last
+    LTF sample.
+    """
+    if not gaps or min(gaps) < 1:
+        raise ValueError(f"gaps {gaps}: every spacing must be at least one cycle")
+    spacing = np.resize(np.asarray(gaps, dtype=np.int64), length + LTF_SAMPLES)
+    edges = np.concatenate([[0], np.cumsum(spacing)])
+
+    def busy_until(ltf_at):
+        last = ltf_at + LTF_SAMPLES - 1
+        return int(np.searchsorted(edges, edges[last] + BUSY_CYCLES, side="right"))
+    return busy_until
+
+
+def sequence(detect, ltf, gaps=None):
     """Walk the timing flags sample by sample.
 
     Returns the packet outcomes in order, each a dict with `kind` ("done" or
     "abort"), `detect` (sample of the detect mark in force), `ltf` (sample of
     the accepted LTF mark) or `at` (sample where the abort happens) and
     `reason`. Restarts by a new detect mark are listed in `restarts`.
+
+    Without gaps the busy window after an accepted LTF mark is BUSY_SAMPLES,
+    its length at the least spacing. With gaps, the repeating pattern of core
+    cycles between valid samples, it ends at the first sample more than
+    BUSY_CYCLES cycles after the last LTF sample, as a sequencer that waits
+    for the chains sees it.
     """
+    busy_until_of = busy_ends(len(detect), gaps) if gaps is not None else None
     events = []
     state = "idle"
     detect_at = None
@@ -51,7 +83,7 @@ def sequence(detect, ltf):
             if ltf_offset_accepted(offset):
                 events.append({"kind": "done", "detect": detect_at, "ltf": n, "restarts": restarts})
                 state = "busy"
-                busy_until = n + BUSY_SAMPLES
+                busy_until = busy_until_of(n) if busy_until_of else n + BUSY_SAMPLES
             else:
                 reason = "early" if offset < FIRST_LTF else "misplaced"
                 events.append({"kind": "abort", "detect": detect_at, "at": n, "reason": reason,

@@ -1,7 +1,8 @@
 // Smoke testbench of one chain partition on a case of the reference model.
 module chain_tb;
 
-  localparam int SAMPLE_CYCLES = 7;
+  localparam int SPEC_GAP = 7;           // least cycles between valid samples
+  localparam int MAX_GAPS = 16;          // entries of the +gaps pattern
   localparam int MAX_SAMPLES = 65536;
   localparam int MAX_LINES = 1024;
   localparam int BLOCK = 26;             // expect lines a packet outcome
@@ -10,7 +11,8 @@ module chain_tb;
   localparam int VOTE_DELAY = 5;         // cycles from the commit to the new mask
   localparam int FIRST_LTF = 1024;
   localparam int LAST_LTF = 1536;
-  localparam int BUSY_SAMPLES = 1024 + 4032 / 7;
+  localparam int BUSY_CYCLES = 4032;     // last LTF sample to the end of the packet, at most
+  localparam int COEF_DEADLINE = 4480;   // last LTF sample to the coefficient in effect
 
   // CLOCK
   logic clk = 1'b0;
@@ -81,6 +83,33 @@ module chain_tb;
       end
     end
   endtask
+
+  // SAMPLE SPACING
+  string gap_text;
+  int gaps [MAX_GAPS];
+  int gap_count = 0;
+
+  // +gaps=7,8 gives the cycles from one valid sample to the next, repeated
+  // from the case's first sample (7 when not given). The sequencer's command
+  // goes out one cycle after its sample, so a gap needs two cycles at least.
+  function automatic void parse_gaps(input string text);
+    int start;
+    start = 0;
+    gap_count = 0;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == ",") begin
+        if (k == start || gap_count == MAX_GAPS) begin
+          $fatal(1, "+gaps=%s: give 1 to %0d cycle counts separated by commas", text, MAX_GAPS);
+        end
+        gaps[gap_count] = text.substr(start, k - 1).atoi();
+        if (gaps[gap_count] < 2) begin
+          $fatal(1, "+gaps=%s: every gap must be 2 cycles or more", text);
+        end
+        gap_count++;
+        start = k + 1;
+      end
+    end
+  endfunction
 
   // CASE FILES
   string case_dir;
@@ -167,6 +196,8 @@ module chain_tb;
   logic [31:0] override_value_model = '0;
   bit accept_samples = 1'b0;
   int outputs_seen = 0;
+  int latency_min = 0;
+  int latency_max = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -183,10 +214,31 @@ module chain_tb;
         edge_in = expected_edge.pop_front();
         check(cycle == edge_in + LATENCY, $sformatf("latency %0d", cycle - edge_in));
         check(corrected_data == data, $sformatf("corrected %08x, expected %08x", corrected_data, data));
+        if (outputs_seen == 0 || cycle - edge_in < latency_min) begin
+          latency_min = cycle - edge_in;
+        end
+        if (outputs_seen == 0 || cycle - edge_in > latency_max) begin
+          latency_max = cycle - edge_in;
+        end
         outputs_seen++;
       end
     end
   end
+
+  // Spacing of the case stream's valid samples
+  bit in_stream = 1'b0;
+  int stream_first_edge = -1;
+  int stream_last_edge = -1;
+  int stream_samples = 0;
+  int gap_min = 0;
+  int gap_max = 0;
+
+  // Set at a status_done that changes the coefficient, until a sample comes
+  // whose correction tells the new coefficient from the old one
+  bit switch_pending = 1'b0;
+  logic [31:0] coefficient_before = '0;
+  int switch_outcome = 0;
+  int ltf_last_edge = -1;
 
   // Called on the falling edge that sets the inputs for rising edge cycle + 1
   task automatic present(input logic [31:0] data, input bit valid);
@@ -195,6 +247,25 @@ module chain_tb;
     if (valid && accept_samples) begin
       expected_data.push_back(compensate(data, coefficient_model));
       expected_edge.push_back(cycle + 1);
+      if (switch_pending && compensate(data, coefficient_model) != compensate(data, coefficient_before)) begin
+        switch_pending = 1'b0;
+        $display("outcome %0d: first sample that only the new coefficient explains entered %0d %s",
+                 switch_outcome, cycle + 1 - ltf_last_edge, "cycles after the last LTF sample");
+      end
+    end
+    if (valid && in_stream) begin
+      if (stream_samples > 0) begin
+        if (stream_samples == 1 || cycle + 1 - stream_last_edge < gap_min) begin
+          gap_min = cycle + 1 - stream_last_edge;
+        end
+        if (stream_samples == 1 || cycle + 1 - stream_last_edge > gap_max) begin
+          gap_max = cycle + 1 - stream_last_edge;
+        end
+      end else begin
+        stream_first_edge = cycle + 1;
+      end
+      stream_last_edge = cycle + 1;
+      stream_samples++;
     end
   endtask
 
@@ -202,6 +273,10 @@ module chain_tb;
     @(negedge clk);
     if (status_done) begin
       estimate_model = status_estimate;
+    end
+    if (!override_model && estimate_model != coefficient_model) begin
+      coefficient_before = coefficient_model;
+      switch_pending = 1'b1;
     end
     coefficient_model = override_model ? override_value_model : estimate_model;
   endtask
@@ -213,11 +288,11 @@ module chain_tb;
 
   sequencer_t sequencer = SEQ_IDLE;
   int detect_at = 0;
-  int busy_until = 0;
   int outcome = 0;
   int done_pending = 0;
   int done_outcome = 0;
-  int ltf_last_edge = 0;
+  int ltf_last_sample = -1;
+  int sample_edge = 0;
   int commit_cycle = -1;
   int abort_cycle = -1;
   int mask_cycle = -1;
@@ -248,6 +323,7 @@ module chain_tb;
 
   // Status strobes, the committed map and the vote's mask
   task automatic observe();
+    string note;
     if (status_done) begin
       check(done_pending > 0, "status_done with no packet");
       check(status_no_tone == (used_tones(block_line(done_outcome, 24)) == 0), "status_no_tone");
@@ -258,12 +334,22 @@ module chain_tb;
         gain_range_count++;
       end
       check_results(done_outcome, $sformatf("outcome %0d done", done_outcome));
+      // The estimate applies to every sample taken from the next edge on.
+      check(ltf_last_edge >= 0, "status_done before the last LTF sample");
+      check(cycle + 1 - ltf_last_edge <= COEF_DEADLINE,
+            $sformatf("outcome %0d: coefficient in effect %0d cycles after the last LTF sample, deadline %0d",
+                      done_outcome, cycle + 1 - ltf_last_edge, COEF_DEADLINE));
       if (cycle + 1 - ltf_last_edge > worst_coef_cycles) begin
         worst_coef_cycles = cycle + 1 - ltf_last_edge;
       end
-      $display("outcome %0d: done at cycle %0d, %0d cycles after the last LTF sample, estimate %08x, tones %0d%s",
-               done_outcome, cycle, cycle - ltf_last_edge, status_estimate, status_tones,
-               status_gain_range ? ", gain outside the window" : "");
+      switch_outcome = done_outcome;
+      note = "";
+      if (status_gain_range) begin
+        note = ", gain outside the window";
+      end
+      $display("outcome %0d: done at cycle %0d, coefficient in effect %0d cycles after the last LTF sample, %s",
+               done_outcome, cycle, cycle + 1 - ltf_last_edge,
+               $sformatf("estimate %08x, tones %0d%s", status_estimate, status_tones, note));
       done_pending--;
       done_count++;
     end else begin
@@ -287,7 +373,7 @@ module chain_tb;
   // One step of the sequencer on sample n, whose mark goes out now
   task automatic sequence_step(input int n);
     int offset;
-    if (sequencer == SEQ_BUSY && n >= busy_until) begin
+    if (sequencer == SEQ_BUSY && n > ltf_last_sample && sample_edge - ltf_last_edge > BUSY_CYCLES) begin
       check(done_pending == 0, "chain still busy when the sequencer takes marks again");
       sequencer = SEQ_IDLE;
     end
@@ -305,12 +391,12 @@ module chain_tb;
           if (offset >= FIRST_LTF && offset <= LAST_LTF && (offset - FIRST_LTF) % 128 == 0) begin
             seq_ltf_start = 1'b1;
             sequencer = SEQ_BUSY;
-            busy_until = n + BUSY_SAMPLES;
             done_pending++;
             done_outcome = outcome;
             commit_cycle = cycle + 3;
             mask_cycle = cycle + VOTE_DELAY;
-            ltf_last_edge = cycle + 1023 * SAMPLE_CYCLES;
+            ltf_last_sample = n + 1023;
+            ltf_last_edge = -1;
           end else begin
             seq_abort = 1'b1;
             sequencer = SEQ_IDLE;
@@ -375,10 +461,18 @@ module chain_tb;
     if (!$value$plusargs("threshold=%h", threshold)) begin
       threshold = 'h400;
     end
+    if (!$value$plusargs("gaps=%s", gap_text)) begin
+      gap_text = $sformatf("%0d", SPEC_GAP);
+    end
+    parse_gaps(gap_text);
     samples = read_hex({case_dir, "/stim.hex"}, 1'b1);
     expect_lines = read_hex({case_dir, "/expect.hex"}, 1'b0);
-    $display("case %s, chain %0d: %0d samples, %0d outcomes", case_dir, chain_index, samples,
-             expect_lines / BLOCK);
+    $display("case %s, chain %0d: %0d samples, %0d outcomes, gaps of %s cycles between valid samples",
+             case_dir, chain_index, samples, expect_lines / BLOCK, gap_text);
+    for (int k = 0; k < gap_count; k++) begin
+      check(gaps[k] >= SPEC_GAP, $sformatf("a gap of %0d cycles is below the %0d that the specification allows",
+                                           gaps[k], SPEC_GAP));
+    end
     cfg_det_threshold = threshold;
 
     // RESET RELEASE
@@ -415,20 +509,29 @@ module chain_tb;
     end
 
     // CASE STREAM
-    // One sample every seven cycles, the sequencer's command one cycle later
+    // Sample n and the gap after it take gaps[n mod gap_count] cycles, and the
+    // sequencer's command for the sample goes out one cycle after it.
+    in_stream = 1'b1;
     for (int n = 0; n < samples; n++) begin
-      for (int slot = 0; slot < SAMPLE_CYCLES; slot++) begin
+      for (int slot = 0; slot < gaps[n % gap_count]; slot++) begin
         next_cycle();
         seq_stf_start = 1'b0;
         seq_ltf_start = 1'b0;
         seq_abort = 1'b0;
         observe();
         present(stim[n][32 * chain_index +: 32], slot == 0);
+        if (slot == 0) begin
+          sample_edge = cycle + 1;
+          if (n == ltf_last_sample) begin
+            ltf_last_edge = cycle + 1;
+          end
+        end
         if (slot == 1) begin
           sequence_step(n);
         end
       end
     end
+    in_stream = 1'b0;
 
     for (int k = 0; k < 5000 && done_pending > 0; k++) begin
       next_cycle();
@@ -489,7 +592,13 @@ module chain_tb;
              phase_cycles[7], phase_cycles[8]);
     $display("%0d packets done, %0d aborted, %0d restarts, %0d samples corrected, %0d gains outside the window",
              done_count, abort_count, restart_count, outputs_seen, gain_range_count);
-    $display("worst cycles from the last LTF sample to the coefficient in effect: %0d", worst_coef_cycles);
+    $display("stream: %0d samples over %0d cycles, %0d to %0d cycles between valid samples, %0.3f on average",
+             stream_samples, stream_last_edge - stream_first_edge, gap_min, gap_max,
+             real'(stream_last_edge - stream_first_edge) / real'(stream_samples - 1));
+    $display("latency from rx_data to corrected_data: %0d to %0d cycles over %0d samples", latency_min,
+             latency_max, outputs_seen);
+    $display("worst cycles from the last LTF sample to the coefficient in effect: %0d, deadline %0d",
+             worst_coef_cycles, COEF_DEADLINE);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "chain bench failed");
