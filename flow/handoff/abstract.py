@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
 
-
-def fail(message):
-    sys.exit(f"abstract: {message}")
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from lef_abstract import add_options, between_tracks, close_layer, fail, layer_obstruction, read_abstract  # noqa: E402
 
 
 def read_pins(text, width, height):
@@ -82,21 +82,13 @@ def read_metal(path, layers, wire_half, via_reach, directions):
 
 def main():
     parser = argparse.ArgumentParser(description="Opens the top abstract's obstruction along the track of each pin on the outline, so that a router outside can reach the pins.")
-    parser.add_argument("lef")
+    add_options(parser, "um of the layer kept closed past the obstruction where it reaches past the outline")
     parser.add_argument("--def", dest="def_file", required=True, help="the finished layout, whose metal beside the opened tracks is checked")
-    parser.add_argument("--clearance", type=float, default=0.036, help="um from a pin's centre line to the obstruction beside it")
-    parser.add_argument("--rule-width", type=float, default=0.024, help="um; the width that spacing rules take for the obstruction")
     parser.add_argument("--wide-spacing", type=float, default=0.072, help="um that wide metal keeps from a wire on the opened track")
-    parser.add_argument("--apron", type=float, default=0.1, help="um of the layer kept closed past the obstruction where it reaches past the outline")
     parser.add_argument("--via-reach", type=float, default=0.04, help="um that a via landing reaches from its centre")
-    parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    text = open(args.lef).read()
-    size = re.search(r"\n\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text)
-    if not size:
-        fail(f"{args.lef} has no SIZE")
-    width, height = float(size.group(1)), float(size.group(2))
+    text, width, height = read_abstract(args.lef)
     pins = read_pins(text, width, height)
     if not pins:
         fail(f"no signal pin of {args.lef} touches the outline")
@@ -112,10 +104,7 @@ def main():
         edges = {edge for edge, _, _ in found}
         if edges & {"N", "S"} and edges & {"W", "E"}:
             fail(f"{layer} has pins on crossing edges {sorted(edges)}")
-        pattern = re.compile(r"(\n    LAYER " + re.escape(layer) + r" ;\n)     RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\n")
-        match = pattern.search(obstruction)
-        if not match:
-            fail(f"{args.lef} has no single {layer} obstruction")
+        match = layer_obstruction(obstruction, layer, args.lef)
         low = [float(match.group(2)), float(match.group(3))]
         high = [float(match.group(4)), float(match.group(5))]
         if low[0] < -1e-6:
@@ -143,28 +132,22 @@ def main():
             else:
                 span = (min(rect[0] for _, rect in on_edge), high[0])
             bands[edge] = span
-            left = low[across]
-            for centre, name in sorted((round((rect[across] + rect[across + 2]) / 2, 4), name) for name, rect in on_edge):
-                if centre - args.clearance > left:
-                    rects.append((across, left, centre - args.clearance, span))
-                left = centre + args.clearance
-                slots[layer].append((edge, name, centre, span, across))
-            if left < high[across]:
-                rects.append((across, left, high[across], span))
+            tracks = sorted((round((rect[across] + rect[across + 2]) / 2, 4), name) for name, rect in on_edge)
+            slots[layer] += [(edge, name, centre, span, across) for centre, name in tracks]
+            closed = between_tracks([centre for centre, _ in tracks], low[across], high[across], args.clearance)
+            rects += [(across, first, last, span) for first, last in closed]
         inner_low = max([bands[e][1] for e in bands if e in ("S", "W")], default=low[along])
         inner_high = min([bands[e][0] for e in bands if e in ("N", "E")], default=high[along])
         rects.append((across, low[across], high[across], (inner_low, inner_high)))
 
-        lines = []
+        boxes = []
         for axis, first, last, (start_along, end_along) in rects:
             if axis == 0:
-                box = (first, start_along, last, end_along)
+                boxes.append((first, start_along, last, end_along))
             else:
-                box = (start_along, first, end_along, last)
-            lines.append("     RECT  {:.3f} {:.3f} {:.3f} {:.3f} ;\n".format(*box))
-        header = f"\n    LAYER {layer} DESIGNRULEWIDTH {args.rule_width} ;\n"
-        obstruction = pattern.sub(lambda _: header + "".join(lines), obstruction, count=1)
-        print(f"abstract: {layer} open along {len(slots[layer])} pin tracks on edges {''.join(sorted(edges))}, {len(lines)} obstructions")
+                boxes.append((start_along, first, end_along, last))
+        obstruction = close_layer(obstruction, match, layer, args.rule_width, boxes)
+        print(f"abstract: {layer} open along {len(slots[layer])} pin tracks on edges {''.join(sorted(edges))}, {len(boxes)} obstructions")
 
     # METAL BESIDE THE OPEN TRACKS
     # A wire on an opened track keeps the least spacing from the obstruction

@@ -43,7 +43,7 @@ $(TOP)/views/iqc_top.full.lef: $(TOP)/views/iqc_top_slow.lib
 
 $(B0_TOP)/views/iqc_top.full.lef: $(B0_TOP)/views/iqc_top_slow.lib
 
-%/views/iqc_top.lef: %/views/iqc_top.full.lef %/final/iqc_top.def flow/handoff/abstract.py
+%/views/iqc_top.lef: %/views/iqc_top.full.lef %/final/iqc_top.def flow/handoff/abstract.py flow/lef_abstract.py
 	python3 flow/handoff/abstract.py $< --def $*/final/iqc_top.def --out $@
 
 # PARTITION ABSTRACT
