@@ -66,17 +66,18 @@ include flow/grade/grade.mk
 views: $(CHAIN_VIEWS)
 
 # SIGN-OFF
-# Both levels of A0 and of the B0 respin from a clean checkout to GDS, the
-# sign-off command on each, then the project's own checks. A level whose
-# misses all stand in tb/pending ends OPEN with exit 0, so the run goes on
-# to the next step. B0 starts from A0's finished layouts, which its rules do
-# not name as prerequisites, so the layouts come first, each revision in a make
-# of its own. A top's sign-off reads its partition's, so with make -j2 the two
-# partitions are signed off side by side, and then the two tops.
-SIGNOFF_JOBS := 8
+# Both levels of A0, of the B0 respin and of the 1.2 GHz grade from a clean
+# checkout to GDS, the sign-off command on each, then the project's own
+# checks. A level whose misses all stand in tb/pending ends OPEN with exit 0,
+# so the run goes on to the next step. B0 starts from A0's finished layouts,
+# which its rules do not name as prerequisites, and the grade from A0's
+# netlists, so A0's layouts come first, and then B0's and the grade's side by
+# side. A top's sign-off reads its partition's, so with make -j3 the three
+# partitions are signed off side by side, and then the three tops.
+SIGNOFF_JOBS := 5
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-layouts signoff-runs signoff-chain signoff-top signoff-chain-b0 signoff-top-b0 \
-	signoff-b0 checks-b0
+.PHONY: signoff signoff-layouts signoff-layouts-b0 signoff-runs signoff-chain signoff-top signoff-chain-b0 \
+	signoff-top-b0 signoff-b0 checks-b0
 signoff-chain:
 	signoff run signoff/iqc_chain.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_chain
 
@@ -90,10 +91,13 @@ signoff-top-b0: signoff-chain-b0
 	signoff run signoff/iqc_top-b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/iqc_top-b0
 
 signoff-b0: signoff-top-b0
-signoff-runs: signoff-top signoff-top-b0
+signoff-runs: signoff-top signoff-top-b0 signoff-top-1200
 
 signoff-layouts:
 	$(MAKE) gds top-gds
+	$(MAKE) signoff-layouts-b0 grade-top
+
+signoff-layouts-b0:
 	$(MAKE) b0-sources b0-synth b0-chain-gds b0-chain-views b0-top-gds b0-xor
 
 # The B0 layouts keep A0's chains, which the ECOs must not break.
@@ -106,4 +110,4 @@ checks-b0:
 signoff:
 	$(MAKE) signoff-layouts
 	$(MAKE) signoff-runs
-	$(MAKE) -k checks checks-b0
+	$(MAKE) -k checks checks-b0 grade-checks

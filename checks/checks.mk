@@ -91,7 +91,7 @@ CI_DIR := $(BUILD)/ci
 CI_TOP_EARLY ?= $(BUILD)/iqc_top/synth/iqc_top.v
 CI_LONG := ci-signoff-top
 CI_SHORT := ci-signoff-chain ci-units ci-probes ci-model ci-xprop ci-place ci-floorplan \
-	ci-equivalence ci-early-chain ci-early-top
+	ci-equivalence ci-early-chain ci-early-top ci-early-chain-1200 ci-early-top-1200
 CI_STEPS := $(CI_LONG) $(CI_SHORT)
 CI_JOBS := 6
 
@@ -148,3 +148,18 @@ ci-early-chain: $(CHECK_CHAIN_PLACED)
 ci-early-top:
 	$(MAKE) --no-print-directory $(CHAIN_VIEWS) $(TOP)/iqc_chain.lef $(CI_TOP_EARLY) CHAIN_VIEW_STAGE=3_place
 	signoff run signoff/iqc_top.toml --early $(CI_TOP_EARLY) -j 4 --out $(CI_DIR)/signoff/iqc_top.early
+
+# The 1.2 GHz grade lays out copies of A0's netlists, which the steps above
+# made. Its top reads views of the grade's placed partition, and takes an
+# empty file for the partitions' power, which no early check reads.
+ci-early-chain-1200:
+	$(GRADE_MAKE) $(GRADE_CHAIN)/synth/iqc_chain.v
+	signoff run signoff/iqc_chain_1200.toml --early $(GRADE_CHAIN)/synth/iqc_chain.v -j 4 \
+	  --out $(CI_DIR)/signoff/iqc_chain_1200.early
+
+ci-early-top-1200:
+	$(GRADE_MAKE) CHAIN_VIEW_STAGE=3_place $(GRADE_CHAIN)/views/iqc_chain.lef \
+	  $(addprefix $(GRADE_CHAIN)/views/iqc_chain_,slow.lib fast.lib typical.lib) \
+	  $(GRADE_TOP)/iqc_chain.lef $(GRADE_TOP)/synth/iqc_top.v
+	signoff run signoff/iqc_top_1200.toml --early $(GRADE_TOP)/synth/iqc_top.v -D partition_power=/dev/null -j 4 \
+	  --out $(CI_DIR)/signoff/iqc_top_1200.early

@@ -1,13 +1,17 @@
-include = ["signoff/iqc_top_1200.limits.toml", "flow/top/bumps.toml", "build/iqc_top_1200/partition_power.toml"]
+include = ["signoff/iqc_top_1200.limits.toml", "flow/top/bumps.toml", "$partition_power"]
 design = "designs/iqc_top_1200.json"
 patience = 3
 
 # SPEED GRADE
-# The 1.2 GHz grade places eight copies of the grade's partition on A0's
-# outline, with its own synthesis for the period. Each partition draws what
-# the partition's whole sign-off run measured on the top's workload bench,
-# which make writes into build/iqc_top_1200/partition_power.toml from that
-# run's report.
+# The 1.2 GHz grade lays out A0's synthesized top, copied into its own build
+# folder, with eight copies of the grade's partition on A0's outline. Each
+# partition draws what the grade partition's whole sign-off run measured on
+# the top's workload bench, which make writes into partition_power.toml from
+# that run's report. Early runs in CI, before any partition is signed off,
+# take an empty file here.
+[vars]
+partition_power = "build/iqc_top_1200/partition_power.toml"
+
 [files]
 synth = "build/iqc_top_1200/synth/iqc_top.v"
 def = "build/iqc_top_1200/final/iqc_top.def"

@@ -2,16 +2,18 @@
 # The grade lays out A0's RTL on A0's outlines, pins and macro places with
 # core_clk at 833.3 ps. Each of its levels is built by a make of its own, with
 # the grade's build folders and period on the command line, so that the
-# partition's and the top's rules serve both grades unchanged. The partition
-# starts from A0's synthesized netlist, so that its utilization is A0's, and
-# reaches the period in layout; the top is synthesized for the new period.
+# partition's and the top's rules serve both grades unchanged. Both levels
+# start from A0's synthesized netlists and reach the period in layout: the
+# partition so that its utilization stays A0's, and the top because its own
+# synthesis for 833.3 ps crowded the spine of column 2 past what detailed
+# routing clears.
 GRADE_PERIOD := 833.3
 GRADE_CHAIN := $(BUILD)/iqc_chain_1200
 GRADE_TOP := $(BUILD)/iqc_top_1200
 GRADE_SIGNOFF_CHAIN := $(BUILD)/signoff/iqc_chain_1200
 GRADE_SIGNOFF_TOP := $(BUILD)/signoff/iqc_top_1200
 GRADE_MAKE = $(MAKE) --no-print-directory CHAIN=$(GRADE_CHAIN) TOP=$(GRADE_TOP) CORE_PERIOD=$(GRADE_PERIOD) \
-	CHAIN_NETLIST_FROM=$(abspath $(CHAIN))/synth
+	CHAIN_NETLIST_FROM=$(abspath $(CHAIN))/synth TOP_NETLIST_FROM=$(abspath $(TOP))/synth
 
 .PHONY: grade grade-chain grade-chain-views grade-top grade-checks grade-utilization \
 	signoff-chain-1200 signoff-top-1200
@@ -24,7 +26,7 @@ grade-chain: $(CHAIN)/synth/iqc_chain.v
 grade-chain-views: grade-chain
 	$(GRADE_MAKE) views
 
-grade-top: grade-chain-views
+grade-top: grade-chain-views $(TOP)/synth/iqc_top.v
 	$(GRADE_MAKE) top-gds
 
 # SIGN-OFF
@@ -48,3 +50,38 @@ grade-checks:
 
 grade-utilization:
 	$(GRADE_MAKE) utilization
+
+# HAND-OFF
+# The grade's folder takes the rules of A0's, with the grade's finished
+# layouts read as they are, since this make has no rules for them. Every
+# session that reads the constraints gets the grade's period.
+handoff_1200_env := CORE_PERIOD=$(GRADE_PERIOD)
+handoff_1200_iqc_chain_build := $(GRADE_CHAIN)
+handoff_1200_iqc_chain_views := $(GRADE_CHAIN)/views
+handoff_1200_iqc_chain_sdc := $(CHAIN_SDC)
+handoff_1200_iqc_top_build := $(GRADE_TOP)
+handoff_1200_iqc_top_views := $(GRADE_TOP)/views
+handoff_1200_iqc_top_sdc := $(TOP_SDC)
+
+GRADE_TOP_ENV := FLOW_BUILD=$(GRADE_TOP) PARTITION_VIEWS=$(GRADE_CHAIN)/views FLOW_THREADS=$(TOP_THREADS) \
+	CORE_PERIOD=$(GRADE_PERIOD)
+GRADE_TOP_VIEWS := $(GRADE_TOP)/views/iqc_top.lef $(HANDOFF_CORNERS:%=$(GRADE_TOP)/views/iqc_top_%.lib)
+
+$(GRADE_TOP)/views/iqc_top_%.lib: $(GRADE_TOP)/6_finish.odb flow/handoff/top_views.tcl $(HANDOFF_TOP_SCRIPTS) $(TOP_SDC) \
+		$(GRADE_CHAIN)/views/iqc_chain_%.lib
+	$(call logged,$(GRADE_TOP_ENV) VIEW_CORNER=$* $(LAYOUT) flow/handoff/top_views.tcl,$(GRADE_TOP)/logs/views_$*.log)
+
+$(GRADE_TOP)/views/iqc_top.full.lef: $(GRADE_TOP)/views/iqc_top_slow.lib
+
+$(HANDOFF)/1200/iqc_chain/iqc_chain.lef: $(GRADE_TOP)/iqc_chain.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/1200/iqc_top/iqc_top.lef: $(GRADE_TOP)/views/iqc_top.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,1200,$(level))))
+
+.PHONY: handoff-1200
+handoff-1200: $(GRADE_TOP_VIEWS) $(call handoff_files,1200)

@@ -33,11 +33,20 @@ $(CHAIN)/views/iqc_chain_%.lib: $(CHAIN)/$(CHAIN_VIEW_STAGE).odb flow/chain/view
 $(CHAIN)/views/iqc_chain.lef: $(CHAIN)/views/iqc_chain_slow.lib
 
 # TOP SYNTHESIS
-# The partition is a library cell here, timed by its slow view.
+# The partition is a library cell here, timed by its slow view. A speed grade
+# may lay out the netlist of another build, named by TOP_NETLIST_FROM.
+ifeq ($(TOP_NETLIST_FROM),)
 $(TOP)/synth/iqc_top.v: $(RTL) $(TOP_SDC) tools/synth.tcl flow/kit.tcl $(CHAIN)/views/iqc_chain_slow.lib
 	$(call logged,SYNTH_TOP=iqc_top SYNTH_OUT=$(@D) SYNTH_SDC=$(TOP_SDC) SYNTH_THREADS=$(TOP_THREADS) \
 		SYNTH_RTL="$(RTL)" SYNTH_KEEP="$(TOP_UNITS)" SYNTH_LIBS="$(CHAIN)/views/iqc_chain_slow.lib" \
 		$(SYNTH_TOOL) tools/synth.tcl,$(@D)/synth.log)
+else
+$(TOP)/synth/iqc_top.v: $(TOP_NETLIST_FROM)/iqc_top.v
+	rm -rf $(@D) $(@D).new
+	mkdir -p $(dir $(@D))
+	cp -r $(<D) $(@D).new
+	mv $(@D).new $(@D)
+endif
 
 # TOP LAYOUT
 # Each stage ends with the checks that its hook names, and is then timed again
@@ -52,7 +61,7 @@ endef
 
 # The partition's abstract closes M5 over its pins, which sit at its edge, so
 # the top reads a copy with the pins' own tracks open.
-$(TOP)/iqc_chain.lef: $(CHAIN)/views/iqc_chain.lef flow/top/abstract.py
+$(TOP)/iqc_chain.lef: $(CHAIN)/views/iqc_chain.lef flow/top/abstract.py flow/lef_abstract.py
 	@mkdir -p $(@D)
 	python3 flow/top/abstract.py $< --out $@
 
