@@ -1,7 +1,8 @@
 # HAND-OFF
-# The views that chip integration takes, for both levels of A0 and of B0, each
-# in build/handoff/REVISION/LEVEL. Every view is copied or written from the
-# finished layout of its level.
+# The views that chip integration takes, for both levels of A0, of B0 and of
+# the 1.2 GHz grade, each in build/handoff/REVISION/LEVEL, where the grade's
+# REVISION is 1200. Every view is copied or written from the finished layout
+# of its level.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -71,10 +72,12 @@ $(HANDOFF)/b0/iqc_top/iqc_top.lef: $(B0_TOP)/views/iqc_top.lef
 # written for each mode and corner, because its port delays include the
 # clock's arrival at that corner, and each is read back in plain OpenSTA with
 # the folder's netlist and views. The top's read-back takes the partition's
-# views from the folder of the same revision.
+# views from the folder of the same revision. The settings in
+# handoff_REVISION_env go into the environment of every SDC session of the
+# revision, such as the grade's period.
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
-handoff_settings = $(if $(filter iqc_top,$(2)),PARTITION_VIEWS=$(handoff_$(1)_iqc_chain_views) FLOW_THREADS=$(TOP_THREADS),FLOW_THREADS=$(THREADS))
+handoff_settings = $(strip $(handoff_$(1)_env) $(if $(filter iqc_top,$(2)),PARTITION_VIEWS=$(handoff_$(1)_iqc_chain_views) FLOW_THREADS=$(TOP_THREADS),FLOW_THREADS=$(THREADS)))
 handoff_partition = $(if $(filter iqc_top,$(2)),$(HANDOFF_CORNERS:%=$(handoff_$(1)_iqc_chain_views)/iqc_chain_%.lib))
 handoff_readback_views = $(if $(filter iqc_top,$(2)),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/iqc_chain/iqc_chain_%.lib))
 
@@ -130,6 +133,9 @@ handoff_files = $(foreach level,$(HANDOFF_LEVELS),\
 # TARGETS
 # A0 comes from its own rules. B0 reads A0's finished layouts without naming
 # them, so it runs in a make of its own once A0 is complete, as for sign-off.
+# The grade's layouts are built by makes of their own, and its folder is
+# written by another once they are complete. Its rules are in the grade's
+# make file, which is read after this one.
 .PHONY: handoff handoff-a0 handoff-b0
 handoff-a0: gds top-gds views $(TOP_VIEWS) $(call handoff_files,a0)
 
@@ -137,5 +143,7 @@ handoff-b0: b0-chain-gds b0-chain-views b0-top-gds $(B0_TOP_VIEWS) $(call handof
 
 handoff: handoff-a0
 	$(MAKE) handoff-b0
+	$(MAKE) grade
+	$(MAKE) handoff-1200
 	cp flow/handoff/README.rst $(HANDOFF)/README.rst
 	python3 flow/handoff/manifest.py $(HANDOFF) --out $(HANDOFF)/MANIFEST

@@ -6,10 +6,13 @@ import os
 import re
 import sys
 
-REVISIONS = ("a0", "b0")
+REVISIONS = ("a0", "b0", "1200")
 LEVELS = ("iqc_chain", "iqc_top")
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
+
+# Functional core_clk period of each folder, in ps
+PERIODS = {"a0": 892.9, "b0": 892.9, "1200": 833.3}
 
 
 def expected(level):
@@ -20,8 +23,9 @@ def expected(level):
 
 
 # A view whose head or body is not what its format and level ask for is as
-# good as missing.
-def fault(path, level):
+# good as missing. A functional SDC must carry its folder's period, because a
+# grade's files written without it read back cleanly at the other period.
+def fault(path, level, period):
     name = os.path.basename(path)
     with open(path, "rb") as source:
         head = source.read(1 << 16)
@@ -41,7 +45,13 @@ def fault(path, level):
     if name.endswith(".sdc"):
         if "-reference_pin" in body:
             return "a port delay still counts from a pin inside the block"
-        return None if "create_clock" in body else "no clock"
+        if "create_clock" not in body:
+            return "no clock"
+        if "_func_" in name:
+            clock = re.search(r"^create_clock -name core_clk -period ([\d.]+)", body, re.M)
+            if not clock or abs(float(clock.group(1)) - period) > 0.05:
+                return f"core_clk is not at {period} ps"
+        return None
     return None
 
 
@@ -68,7 +78,7 @@ def main():
                 if not os.path.isfile(path) or os.path.getsize(path) == 0:
                     problems.append(f"{relative}: missing or empty")
                     continue
-                problem = fault(path, level)
+                problem = fault(path, level, PERIODS[revision])
                 if problem:
                     problems.append(f"{relative}: {problem}")
                     continue
