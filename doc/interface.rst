@@ -21,7 +21,7 @@ Top ports
      - in
      - 1
      -
-     - 1.12 GHz core clock
+     - core clock, 1.12 GHz (1.2 GHz in the 1.2 GHz grade)
    * - ``reg_clk``
      - in
      - 1
@@ -126,8 +126,9 @@ A corrected sample leaves on ``corrected_data`` exactly 7 cycles after its
 input sample arrived on ``rx_data``, with ``corrected_valid`` high in that
 cycle. Between valid samples ``corrected_data`` holds its last value. In the
 functional mode ``scan_en`` and ``scan_mode`` must be 0. In test, a change of
-either pin comes at least six core periods (5.357 ns) ahead of the next edge
-of either clock, which the layout's timing of both pins takes as given.
+either pin comes at least six core periods (5.357 ns, or 5.0 ns in the
+1.2 GHz grade) ahead of the next edge of either clock, which the layout's
+timing of both pins takes as given.
 
 Chain partition ports
 ---------------------
@@ -321,8 +322,8 @@ it sees ``csr_req`` low, and the requester may raise the next request once
 ``csr_ack`` is low. ``csr_rdata`` is valid while ``csr_ack`` is high after a
 read, and holds its value until the next read completes. ``csr_ack`` rises
 four ``reg_clk`` edges after the edge that takes the request (with
-``core_clk`` at 1.12 GHz), and the next request can be taken seven edges after
-the previous one.
+``core_clk`` at 1.12 or 1.2 GHz), and the next request can be taken seven
+edges after the previous one.
 
 Requests are performed one at a time in the order given, so two requests to one
 address take effect in that order. A register write and a packet's update of

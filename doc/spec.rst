@@ -34,7 +34,9 @@ Samples and tones
 
 A sample is a 32-bit complex word with I in bits [31:16] and Q in [15:0], both
 two's complement. Samples arrive at 160 MS/s, one valid word in every seven
-core_clk cycles, and all eight chains are valid in the same cycles.
+core_clk cycles at 1.12 GHz, and all eight chains are valid in the same
+cycles. At 1.2 GHz the decimators give 7 and 8 cycles between valid words in
+turn. The design takes any spacing of 7 cycles or more.
 
 We use a 512-point transform, X[b] = sum over n of x[n] exp(-j 2 pi b n / 512),
 and name a tone k in -256 to 255 by its bin b = k mod 512. The 160 MHz channel

@@ -81,3 +81,8 @@ top-strips-1,fill,44.5,0.0,10.2,1,0,19962,2761.2,83.0,top-clock-strips.rst,scan 
 top-finish-8,fill,44.5,0.0,10.2,1,0,19966,2761.5,83.0,top-clock-strips.rst,top-strips-1 with four inputs given a port buffer back at the end of the route stage
 b0-eco-4,eco,21.6,0.0,12.0,,0,36506,5331.9,57.1,eco-b0.rst,on finish-8; floor test from the kept norm_shift nets (five made anew through spare inverters) and the gate at the enable tree's input with the most slack; 11 spare gates; frozen list written by make
 top-b0-eco-4,eco,35.1,0.0,10.2,,0,19966,2761.5,83.0,eco-b0.rst,on top-finish-8 with the views of b0-eco-4; 9 spare gates and one spare flop in groups 24 37 79; 25 nets rerouted
+grade-probe-1,sign-off timing,-12.5,-82.5,11.7,,,36506,5331.9,57.1,grade-1200.rst,finish-8 timed at 833.3 ps by the grade's sign-off configuration (--only slack); top-finish-8 passes its own paths at +7.3 ps and fails on the partition's view only
+finish-1200-1,fill,17.1,0.0,11.7,0,0,37153,5392.0,59.7,grade-1200.rst,1.2 GHz grade on synth-5 (utilization 51.80%) with every step aimed at 833.3 ps; SLVT 7.6%; SIGNOFF PASS with +20.6 ps setup and +11.5 ps hold (--record)
+top-1200-1,routing,,,,3,4940,19021,2683.2,82.9,grade-1200.rst,top synthesized for 833.3 ps on finish-1200-1; forecast 133% at the pin edge of partition 2; detailed routing stopped with 4940 violations at the spine of columns 1 and 2
+top-1200-2,fill,22.9,0.0,10.3,2,0,19270,2670.5,82.9,grade-1200.rst,A0's top netlist on finish-1200-1; 1802 hold buffers; one input strip leads; sign-off slack +22.4 ps setup and +9.3 ps hold and port registers 40.1 ps from their mean at SS
+top-1200-3,cts,11.6,0.0,10.2,,,18169,2564.4,,grade-1200.rst,trial on the placement of top-1200-2 with every input strip leading and the output strips' valid registers on the lagged clock; stopped by the route forecast at the spine of column 2 (17542 violations forecast)
