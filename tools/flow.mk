@@ -28,10 +28,7 @@ $(CHAIN)/synth/iqc_chain.v: $(CHAIN_RTL) $(CHAIN_SDC) tools/synth.tcl flow/kit.t
 		SYNTH_RTL="$(CHAIN_RTL)" SYNTH_KEEP="$(CHAIN_UNITS)" $(SYNTH_TOOL) tools/synth.tcl,$(@D)/synth.log)
 else
 $(CHAIN)/synth/iqc_chain.v: $(CHAIN_NETLIST_FROM)/iqc_chain.v
-	rm -rf $(@D) $(@D).new
-	mkdir -p $(dir $(@D))
-	cp -r $(<D) $(@D).new
-	mv $(@D).new $(@D)
+	$(copy_synthesis)
 endif
 
 # LAYOUT
