@@ -13,6 +13,15 @@ PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 # The top reads the partition's views from its finished layout.
 CHAIN_VIEW_STAGE := 6_finish
 
+# A speed grade lays out the netlists of another build: a rule copies the
+# prerequisite's whole synthesis folder, stages included, to its own.
+define copy_synthesis
+	rm -rf $(@D) $(@D).new
+	mkdir -p $(dir $(@D))
+	cp -r $(<D) $(@D).new
+	mv $(@D).new $(@D)
+endef
+
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route finish views gds picture check test equivalence clean
 all: gds

@@ -42,10 +42,7 @@ $(TOP)/synth/iqc_top.v: $(RTL) $(TOP_SDC) tools/synth.tcl flow/kit.tcl $(CHAIN)/
 		$(SYNTH_TOOL) tools/synth.tcl,$(@D)/synth.log)
 else
 $(TOP)/synth/iqc_top.v: $(TOP_NETLIST_FROM)/iqc_top.v
-	rm -rf $(@D) $(@D).new
-	mkdir -p $(dir $(@D))
-	cp -r $(<D) $(@D).new
-	mv $(@D).new $(@D)
+	$(copy_synthesis)
 endif
 
 # TOP LAYOUT
