@@ -32,6 +32,22 @@ iqc_chain-b0,setup_slack_ns,0.034331
 iqc_chain-b0,synth_cells,30615
 iqc_chain-b0,timed_endpoints,23373
 iqc_chain-b0,wire_length_um,185360
+iqc_chain_1200,bench_coef_cycles,3899
+iqc_chain_1200,bench_cycles_per_sample,7
+iqc_chain_1200,bench_latency_cycles,7
+iqc_chain_1200,cell_area_um2,5392
+iqc_chain_1200,core_area_um2,13923.3
+iqc_chain_1200,die_area_um2,13923.3
+iqc_chain_1200,excepted_endpoints,12
+iqc_chain_1200,exceptions,6
+iqc_chain_1200,hold_slack_ns,0.01148
+iqc_chain_1200,max_delays_ns,10.8333
+iqc_chain_1200,period_ns,0.8333
+iqc_chain_1200,power_mw,44.5707
+iqc_chain_1200,setup_slack_ns,0.020635
+iqc_chain_1200,synth_cells,30506
+iqc_chain_1200,timed_endpoints,23387
+iqc_chain_1200,wire_length_um,185283
 iqc_top,bench_coef_cycles,3899
 iqc_top,bench_cycles_per_sample,7
 iqc_top,bench_latency_cycles,7
@@ -64,3 +80,19 @@ iqc_top-b0,setup_slack_ns,0.037218
 iqc_top-b0,synth_cells,11594
 iqc_top-b0,timed_endpoints,18322
 iqc_top-b0,wire_length_um,484529
+iqc_top_1200,bench_coef_cycles,3899
+iqc_top_1200,bench_cycles_per_sample,7
+iqc_top_1200,bench_latency_cycles,7
+iqc_top_1200,cell_area_um2,2670.46
+iqc_top_1200,core_area_um2,137901
+iqc_top_1200,die_area_um2,137901
+iqc_top_1200,excepted_endpoints,992
+iqc_top_1200,exceptions,12
+iqc_top_1200,hold_slack_ns,0.00931
+iqc_top_1200,max_delays_ns,10.8333
+iqc_top_1200,period_ns,0.8333
+iqc_top_1200,power_mw,363.923
+iqc_top_1200,setup_slack_ns,0.022369
+iqc_top_1200,synth_cells,11600
+iqc_top_1200,timed_endpoints,18320
+iqc_top_1200,wire_length_um,469034
