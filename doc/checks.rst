@@ -74,6 +74,10 @@ Running them
    * - ``make checks``
      - all of the above
      -
+   * - ``make grade-checks``
+     - all of the above on the 1.2 GHz grade's layouts and sign-off runs, at
+       its period, into ``build/checks-1200``
+     - the grade's layouts and sign-off runs
    * - ``make checks-selftest``
      - every check on its bad input, each of which must fail
      - nothing built
@@ -135,7 +139,8 @@ simulation fails::
 A DEF with one scan enable pin taken off its net failed the same way.
 
 The same bench carries the assertion behind the multicycle of six core
-periods (5.357 ns) that the top's flow-mode constraints give ``scan_en`` and
+periods (5.357 ns, or 5.0 ns when ``CORE_PERIOD`` gives the 1.2 GHz grade's
+833.3 ps) that the top's flow-mode constraints give ``scan_en`` and
 ``scan_mode``: it prints a PROTOCOL line for any clock edge that comes sooner
 than that after a change of either pin, and the check then fails. The bench
 waits 10 ns after each change and then half a shift period, so every edge
@@ -313,8 +318,20 @@ step fails.
    * - ``ci-early-top``
      - sign-off ``--early`` on the top's synthesized netlist
      - about 2 minutes, after the top's synthesis
+   * - ``ci-early-chain-1200``
+     - sign-off ``--early`` of ``iqc_chain_1200`` on the grade's synthesized
+       netlist, a copy of A0's
+     - about 1.5 minutes
+   * - ``ci-early-top-1200``
+     - sign-off ``--early`` of ``iqc_top_1200`` on the grade's top netlist, a
+       copy of A0's, with views of the grade's placed partition and no
+       partition power, which no early check reads
+     - about 1.5 minutes, after the grade partition's placement
 
 The steps took about 20 minutes together, each timed alone on a busy
-machine, against the hour that CI allows. The other own checks need layouts
+machine, against the hour that CI allows. With the top's sign-off steps in a
+lane of their own, ``make ci`` from a fresh clone of commit c252fb1 passed
+its 13 steps in 15 minutes 22 seconds, beside a whole sign-off run of the
+grade's top. The other own checks need layouts
 that CI does not build past placement, so they run with the sign-off of each
 level.

@@ -17,7 +17,9 @@ Two revisions are released:
   ``top-b0-eco-4``
 
 B0 keeps the outline and pins of A0 at both levels, so the chip floorplan and
-routing stay as they are when B0 replaces A0.
+routing stay as they are when B0 replaces A0. A second speed grade of A0 runs
+``core_clk`` at 1.2 GHz on the same outlines and pins (The 1.2 GHz grade,
+below).
 
 Views
 -----
@@ -369,6 +371,25 @@ setup and hold at its corner (``make handoff`` in release 1.0: worst hold
 +10.9 ps at FF in the top of both revisions, worst setup +25.4 ps at SS in
 the B0 partition, where sign-off reads +34.3 ps).
 
+The read-back is lower than sign-off because of the parasitics alone. The
+hand-off SPEF is the layout tool's own extraction, which gives the partition
+30.5 pF of wire capacitance where sign-off's extraction gives 27.7 pF (about
+15% more on the median net, from the same rules file). On the B0 partition's
+worst path, from ``u_ratio.g_lane[1].u_lane.slot[2]`` to
+``u_ratio.sum_im[42]``, the data arrive 9.0 ps later with it, and the two
+clocks move alike. Read back with sign-off's SPEF instead, the hand-off SDC
+and netlist give sign-off's figures on every register endpoint (+34.3 ps for
+B0 and +47.1 ps for A0). A0 shows the same gap, +38.2 ps against +47.1 ps on
+``u_fft.u_butterfly.imag_sine_low[31]``. Chip integration should therefore
+expect the read-back figures, +25.4 ps for the B0 partition and +38.2 ps for
+A0's, from the hand-off views, since the SPEF and the Liberty views both carry
+the layout tool's extraction. On port paths the hand-off SDC also differs
+from sign-off by a fixed amount, because it counts from the reference's
+midway arrival: at SS outputs are 18.9 ps tighter in setup and 24.0 ps
+tighter in hold than in sign-off, and inputs as much looser. This decides the
+worst slack only at TT and FF and in the shift mode, where a port path is the
+worst one.
+
 Resets
 ------
 
@@ -538,6 +559,126 @@ arithmetic note, Hooks for B0) the deep fade gains about 20 dB of rejection
 at the median and at the 10th percentile, and the flat channel at 40 dB SNR
 gives up 0.4 dB of median.
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is the same macro with ``core_clk`` at 833.3 ps in the
+functional mode. It is built from A0's netlists, on A0's outlines, pins and
+macro places, so a chip can take either grade without a change to its
+floorplan or routing. The grade's layouts are the partition
+``finish-1200-1`` and the top ``top-1200-2``, and ``make handoff`` writes
+their views into ``build/handoff/1200/iqc_chain`` and
+``build/handoff/1200/iqc_top``, by the same rules as A0's. The cells keep the
+names ``iqc_chain`` and ``iqc_top``.
+
+What differs from the 1.12 GHz macro:
+
+- every timing view, SDC and SPEF, since the layouts were repaired for the
+  shorter period (SLVT on 7.6% of the partition's cells and 5.4% of the
+  top's, against 4.5% and 3.3%)
+- the budgets that are a share of the period: the scan ports, the
+  partition's ports and the reset's bound (tables below)
+- the test pins' multicycle of six core periods, 5.0 ns in place of 5.357 ns
+- the power and the static drop
+- the top's hold buffers (1,802 against 1,942): one input strip leads the
+  tree by a leaf buffer, where six do in A0, so the input strips carry more
+  hold buffers and the output strips almost none (the grade's run record)
+
+Pins, resets, scan chains, the register map and every cycle count are those
+of A0.
+
+.. list-table:: Clock arrival at the port registers, ``top-1200-2`` (ps)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean
+     - farthest register from the mean
+     - reference register
+   * - ``core_clk``
+     - SS
+     - 607.2
+     - 40.1
+     - ``gen_column[3].u_column.count[236]``
+   * - ``core_clk``
+     - TT
+     - 463.2
+     - 34.0
+     - ``gen_column[3].u_column.u_readback.shadow[36]``
+   * - ``core_clk``
+     - FF
+     - 375.4
+     - 32.4
+     - ``gen_column[3].u_column.u_readback.shadow[57]``
+   * - ``reg_clk``
+     - SS
+     - 115.6
+     - 1.7
+     - ``u_csr_port.held_addr[1]``
+   * - ``reg_clk``
+     - TT
+     - 82.3
+     - 2.7
+     - ``u_csr_port.held_wdata[23]``
+   * - ``reg_clk``
+     - FF
+     - 63.8
+     - 5.1
+     - ``u_csr_port.held_addr[7]``
+
+Sign-off holds the ``core_clk`` port registers within 41.7 ps (5% of the
+period) of their mean. At SS the farthest, ``gen_output[7]``'s
+``corrected_valid`` register, is 1.5 ps inside that. The hand-off SDC of each
+corner names its own reference register and arrival in its head.
+
+.. list-table:: Budgets of the grade that differ from A0's
+   :header-rows: 1
+
+   * - ports
+     - functional mode
+     - shift mode
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
+     - 416.65 ps, half the period
+     - 5 ns
+   * - ``core_rst_n``
+     - max delay 833.3 ps, no hold check
+     - max delay 10 ns, no hold check
+   * - partition ports (``iqc_chain``)
+     - 416.65 ps each side
+     - 5 ns
+
+The sample budgets stay at the specification's 360 ps in and 400 ps out, and
+the register port at 5 ns.
+
+.. list-table:: Power on the workload bench and static drop, sign-off of
+   each grade
+   :header-rows: 1
+
+   * - level
+     - 1.12 GHz (A0)
+     - 1.2 GHz grade
+   * - ``iqc_chain``, each
+     - 41.5 mW, 0.44% (limit 0.8%)
+     - 44.6 mW, 0.48% (limit 0.8%)
+   * - ``iqc_top``, with its eight partitions
+     - 339.6 mW, 1.36% (limit 1.7%)
+     - 363.9 mW, 1.45% (limit 1.7%)
+
+The bench drives one sample every seven cycles at either clock, which is
+171 MS/s at 1.2 GHz, so the grade's workload figures are about 7% above
+what the 160 MS/s stream draws, where the decimators leave 7 or 8 cycles
+between samples. The top's sign-off counts each partition at 44.6 mW, the
+grade partition's own measured figure, and each SRAM of the partition at
+3.22 mW (``fakeram7_128x64``) and 5.36 mW (``fakeram_256x64``). The SLVT cells
+that the grade adds raise the partition's leakage from 0.941 to 0.956 mW at
+TT, the corner of the power figures.
+
+Read back with its routed netlist and SPEF in plain OpenSTA, every grade SDC
+passes at its corner: worst setup +17.4 ps in the partition and +44.7 ps in
+the top at SS, worst hold +11.7 ps and +12.3 ps at FF. As in A0, the
+partition's read-back is below its sign-off figure (+20.6 ps) because the
+SPEF is the layout tool's own extraction.
+
 Not checked
 -----------
 
@@ -548,7 +689,8 @@ Not checked
   ``fakeram_256x64`` are typical only, so every timing path that touches an
   SRAM is an estimate, and the SRAM power is a fixed figure per macro.
 - Sign-off holds ``scan_en`` and ``scan_mode`` constant in each mode and
-  never times the 5.357 ns protocol. Only the scan shift bench asserts it.
+  never times the 5.357 ns protocol (5.0 ns in the 1.2 GHz grade). Only the
+  scan shift bench asserts it.
 - The B0 bench cannot time a STATUS read to the edge at which a new peak
   sets bit 25, so a clear that won over a set there would not be seen.
 

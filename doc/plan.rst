@@ -491,8 +491,11 @@ inside half needs about 90 ps.
 Top
 ~~~
 
-The top is synthesized again for 833.3 ps with the grade partition's slow
-view, on the same floorplan. Its port budgets are the specification's and do
+The top, too, lays out A0's synthesized netlist, on the same floorplan. A
+synthesis for 833.3 ps with the grade partition's view crowded the spine at
+the partitions' pin edges until detailed routing could not clear it
+(``top-1200-1`` in the grade's run record), while A0's netlist had met
+833.3 ps in ``top-finish-8``. Its port budgets are the specification's and do
 not move with the period, so each input path from a port now has
 833.3 - 360 - 27 = 446 ps for the port buffer, the wire to the strip and the
 register's setup, 60 ps less than in A0. The longest of them, the LTF mark
