@@ -668,8 +668,9 @@ The bench drives one sample every seven cycles at either clock, which is
 171 MS/s at 1.2 GHz, so the grade's workload figures are about 7% above
 what the 160 MS/s stream draws, where the decimators leave 7 or 8 cycles
 between samples. The top's sign-off counts each partition at 44.6 mW, the
-grade partition's own measured figure, and each SRAM of the partition at
-3.22 mW (``fakeram7_128x64``) and 5.36 mW (``fakeram_256x64``). The SLVT cells
+grade partition's own measured figure, and the partition's drop counts each
+SRAM active at 3.22 mW (``fakeram7_128x64``) and 5.36 mW
+(``fakeram_256x64``), the release's figures scaled to 1.2 GHz. The SLVT cells
 that the grade adds raise the partition's leakage from 0.941 to 0.956 mW at
 TT, the corner of the power figures.
 

@@ -127,6 +127,51 @@ three, with +22.4 ps setup at SS and +9.3 ps hold at FF, and the port
 registers 40.1 ps from their mean at SS (limit 41.7 ps), 34.0 at TT and
 32.4 at FF.
 
+Power and drop
+--------------
+
+From the whole sign-off runs, on the bench's workload run at TT (the sign-off
+command's power corner). The drop counts each SRAM active at its fixed
+figure, 3.22 and 5.36 mW in the grade against 3 and 5 mW in A0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``finish-8``
+     - ``finish-1200-1``
+     - ``top-finish-8``
+     - ``top-1200-2``
+   * - power on the workload
+     - 41.52 mW
+     - 44.57 mW
+     - 339.58 mW
+     - 363.92 mW
+   * - of which the SRAMs by their typical views, or the partitions at the top
+     - 36.98 mW
+     - 39.60 mW
+     - 332.8 mW (8 x 41.6)
+     - 356.8 mW (8 x 44.6)
+   * - leakage of the standard cells
+     - 0.941 mW
+     - 0.956 mW
+     - 0.014 mW
+     - 0.020 mW
+   * - static drop (limit)
+     - 0.44% (0.8%)
+     - 0.48% (0.8%)
+     - 1.36% (1.7%)
+     - 1.45% (1.7%)
+
+Power rises by 7.3% at the partition and 7.2% at the top, about the ratio of
+the clocks (7.2%). The bench drives one sample every seven cycles at either
+clock, so the grade's figures are at 171 MS/s and stand about 7% above what
+the 160 MS/s stream draws at 1.2 GHz. The SLVT share that the grade adds
+(7.6% against 4.5% of the partition's cells) raises its cells' leakage by
+0.015 mW, 1.6%, at TT. Leakage at SS was not measured. The top's drop was
+computed with 44.6 mW a partition, which make takes from the grade
+partition's sign-off report.
+
 Hold buffers and the port strips
 --------------------------------
 
@@ -191,6 +236,31 @@ passed, with +11.6 ps setup and +10.2 ps hold. It was not routed, so its
 hold buffers and spread are not known, and the grade keeps the strips of
 A0. The forecast's turns at this spot for small changes elsewhere remain
 unexplained, as in release 1.0.
+
+Own checks
+----------
+
+``make grade-checks`` on ``finish-1200-1`` and ``top-1200-2``, with the
+grade's sign-off runs::
+
+  scan_shift: PASS, 4 chains of 1386, 1386, 1386, 1386 flops shift 128 bits through in
+    iqc_chain.def, every clock edge at least 5.000 ns after a change of a test pin
+  slvt_share: PASS, 7.6% of 37153 cells are SLVT in iqc_chain.def (limit 28%)
+  utilization: PASS, 51.8% of the 13923 um2 core from the synthesized netlist
+  spares: PASS, 84 groups are 2.48% of the cell area, every row position within 17.0 um
+  m6_bands: PASS, 9 full-width bands hold 502 of 1455 M6 tracks (34.5%)
+  scan_shift: PASS, 19 chains ... in iqc_top.def
+  slvt_share: PASS, 5.4% of 19270 cells are SLVT in iqc_top.def (limit 28%)
+  channels: PASS, ... spine at y 103.1 9.99 um (limit 10 um)
+  spares: PASS, 95 groups are 5.65% of the cell area, every row position within 16.4 um
+  flat_timing: PASS, func slow setup 19.7 hold 19.7, func fast setup 175.6 hold 9.3,
+    shift slow setup 4560.0 hold 19.7, shift fast setup 9532.1 hold 11.6 ps
+  xprop: PASS, 64 registers read and control outputs known at 6039 edges after reset
+
+Flat timing reads +19.7 ps at SS against the top's +22.4 ps and the
+partition's +20.6 ps, so the paths across the partition's edge keep their
+budgets. Hold inside the partition is the same flat as alone here (+9.3 ps
+at FF is the top's own worst).
 
 Not checked
 -----------
