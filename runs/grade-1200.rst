@@ -259,8 +259,8 @@ grade's sign-off runs::
 
 Flat timing reads +19.7 ps at SS against the top's +22.4 ps and the
 partition's +20.6 ps, so the paths across the partition's edge keep their
-budgets. Hold inside the partition is the same flat as alone here (+9.3 ps
-at FF is the top's own worst).
+budgets. The worst hold flat, +9.3 ps at FF, equals the top's own worst in
+its sign-off.
 
 Not checked
 -----------
