@@ -183,11 +183,13 @@ estimator's read ports drive both. Outside these phases the chip enables of S
 and C are held low. The FFT read data go to both readers, but
 ``rd_data_valid`` reaches only the unit that owns the port.
 
-From the last LTF sample at the chain's ``rx_data`` to the first sample that
-is corrected with the new estimate, we measured 3,568 cycles. That is 3,560
-cycles in the FFT, smoother and ratio estimator, and 8 cycles for the
-averager's last accumulation, the three start registers, the status register
-and the coefficient register.
+From the last LTF sample at the chain's ``rx_data`` to the edge from which
+the new estimate corrects the samples, the chain unit bench measures 3,805 to
+3,894 cycles, the count growing with the tones used, and the top-level bench
+3,899 cycles at the top's ports. Of these, 8 cycles are the averager's last
+accumulation, the three start registers, the status register and the
+coefficient register, and the rest is the FFT, the smoother and the ratio
+estimator with its gain pass.
 
 ``seq_ltf_start`` is taken only in WAIT_LTF. The sequencer accepts an LTF mark
 no earlier than 1,024 samples (7,168 cycles) after the detect mark, and the
