@@ -185,8 +185,8 @@ and C are held low. The FFT read data go to both readers, but
 
 From the last LTF sample at the chain's ``rx_data`` to the edge from which
 the new estimate corrects the samples, the chain unit bench measures 3,805 to
-3,894 cycles, the count growing with the tones used, and the top-level bench
-3,899 cycles at the top's ports. Of these, 8 cycles are the averager's last
+3,894 cycles over its cases, and the top-level bench 3,899 cycles at the
+top's ports. Of these, 8 cycles are the averager's last
 accumulation, the three start registers, the status register and the
 coefficient register, and the rest is the FFT, the smoother and the ratio
 estimator with its gain pass.
