@@ -67,6 +67,7 @@ include tools/flow.mk
 include flow/top/top.mk
 include checks/checks.mk
 include eco/b0/b0.mk
+include eco/powerup/powerup.mk
 include flow/eco/eco.mk
 include flow/handoff/handoff.mk
 include flow/grade/grade.mk

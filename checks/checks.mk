@@ -120,7 +120,7 @@ ci-signoff-chain:
 ci-signoff-top:
 	signoff run signoff/iqc_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/signoff/iqc_top
 
-ci-units:
+ci-units: powerup-sources
 	$(MAKE) -C tests/unit all
 
 # The bench's runs that read nets inside the top, which the sign-off's build leaves out.

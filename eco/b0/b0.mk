@@ -1,6 +1,7 @@
 # B0 SOURCES
-# The B0 RTL and bench are copies of rtl/ and tb/ with the patches of eco/b0,
-# and the B0 cases come from the reference model with the B0 floor.
+# The B0 RTL is a copy of rtl/ with the patch of eco/b0 and then the power-up
+# fix of eco/powerup. The bench is a copy of tb/ with the patch of eco/b0, and
+# the B0 cases come from the reference model with the B0 floor.
 BUILD ?= build
 B0_SOURCES := $(BUILD)/b0
 B0_MODEL := model/gen_cases.py $(wildcard model/iqc_model/*.py)
@@ -9,24 +10,25 @@ B0_MODEL := model/gen_cases.py $(wildcard model/iqc_model/*.py)
 b0-sources: $(B0_SOURCES)/rtl/.patched $(B0_SOURCES)/tb/.patched $(B0_SOURCES)/tests/cases/.generated
 
 # A hunk that does not apply exactly fails the rule, so that a change of the
-# A0 sources under a patch is seen instead of merged with fuzz.
-# $(call b0_patch,SOURCE,PATCH,TARGET)
-define b0_patch
+# A0 sources under a patch is seen instead of merged with fuzz. The patches
+# apply in the order given.
+# $(call patched_copy,SOURCE,PATCHES,TARGET)
+define patched_copy
 	rm -rf $(3) $(3).new
 	mkdir -p $(dir $(3))
 	cp -r $(1) $(3).new
-	patch -s -p2 -F0 -N -r - --no-backup-if-mismatch -d $(3).new < $(2)
+	$(foreach patch,$(2),patch -s -p2 -F0 -N -r - --no-backup-if-mismatch -d $(3).new < $(patch) &&) true
 	mv $(3).new $(3)
 	touch $(3)/.patched
 endef
 
-$(B0_SOURCES)/rtl/.patched: $(wildcard rtl/*) eco/b0/rtl.patch
-	$(call b0_patch,rtl,eco/b0/rtl.patch,$(B0_SOURCES)/rtl)
+$(B0_SOURCES)/rtl/.patched: $(wildcard rtl/*) eco/b0/rtl.patch eco/powerup/rtl.patch
+	$(call patched_copy,rtl,eco/b0/rtl.patch eco/powerup/rtl.patch,$(B0_SOURCES)/rtl)
 
 # The bench reads its cases from build/b0/tests/cases, or from the B0 folder
 # of another BUILD.
 $(B0_SOURCES)/tb/.patched: $(wildcard tb/*.sv tb/models/*) eco/b0/tb.patch
-	$(call b0_patch,tb,eco/b0/tb.patch,$(B0_SOURCES)/tb)
+	$(call patched_copy,tb,eco/b0/tb.patch,$(B0_SOURCES)/tb)
 	sed -i 's|"build/b0/tests/cases"|"$(B0_SOURCES)/tests/cases"|' $(B0_SOURCES)/tb/iqc_tb.sv
 
 $(B0_SOURCES)/tests/cases/.generated: $(B0_MODEL)

@@ -1768,6 +1768,130 @@ module top_units_tb;
     gap = 7;
   endtask
 
+  // POWER-UP ORDERS
+  // A power-up is stood in for by giving the register port's request register,
+  // held request and acknowledge path the values of a pending write, with
+  // csr_req low as the interface requires, and the core's side of the crossing
+  // values from which it would take that write at once.
+  int unrequested_acks = 0;
+
+  always @(posedge csr_ack) begin
+    if (!csr_req) begin
+      unrequested_acks++;
+    end
+  end
+
+  task automatic power_up_state(input logic [7:0] addr, input logic [31:0] wdata, input bit acknowledged);
+    force dut.u_csr_port.core_req = 1'b1;
+    force dut.u_csr_port.held_write = 1'b1;
+    force dut.u_csr_port.held_addr = addr;
+    force dut.u_csr_port.held_wdata = wdata;
+    force dut.u_csr_port.csr_ack = 1'b0;
+    force dut.u_csr_port.u_ack_sync.meta = acknowledged;
+    force dut.u_csr_port.u_ack_sync.q = acknowledged;
+    force dut.u_regfile.core_ack = 1'b0;
+    force dut.u_regfile.u_req_sync.meta = 1'b1;
+    force dut.u_regfile.u_req_sync.q = 1'b1;
+    #1;
+    release dut.u_csr_port.core_req;
+    release dut.u_csr_port.held_write;
+    release dut.u_csr_port.held_addr;
+    release dut.u_csr_port.held_wdata;
+    release dut.u_csr_port.csr_ack;
+    release dut.u_csr_port.u_ack_sync.meta;
+    release dut.u_csr_port.u_ack_sync.q;
+    release dut.u_regfile.core_ack;
+    release dut.u_regfile.u_req_sync.meta;
+    release dut.u_regfile.u_req_sync.q;
+  endtask
+
+  // ID first, then every RW register at its reset value.
+  task automatic expect_reset_values(input string order, input logic [7:0] addr);
+    logic [31:0] word;
+    bit          ok;
+
+    read_register(ID, word);
+    ok = word == 32'h495143a0;
+    read_register(CONTROL, word);
+    ok = ok && word == 32'h21;
+    read_register(DET_THRESHOLD, word);
+    ok = ok && word == 32'h400;
+    for (int c = 0; c < CHAINS; c++) begin
+      read_register(chain_address(c, 1), word);
+      ok = ok && word == 32'h0;
+      read_register(chain_address(c, 2), word);
+      ok = ok && word == 32'h0;
+    end
+    check(ok, $sformatf("%s, power-up write to %h pending: ID and every RW register at reset", order, addr));
+  endtask
+
+  // The core reset is released 11 cycles after power-up, and the port reset
+  // comes 21 core cycles later, for 6 reg_clk cycles.
+  task automatic power_up_core_first(input logic [7:0] addr, input logic [31:0] wdata, input bit acknowledged);
+    stream_on = 1'b0;
+    core_reset_assert();
+    power_up_state(addr, wdata, acknowledged);
+    repeat (11) @(negedge core_clk);
+    core_reset_release();
+    repeat (21) @(negedge core_clk);
+    reg_rst_n = 1'b0;
+    repeat (6) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_release_edge = reg_edge;
+    repeat (4) @(negedge reg_clk);
+    expect_reset_values("core reset released before the port reset", addr);
+    stream_on = 1'b1;
+  endtask
+
+  // Both resets fall together just after a reg_clk edge, so that the port's
+  // first edge in reset comes almost 10 ns later, and the core reset lasts
+  // its least four cycles.
+  task automatic power_up_together(input logic [7:0] addr, input logic [31:0] wdata);
+    stream_on = 1'b0;
+    @(posedge reg_clk);
+    #50;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_from.push_back(core_edge);
+    reset_to.push_back(NEVER);
+    power_up_state(addr, wdata, 1'b0);
+    repeat (4) @(negedge core_clk);
+    core_reset_release();
+    repeat (6) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_release_edge = reg_edge;
+    repeat (4) @(negedge reg_clk);
+    expect_reset_values("both resets together, core reset of four cycles", addr);
+    stream_on = 1'b1;
+  endtask
+
+  task automatic power_up_tests();
+    logic [7:0]  targets[4];
+    logic [31:0] words[4];
+    int          acks_before;
+
+    targets[0] = CONTROL;
+    targets[1] = DET_THRESHOLD;
+    targets[2] = chain_address(3, 1);
+    targets[3] = chain_address(5, 2);
+    words[0] = 32'h70;
+    words[1] = 32'h1234_5678;
+    words[2] = 32'h8765_4321;
+    words[3] = 32'h1;
+    acks_before = unrequested_acks;
+    foreach (targets[i]) begin
+      power_up_core_first(targets[i], words[i], 1'b0);
+      power_up_together(targets[i], words[i]);
+    end
+
+    // an acknowledge already through the port's synchronizer at power-up
+    power_up_core_first(CONTROL, 32'h70, 1'b1);
+    check(unrequested_acks == acks_before,
+          $sformatf("csr_ack rises only for a request after power-up, %0d rose without one",
+                    unrequested_acks - acks_before));
+    wait_core(20);
+  endtask
+
   // SCAN JOINING
   task automatic scan_test();
     logic [18:0] history[2];
@@ -1815,6 +1939,16 @@ module top_units_tb;
     stream_on = 1'b1;
     wait_core(80);
 
+    // The power-up orders alone, for a revision that has no other change.
+    if ($test$plusargs("power_up_only")) begin
+      power_up_tests();
+      $display("%0d passed, %0d failed", passed, failed);
+      if (failed != 0) begin
+        $fatal(1, "top units bench failed");
+      end
+      $finish;
+    end
+
     register_map_tests();
     latency_test();
     write_effect_tests();
@@ -1836,7 +1970,9 @@ module top_units_tb;
     core_reset_tests();
     reg_reset_tests();
     release_tests();
+    power_up_tests();
 
+    check(unrequested_acks == 0, $sformatf("csr_ack rose %0d times without a request", unrequested_acks));
     check(stream_errors == 0, $sformatf("sample path over %0d samples, %0d errors", delivered, stream_errors));
     check(delivered > 20000, "enough samples through the path");
     scan_test();
