@@ -42,6 +42,22 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
+# B0 and the 1.2 GHz grade carry the power-up fix (POWERUP_FIX = 1), in which
+# the request into the core is the port's request register ANDed with
+# csr_req. The requester changes csr_req only while that register is low,
+# which the port asserts in simulation, so csr_req never decides the value
+# that crosses. Its path keeps a bound of one reg_clk period, since its input
+# delay alone is longer than a core period.
+set powerup_fix 0
+if {[info exists ::POWERUP_FIX]} {
+    set powerup_fix $::POWERUP_FIX
+} elseif {[info exists ::env(POWERUP_FIX)]} {
+    set powerup_fix $::env(POWERUP_FIX)
+}
+if {$powerup_fix} {
+    set_max_delay $reg_period -ignore_clock_latency -from [get_ports csr_req] -to [get_clocks core_clk]
+}
+
 # DERATES
 set_timing_derate -cell_delay -net_delay -early 0.95
 set_timing_derate -cell_delay -net_delay -late 1.05
