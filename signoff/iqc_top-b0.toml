@@ -9,17 +9,19 @@ def = "build/iqc_top-b0/final/iqc_top.def"
 gds = "build/iqc_top-b0/final/iqc_top.gds"
 
 # METAL-ONLY RESPIN
-# B0 wires the sticky peak flag from the spare cells that A0 placed, and the
-# partitions are the B0 partition. Every cell, pin and shape through M1 stays
-# where A0 has it, but a new connection to a cell's M1 pin lands a V1 via,
-# whose M1 pad lies inside the pin. The nets whose V1 vias change are listed
-# in build/iqc_top-b0/frozen.toml, which the B0 top's make rule writes after
-# each ECO run: the flag's own nets, the tie nets of the spare groups used, the
-# spare flop's scan link (peak_seen), status_read_clear, and the nets that the
-# ECO traced from the chains' peak_any flags, peak_update, the last reset
-# release stage and the read data's present input of bit 25, and the nets
-# that the router moved to make way. Those last two kinds have names that
-# synthesis or the layout gave, so they come from the ECO's own record.
+# B0 wires the sticky peak flag and the power-up fix from the spare cells
+# that A0 placed, and the partitions are the B0 partition. Every cell, pin and
+# shape through M1 stays where A0 has it, but a new connection to a cell's M1
+# pin lands a V1 via, whose M1 pad lies inside the pin. The nets whose V1 vias
+# change are listed in build/iqc_top-b0/frozen.toml, which the B0 top's make
+# rule writes after each ECO run: the new nets of the flag and the fix, the tie
+# nets of the spare groups used, the spare flop's scan link (peak_seen),
+# status_read_clear, and the nets that the ECO traced from the chains'
+# peak_any flags, peak_update, the last reset release stage, the read data's
+# present input of bit 25, csr_req behind its port buffer and the present
+# inputs of the request synchronizer and of csr_ack, and the nets that the
+# router moved to make way. Those last two kinds have names that synthesis or
+# the layout gave, so they come from the ECO's own record.
 [frozen]
 start = "build/iqc_top/final/iqc_top.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
@@ -34,10 +36,12 @@ macro_mw.iqc_chain = 41.6
 [[mode]]
 name = "func"
 sdc = ["constraints/iqc_top.sdc"]
+vars = { POWERUP_FIX = "1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/iqc_top.sdc"]
+vars = { POWERUP_FIX = "1" }
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -77,7 +81,8 @@ reason = "scan mode bypasses both reset synchronizers, so the ports drive the re
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr_port.core_req"]
-reason = "four-phase request into the core domain"
+gated_by = ["csr_req"]
+reason = "four-phase request into the core domain, ANDed with csr_req, which the requester changes only while core_req is low"
 
 [[crossing]]
 scheme = "synchroniser"

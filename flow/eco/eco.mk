@@ -39,7 +39,8 @@ define frozen_except
 endef
 
 B0_CHAIN_NAMED := spare_*_low u_ratio.g_lane*.u_lane.accumulate_floor u_ratio.g_lane*.u_lane.above_floor* u_ratio.g_lane*.u_lane.norm_shift*
-B0_TOP_NAMED := spare_*_low u_regfile.peak_seen.* u_regfile.core_rdata_next_25 u_regfile.status_read_clear scan_link_spare_*_SDFHx1
+B0_TOP_NAMED := spare_*_low u_regfile.peak_seen.* u_regfile.core_rdata_next_25 u_regfile.status_read_clear scan_link_spare_*_SDFHx1 \
+	u_regfile.u_req_sync.request_qualified u_csr_port.csr_ack_qualified
 
 .PHONY: b0 b0-synth b0-chain b0-chain-views b0-chain-gds b0-top b0-top-gds b0-xor
 
@@ -59,7 +60,7 @@ $(B0_CHAIN_SYNTH): $(B0_RTL)/.patched $(CHAIN_SDC) tools/synth.tcl flow/kit.tcl
 		SYNTH_RTL="$(B0_CHAIN_RTL)" SYNTH_KEEP="$(CHAIN_UNITS)" $(SYNTH_TOOL) tools/synth.tcl,$(@D)/synth.log)
 
 $(B0_TOP_SYNTH): $(B0_RTL)/.patched $(TOP_SDC) tools/synth.tcl flow/kit.tcl $(B0_CHAIN)/views/iqc_chain_slow.lib
-	$(call logged,SYNTH_TOP=iqc_top SYNTH_OUT=$(@D) SYNTH_SDC=$(TOP_SDC) SYNTH_THREADS=$(TOP_THREADS) \
+	$(call logged,POWERUP_FIX=1 SYNTH_TOP=iqc_top SYNTH_OUT=$(@D) SYNTH_SDC=$(TOP_SDC) SYNTH_THREADS=$(TOP_THREADS) \
 		SYNTH_RTL="$(B0_TOP_RTL)" SYNTH_KEEP="$(TOP_UNITS)" SYNTH_LIBS="$(B0_CHAIN)/views/iqc_chain_slow.lib" \
 		$(SYNTH_TOOL) tools/synth.tcl,$(@D)/synth.log)
 
@@ -96,14 +97,32 @@ $(B0_CHAIN_FINAL).gds: $(B0_CHAIN)/6_finish.odb flow/gds.py
 
 # TOP
 # The top reads the B0 partition's timing views and its A0 abstract.
-B0_TOP_ENV := FLOW_BUILD=$(B0_TOP) PARTITION_VIEWS=$(B0_CHAIN)/views FLOW_THREADS=$(TOP_THREADS)
+B0_TOP_ENV := FLOW_BUILD=$(B0_TOP) PARTITION_VIEWS=$(B0_CHAIN)/views FLOW_THREADS=$(TOP_THREADS) POWERUP_FIX=1
 
-$(B0_TOP)/6_finish.odb: flow/eco/top_b0.tcl flow/eco/lib.tcl $(TOP_FLOW) $(B0_CHAIN_VIEWS)
+TOP_ECO_SCRIPTS := flow/eco/top_start.tcl flow/eco/top_powerup.tcl flow/eco/top_finish.tcl flow/eco/lib.tcl
+
+# $(call top_eco,SCRIPT,BUILD,SETTINGS,START) runs a top's ECO on the finished
+# layout START and times the result again in both modes.
+define top_eco
+	$(call eco_layout,$(1),$(2),tools/top_hooks,$(3) ECO_START=$(4))
+	$(call top_layout,flow/top/modes.tcl,$(2)/logs/6_finish.func.log,,$(3) MODE_STAGE=6_finish MODE=func)
+	$(call top_layout,flow/top/modes.tcl,$(2)/logs/6_finish.shift.log,,$(3) MODE_STAGE=6_finish MODE=shift)
+	@grep -H "worst slack" $(2)/reports/6_finish.slack.rpt $(2)/reports/6_finish.func.slack.rpt $(2)/reports/6_finish.shift.slack.rpt
+endef
+
+# $(call top_eco_gds,FINAL,ABSTRACT,PARTITION_GDS) streams an ECO top's GDS
+# from its DEF, with the partition's GDS as a block.
+define top_eco_gds
+	python3 flow/gds.py --def $(1).def --top iqc_top --tech $(PLATFORM)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(B0_KIT_LEFS) $(2)) $(addprefix --gds ,$(B0_KIT_GDS)) \
+		--block iqc_chain=$(3) --black-box 'fakeram.*' --out $(1).gds > $(dir $(1))../logs/gds.log 2>&1 \
+		|| (tail -5 $(dir $(1))../logs/gds.log; false)
+	@tail -1 $(dir $(1))../logs/gds.log
+endef
+
+$(B0_TOP)/6_finish.odb: flow/eco/top_b0.tcl $(TOP_ECO_SCRIPTS) $(TOP_FLOW) $(B0_CHAIN_VIEWS)
 	$(call a0_product,$(TOP)/6_finish.odb)
-	$(call eco_layout,flow/eco/top_b0.tcl,$(B0_TOP),tools/top_hooks,$(B0_TOP_ENV) ECO_START=$(TOP)/6_finish.odb)
-	$(call top_layout,flow/top/modes.tcl,$(B0_TOP)/logs/6_finish.func.log,,$(B0_TOP_ENV) MODE_STAGE=6_finish MODE=func)
-	$(call top_layout,flow/top/modes.tcl,$(B0_TOP)/logs/6_finish.shift.log,,$(B0_TOP_ENV) MODE_STAGE=6_finish MODE=shift)
-	@grep -H "worst slack" $(B0_TOP)/reports/6_finish.slack.rpt $(B0_TOP)/reports/6_finish.func.slack.rpt $(B0_TOP)/reports/6_finish.shift.slack.rpt
+	$(call top_eco,flow/eco/top_b0.tcl,$(B0_TOP),$(B0_TOP_ENV),$(TOP)/6_finish.odb)
 
 $(B0_TOP_FINAL).def $(B0_TOP_FINAL).v $(B0_TOP_FINAL).spef: $(B0_TOP)/6_finish.odb
 
@@ -112,11 +131,7 @@ $(B0_TOP)/frozen.toml: $(B0_TOP)/6_finish.odb
 
 $(B0_TOP_FINAL).gds: $(B0_TOP)/6_finish.odb flow/gds.py $(B0_CHAIN_FINAL).gds
 	$(call a0_product,$(TOP)/iqc_chain.lef)
-	python3 flow/gds.py --def $(B0_TOP_FINAL).def --top iqc_top --tech $(PLATFORM)/KLayout/asap7.lyt \
-		$(addprefix --lef ,$(B0_KIT_LEFS) $(TOP)/iqc_chain.lef) $(addprefix --gds ,$(B0_KIT_GDS)) \
-		--block iqc_chain=$(B0_CHAIN_FINAL).gds --black-box 'fakeram.*' --out $@ > $(B0_TOP)/logs/gds.log 2>&1 \
-		|| (tail -5 $(B0_TOP)/logs/gds.log; false)
-	@tail -1 $(B0_TOP)/logs/gds.log
+	$(call top_eco_gds,$(B0_TOP_FINAL),$(TOP)/iqc_chain.lef,$(B0_CHAIN_FINAL).gds)
 
 # BASE LAYERS
 # Every layer through M1 and V0 of each B0 GDS must match its A0 GDS.

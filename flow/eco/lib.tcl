@@ -81,6 +81,58 @@ proc loads_of {net} {
     return $loads
 }
 
+# CARRIED VALUES
+# Buffers and inverters carry a value or its complement across the die. Of the
+# nets that carry the polarity asked for from the start net, whose own
+# polarity is given, the one with a pin nearest the given point is returned,
+# or nothing. A start net on a port is never returned, so that a new load
+# lands behind the port's buffer.
+proc carried_net {start start_polarity polarity point} {
+    set pending [list [list $start $start_polarity]]
+    set best {}
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net carries
+        set pending [lrange $pending 1 end]
+        if {$carries == $polarity && ![llength [$net getBTerms]]} {
+            lassign [tap_xy $net $point] x y
+            set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+            if {![llength $best] || $distance < [lindex $best 1]} {
+                set best [list $net $distance]
+            }
+        }
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB)} $master]} {
+                lappend pending [list [[$inst findITerm Y] getNet] $carries]
+            } elseif {[string match INV* $master]} {
+                lappend pending [list [[$inst findITerm Y] getNet] [expr {!$carries}]]
+            }
+        }
+    }
+    return [lindex $best 0]
+}
+
+# A register's value (polarity 1) or complement (0) near a point, from its
+# QN. Where the netlist has no net of that polarity, a spare inverter gives it
+# under the given name. The nets are traced ones, recorded with the pin of the
+# register whose value or complement they carry.
+proc register_net {pattern polarity point name} {
+    set flop [register_flop $pattern]
+    set complement [[$flop findITerm QN] getNet]
+    set net [carried_net $complement 0 $polarity $point]
+    if {$net ne ""} {
+        trace_record $net $flop [expr {$polarity ? "Q" : "QN"}]
+        return $net
+    }
+    set inverter [take_spare INVx1 [list [tap_xy $complement $point] $point] $name]
+    set net [new_net $name]
+    wire_spare $inverter [dict create A $complement] Y $net
+    trace_record $complement $flop QN
+    incr ::gates
+    return $net
+}
+
 # TRACED NETS
 # Nets that an ECO reaches through a register or gate rather than by an RTL
 # name have names that synthesis or the layout gave. Each one goes into the

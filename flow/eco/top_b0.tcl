@@ -1,66 +1,4 @@
-source flow/top/lib.tcl
-source flow/eco/lib.tcl
-set_thread_count $threads
-
-# A0 LAYOUT
-# The A0 database already holds the partition's abstract, and the timing
-# views are the B0 partition's.
-set ::clock_tree_built 1
-read_libraries {slow fast}
-read_db $::env(ECO_START)
-read_sdc $sdc
-source $rc_file
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer $clock_wire_layer
-run_hook route
-set block [ord::get_db_block]
-set before [cell_snapshot]
-
-# REGISTERS
-# Buffers and inverters behind a register's QN carry the register or its
-# complement across the die, so of the nets that carry the polarity asked for,
-# the one with a pin nearest the given point is tapped. Where the netlist has no
-# net of that polarity, a spare inverter gives it under the given name. These
-# nets are traced ones, recorded with the pin of the register whose value or
-# complement they carry.
-
-proc register_net {pattern polarity point name} {
-    set flop [register_flop $pattern]
-    set complement [[$flop findITerm QN] getNet]
-    set pending [list [list $complement 0]]
-    set best {}
-    while {[llength $pending]} {
-        lassign [lindex $pending 0] net carries
-        set pending [lrange $pending 1 end]
-        if {$carries == $polarity} {
-            lassign [tap_xy $net $point] x y
-            set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-            if {![llength $best] || $distance < [lindex $best 1]} {
-                set best [list $net $distance]
-            }
-        }
-        foreach iterm [loads_of $net] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|HB)} $master]} {
-                lappend pending [list [[$inst findITerm Y] getNet] $carries]
-            } elseif {[string match INV* $master]} {
-                lappend pending [list [[$inst findITerm Y] getNet] [expr {!$carries}]]
-            }
-        }
-    }
-    if {[llength $best]} {
-        set net [lindex $best 0]
-        trace_record $net $flop [expr {$polarity ? "Q" : "QN"}]
-        return $net
-    }
-    set inverter [take_spare INVx1 [list [tap_xy $complement $point] $point] $name]
-    set net [new_net $name]
-    wire_spare $inverter [dict create A $complement] Y $net
-    trace_record $complement $flop QN
-    incr ::gates
-    return $net
-}
+source flow/eco/top_start.tcl
 
 # The register file's pins of the flag's inputs, as the point at which the
 # inputs are tapped.
@@ -75,7 +13,6 @@ foreach point [list [net_source_xy $read_clear] [iterm_xy [$read_data findITerm 
 
 set prefix u_regfile.peak_seen
 set gates 0
-global_route -start_incremental
 set chain_flag {gen_column\[0\].u_column.gen_status\[%d\].gen_*.flags\[0\]$_*}
 set peak_any {}
 set chains [register_count $chain_flag]
@@ -137,40 +74,5 @@ trace_record $read_data_input $read_data D
 incr gates 2
 puts "eco: $gates spare gates and one spare flop in groups [lsort -integer -unique [lmap inst $::eco_used {spare_group $inst}]]"
 
-# ROUTE
-lassign [split $signal_layers -] bottom_layer top_layer
-file mkdir $build/reports
-reroute $bottom_layer $top_layer $build/reports/eco.drc.rpt
-compare_cells $before [cell_snapshot]
-
-# RECORD
-write_traced $build/reports/eco.traced
-
-# SUPPLY
-global_connect
-
-# RESULTS
-# As in the fill stage, the database and DEF are written before extraction.
-# The stage ends with the fill stage's checks and the new wires' slew, load
-# and fanout below. Its setup and hold are read from the reports, as at the
-# fill stage.
-run_hook finish_checks
-save_stage 6_finish
-set final $build/final
-file mkdir $final
-write_def $final/$design.def
-write_verilog $final/$design.v
-
-# PARASITICS
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final/$design.spef
-read_spef $final/$design.spef
-read_sdc $sdc
-report_stage 6_finish
-report_cells 6_finish
-report_clock_skew > $build/reports/6_finish.skew.rpt
-report_clock_skew -hold >> $build/reports/6_finish.skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_finish.limits.rpt
-if {[file size $build/reports/6_finish.limits.rpt] > 0} {
-    error "eco: slew, load or fanout over a limit, see $build/reports/6_finish.limits.rpt"
-}
+source flow/eco/top_powerup.tcl
+source flow/eco/top_finish.tcl

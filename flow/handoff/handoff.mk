@@ -23,6 +23,7 @@ handoff_b0_iqc_chain_sdc := $(CHAIN_SDC) $(B0_CHAIN_SDC)
 handoff_b0_iqc_top_build := $(B0_TOP)
 handoff_b0_iqc_top_views := $(B0_TOP)/views
 handoff_b0_iqc_top_sdc := $(TOP_SDC)
+handoff_b0_env := POWERUP_FIX=1
 
 HANDOFF_TOP_SCRIPTS := flow/kit.tcl flow/lib.tcl flow/top/lib.tcl flow/top/config.tcl
 HANDOFF_CHAIN_SCRIPTS := flow/kit.tcl flow/lib.tcl flow/chain/config.tcl
