@@ -105,7 +105,7 @@ signoff-runs: signoff-top signoff-top-b0 signoff-top-1200
 
 signoff-layouts:
 	$(MAKE) gds top-gds
-	$(MAKE) signoff-layouts-b0 grade-top
+	$(MAKE) signoff-layouts-b0 grade-fixed
 
 signoff-layouts-b0:
 	$(MAKE) b0-sources b0-synth b0-chain-gds b0-chain-views b0-top-gds b0-xor

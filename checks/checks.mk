@@ -150,16 +150,17 @@ ci-early-top:
 	signoff run signoff/iqc_top.toml --early $(CI_TOP_EARLY) -j 4 --out $(CI_DIR)/signoff/iqc_top.early
 
 # The 1.2 GHz grade lays out copies of A0's netlists, which the steps above
-# made. Its top reads views of the grade's placed partition, and takes an
-# empty file for the partitions' power, which no early check reads.
+# made, and its top's checks read the fixed RTL synthesized as A0's top. Its
+# top reads views of the grade's placed partition, and takes an empty file for
+# the partitions' power, which no early check reads.
 ci-early-chain-1200:
 	$(GRADE_MAKE) $(GRADE_CHAIN)/synth/iqc_chain.v
 	signoff run signoff/iqc_chain_1200.toml --early $(GRADE_CHAIN)/synth/iqc_chain.v -j 4 \
 	  --out $(CI_DIR)/signoff/iqc_chain_1200.early
 
 ci-early-top-1200:
+	$(MAKE) --no-print-directory $(POWERUP_TOP_SYNTH) CHAIN_VIEW_STAGE=3_place
 	$(GRADE_MAKE) CHAIN_VIEW_STAGE=3_place $(GRADE_CHAIN)/views/iqc_chain.lef \
-	  $(addprefix $(GRADE_CHAIN)/views/iqc_chain_,slow.lib fast.lib typical.lib) \
-	  $(GRADE_TOP)/iqc_chain.lef $(GRADE_TOP)/synth/iqc_top.v
-	signoff run signoff/iqc_top_1200.toml --early $(GRADE_TOP)/synth/iqc_top.v -D partition_power=/dev/null -j 4 \
+	  $(addprefix $(GRADE_CHAIN)/views/iqc_chain_,slow.lib fast.lib typical.lib) $(GRADE_TOP)/iqc_chain.lef
+	signoff run signoff/iqc_top_1200.toml --early $(POWERUP_TOP_SYNTH) -D partition_power=/dev/null -j 4 \
 	  --out $(CI_DIR)/signoff/iqc_top_1200.early

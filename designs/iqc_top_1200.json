@@ -1,38 +1,38 @@
 {
   "top": "iqc_top",
   "files": [
-    "rtl/iqc_pkg.sv",
-    "rtl/iqc_averager.sv",
-    "rtl/iqc_chain.sv",
-    "rtl/iqc_chain_ctrl.sv",
-    "rtl/iqc_check_start.sv",
-    "rtl/iqc_clock_gate.sv",
-    "rtl/iqc_compensator.sv",
-    "rtl/iqc_csr_port.sv",
-    "rtl/iqc_detector.sv",
-    "rtl/iqc_fft.sv",
-    "rtl/iqc_fft_butterfly.sv",
-    "rtl/iqc_fft_control.sv",
-    "rtl/iqc_fft_crossbar.sv",
-    "rtl/iqc_fft_twiddle.sv",
-    "rtl/iqc_ratio.sv",
-    "rtl/iqc_ratio_fetch.sv",
-    "rtl/iqc_ratio_lane.sv",
-    "rtl/iqc_ratio_mac.sv",
-    "rtl/iqc_recip.sv",
-    "rtl/iqc_regfile.sv",
-    "rtl/iqc_reset_sync.sv",
-    "rtl/iqc_sequencer.sv",
-    "rtl/iqc_smoother.sv",
-    "rtl/iqc_sram_128x64.sv",
-    "rtl/iqc_sram_256x64.sv",
-    "rtl/iqc_sync.sv",
-    "rtl/iqc_top.sv",
-    "rtl/iqc_top_column.sv",
-    "rtl/iqc_top_input.sv",
-    "rtl/iqc_top_output.sv",
-    "rtl/iqc_top_readback.sv",
-    "rtl/iqc_vote.sv"
+    "build/powerup/rtl/iqc_pkg.sv",
+    "build/powerup/rtl/iqc_averager.sv",
+    "build/powerup/rtl/iqc_chain.sv",
+    "build/powerup/rtl/iqc_chain_ctrl.sv",
+    "build/powerup/rtl/iqc_check_start.sv",
+    "build/powerup/rtl/iqc_clock_gate.sv",
+    "build/powerup/rtl/iqc_compensator.sv",
+    "build/powerup/rtl/iqc_csr_port.sv",
+    "build/powerup/rtl/iqc_detector.sv",
+    "build/powerup/rtl/iqc_fft.sv",
+    "build/powerup/rtl/iqc_fft_butterfly.sv",
+    "build/powerup/rtl/iqc_fft_control.sv",
+    "build/powerup/rtl/iqc_fft_crossbar.sv",
+    "build/powerup/rtl/iqc_fft_twiddle.sv",
+    "build/powerup/rtl/iqc_ratio.sv",
+    "build/powerup/rtl/iqc_ratio_fetch.sv",
+    "build/powerup/rtl/iqc_ratio_lane.sv",
+    "build/powerup/rtl/iqc_ratio_mac.sv",
+    "build/powerup/rtl/iqc_recip.sv",
+    "build/powerup/rtl/iqc_regfile.sv",
+    "build/powerup/rtl/iqc_reset_sync.sv",
+    "build/powerup/rtl/iqc_sequencer.sv",
+    "build/powerup/rtl/iqc_smoother.sv",
+    "build/powerup/rtl/iqc_sram_128x64.sv",
+    "build/powerup/rtl/iqc_sram_256x64.sv",
+    "build/powerup/rtl/iqc_sync.sv",
+    "build/powerup/rtl/iqc_top.sv",
+    "build/powerup/rtl/iqc_top_column.sv",
+    "build/powerup/rtl/iqc_top_input.sv",
+    "build/powerup/rtl/iqc_top_output.sv",
+    "build/powerup/rtl/iqc_top_readback.sv",
+    "build/powerup/rtl/iqc_vote.sv"
   ],
   "inc": [],
   "clocks": [

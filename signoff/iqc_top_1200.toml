@@ -4,28 +4,29 @@ patience = 3
 
 # SPEED GRADE
 # The 1.2 GHz grade lays out A0's synthesized top, copied into its own build
-# folder, with eight copies of the grade's partition on A0's outline. Each
-# partition draws what the grade partition's whole sign-off run measured on
-# the top's workload bench, which make writes into partition_power.toml from
-# that run's report. Early runs in CI, before any partition is signed off,
-# take an empty file here.
+# folder, with eight copies of the grade's partition on A0's outline, and then
+# gives it the power-up fix by an ECO in spare cells. Its reference netlist is
+# the fixed RTL synthesized as A0's top. Each partition draws what the grade
+# partition's whole sign-off run measured on the top's workload bench, which
+# make writes into partition_power.toml from that run's report. Early runs in
+# CI, before any partition is signed off, take an empty file here.
 [vars]
 partition_power = "build/iqc_top_1200/partition_power.toml"
 
 [files]
-synth = "build/iqc_top_1200/synth/iqc_top.v"
-def = "build/iqc_top_1200/final/iqc_top.def"
-gds = "build/iqc_top_1200/final/iqc_top.gds"
+synth = "build/powerup/synth/iqc_top/iqc_top.v"
+def = "build/iqc_top_1200-powerup/final/iqc_top.def"
+gds = "build/iqc_top_1200-powerup/final/iqc_top.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/iqc_top.sdc"]
-vars = { CORE_PERIOD = "833.3" }
+vars = { CORE_PERIOD = "833.3", POWERUP_FIX = "1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/iqc_top.sdc"]
-vars = { CORE_PERIOD = "833.3" }
+vars = { CORE_PERIOD = "833.3", POWERUP_FIX = "1" }
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -65,7 +66,8 @@ reason = "scan mode bypasses both reset synchronizers, so the ports drive the re
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr_port.core_req"]
-reason = "four-phase request into the core domain"
+gated_by = ["csr_req"]
+reason = "four-phase request into the core domain, ANDed with csr_req, which the requester changes only while core_req is low"
 
 [[crossing]]
 scheme = "synchroniser"
