@@ -584,8 +584,11 @@ What differs from the 1.12 GHz macro:
   tree by a leaf buffer, where six do in A0, so the input strips carry more
   hold buffers and the output strips almost none (the grade's run record)
 
-Pins, resets, scan chains, the register map and every cycle count are those
-of A0.
+Pins, resets, scan chains, the register map and every count of ``core_clk``
+cycles are those of A0. The register port's ``csr_ack`` rises three or four
+``reg_clk`` edges after the edge that takes the request, against four in A0,
+because the core's acknowledge at its thirteenth edge comes sooner in time
+(interface, Register-port protocol).
 
 .. list-table:: Clock arrival at the port registers, ``top-1200-2`` (ps)
    :header-rows: 1

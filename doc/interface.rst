@@ -321,9 +321,10 @@ The port uses a four-phase handshake on ``reg_clk``. The requester raises
 it sees ``csr_req`` low, and the requester may raise the next request once
 ``csr_ack`` is low. ``csr_rdata`` is valid while ``csr_ack`` is high after a
 read, and holds its value until the next read completes. ``csr_ack`` rises
-four ``reg_clk`` edges after the edge that takes the request (with
-``core_clk`` at 1.12 or 1.2 GHz), and the next request can be taken seven
-edges after the previous one.
+four ``reg_clk`` edges after the edge that takes the request with
+``core_clk`` at 1.12 GHz, and three or four edges after it in the 1.2 GHz
+grade. The next request can be taken three edges after ``csr_ack`` rises,
+also when that acknowledge came after a core reset.
 
 Requests are performed one at a time in the order given, so two requests to one
 address take effect in that order. A register write and a packet's update of

@@ -279,7 +279,7 @@ The sequencer counts ``rx_valid[0]`` samples from the detect mark, the sample
 whose ``rx_valid`` is high with ``timing_pkt_detect``. It accepts
 ``timing_ltf_start`` only on sample 1,024 + 128j after the detect mark, for j
 = 0 to 4. Any other LTF mark, or none by sample 1,536, aborts the packet. An
-aborted packet changes neither the peak maps, the mask, the status results nor
+aborted packet changes neither the peak maps, the mask, ESTIMATE, TONES nor
 the coefficient, and it sets the sticky error flag. A new detect mark restarts
 a packet until LTF accumulation has begun, and later marks are ignored until
 every chain has raised ``status_done``. No command therefore reaches a chain
@@ -303,8 +303,13 @@ The rules below settle the cases that the timeline leaves open.
 - Clearing CONTROL bit 0 during a packet lets it time out, which sets the
   error flag.
 - There is no watchdog on ``status_done``: a chain that never finishes holds
-  the sequencer until a core reset. Every chain finishes in a fixed number of
-  cycles, so this can happen only through a fault.
+  the sequencer until a core reset, which only a fault can cause. The
+  sequencer takes marks again from the sample that arrives at the top's
+  ``rx_data`` 2,820 + R cycles after the last LTF sample, where R is the
+  ratio estimator's run from ``start`` to ``done`` in the chain that finishes
+  last. That is 3,094 cycles at the earliest, with every tone masked
+  (R = 274), and 3,907 at the latest, with R at its bound of 1,087 (note
+  "Ratio estimator arithmetic", Cycles).
 
 Vote
 ~~~~

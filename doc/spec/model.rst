@@ -64,7 +64,7 @@ Choices where the specification is silent
   (1,024 LTF samples and 4,032 cycles). The vectors keep every mark out of the
   window from 1,024 to 1,664 samples after an accepted LTF mark, so the exact
   cycle of ``status_done`` never changes an expected result.
-- With no LTF mark, the packet aborts on sample 1,537 after the detect mark.
+- With no LTF mark, the packet aborts on sample 1,536 after the detect mark.
 - With no tone used, ESTIMATE and TONES both keep their values.
 - The floating-point ratio leaves out a tone whose H(-k) is exactly zero. The
   vectors use the fixed-point ratio only.

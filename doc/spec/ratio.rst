@@ -454,8 +454,9 @@ From ``start`` to ``done`` with n = ceil(96 / LANES) tones a lane:
      - 780
 
 The limit is 1,170, which two and three lanes meet and one lane does not.
-With fewer used tones each pass still scans all 96, so a pass never takes
-less than about 100 cycles.
+With fewer used tones each pass still scans all 96. With every tone masked
+no mean is formed, and the run takes 274 cycles, the shortest there is (the
+unit bench's case "all masked").
 
 Size
 ----

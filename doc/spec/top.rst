@@ -526,8 +526,10 @@ takes a request.
      - address, data and write bit loaded into held registers, ``core_req``
        rises
    * - R1
-     - ``core_ack`` is still low: at the nominal clocks C13 comes 10.7 to
-       11.6 ns after R0
+     - at 1.12 GHz ``core_ack`` is still low, since C13 comes 10.7 to 11.6 ns
+       after R0. In the 1.2 GHz grade C13 comes 10.0 to 10.8 ns after R0, so
+       the first synchronizer flop can already take ``core_ack``, and every
+       later step then comes one edge sooner.
    * - R2, R3
      - acknowledge synchronizer
    * - R4
@@ -538,8 +540,9 @@ takes a request.
 A request is taken only while ``core_req``, ``csr_ack`` and the synchronized
 acknowledge are all low. The last condition keeps a late acknowledge of the
 previous request from being taken for the next one. The next request can be
-taken at R7 at the earliest. The held registers have no reset, so a port reset
-cannot change an address or data word while the core side reads it.
+taken three edges after ``csr_ack`` rises, at R7 at the earliest. The held
+registers have no reset, so a port reset cannot change an address or data
+word while the core side reads it.
 
 A port reset lasts at least seven ``reg_clk`` edges with its release, and the
 core side finishes an access in under 20 ``core_clk`` cycles at the nominal
