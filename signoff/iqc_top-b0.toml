@@ -86,6 +86,13 @@ reason = "four-phase request into the core domain, ANDed with csr_req, which the
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["csr_req"]
+to = ["u_regfile.u_req_sync.meta"]
+gated_by = ["u_csr_port.core_req"]
+reason = "csr_req reaches the request synchronizer through the same AND, and changes only while core_req is low, so core_req decides the value that crosses"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_regfile.core_ack"]
 reason = "four-phase acknowledge back to the register port"
 
