@@ -341,3 +341,61 @@ what breaks when the same RTL runs at 833.3 ps.
      - A chain unit run streams whole packets at the 7/8 pattern against the
        model, and the workload power is stated as measured at 171 MS/s.
      - Chain unit bench, 7/8 runs (``tests/unit/chain.mk``).
+
+Power-up fix
+------------
+
+The fix of the register port's power-up fault (interface, Resets) was worked
+through against every order of the two resets that the interface allows,
+and against sign-off, before its ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - A core that holds off its first take until it has seen the port in
+       reset cannot tell a power-up from a core reset alone with a request
+       pending at the port. It would either take the power-up request or
+       never perform the pending one, which the interface requires after a
+       core reset.
+     - serious
+     - The port ANDs its request into the core with ``csr_req``, which the
+       requester holds for a real request and keeps low from power-up.
+     - Unit bench: power-up orders and the core reset cases.
+   * - U2
+     - Both resets together with the core reset at its least four cycles:
+       the core samples the request about 9.8 ns after the assertion, while
+       the port's first edge in reset can come up to 10 ns after it.
+     - serious
+     - The same AND, which is low from the assertion on because ``csr_req``
+       is.
+     - Unit bench: both resets together.
+   * - U3
+     - ``csr_req``'s input delay of 5 ns exceeds the core-period bound of the
+       crossings, so its new path into the synchronizer misses by about
+       4.2 ns.
+     - serious
+     - A bound of one ``reg_clk`` period on ``csr_req`` into ``core_clk``,
+       with the port's assertion that ``csr_req`` changes only while
+       ``core_req`` is low.
+     - Sign-off ``slack`` and ``constrained`` at B0's and the grade's top.
+   * - U4
+     - That bound makes ``csr_req`` an asynchronous input of the core domain,
+       and its crossing is unlisted.
+     - minor
+     - ``csr_req`` is listed as a synchronizer crossing gated by
+       ``core_req``, and ``core_req``'s as gated by ``csr_req``.
+     - Sign-off ``crossings``.
+   * - U5
+     - A requester that raises ``csr_req`` before the port's first reset
+       lets the port's power-up request through the AND.
+     - minor
+     - The interface keeps ``csr_req`` low until the port has left its
+       reset.
+     - None in the benches: a rule for the requester.

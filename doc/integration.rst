@@ -14,7 +14,8 @@ Two revisions are released:
 - A0, the partition ``finish-8`` placed eight times in the top
   ``top-finish-8``
 - B0, the metal-only respin of both levels, ``b0-eco-4`` and
-  ``top-b0-eco-4``
+  ``top-b0-eco-5``, which adds the sticky peak flag, the deep-fade floor and
+  the power-up fix of the register port
 
 B0 keeps the outline and pins of A0 at both levels, so the chip floorplan and
 routing stay as they are when B0 replaces A0. A second speed grade of A0 runs
@@ -68,7 +69,7 @@ folders are there to read the top's DEF or to check the top flat.
      - ``top-finish-8``
    * - ``b0``
      - ``b0-eco-4``
-     - ``top-b0-eco-4``
+     - ``top-b0-eco-5``
 
 The manifest is written only when every view of both revisions is present and
 well formed, and an SDC that still counts a delay from a pin inside the block
@@ -136,7 +137,7 @@ Pins
 ----
 
 The signal pins below are those of the finished DEF of ``top-finish-8``.
-The DEF of ``top-b0-eco-4`` has the same pins. Each pin is 0.024 x 0.192 um
+The DEF of ``top-b0-eco-5`` has the same pins. Each pin is 0.024 x 0.192 um
 on a track of its layer.
 
 .. list-table::
@@ -397,10 +398,15 @@ Resets
 released through synchronizers in their own domains.
 
 - Each reset must be held low for at least four cycles of its running clock.
-- At power-up both resets must be applied, in either order, and ``core_clk``
-  must run for at least four cycles while ``reg_rst_n`` is low, because the
-  core side of the register port settles from the port's reset. After
-  power-up either reset may be applied alone.
+- At power-up both resets must be applied, in either order, and ``csr_req``
+  must stay low until the register port has left its reset. After power-up
+  either reset may be applied alone.
+- A0 must see ``reg_rst_n`` low from power-up, before the first rising edge of
+  ``reg_clk``, and ``core_rst_n`` released only after ``reg_clk`` has had a
+  rising edge with ``reg_rst_n`` low, with ``core_clk`` running for at least
+  four cycles while ``reg_rst_n`` is low. In any other order its core can
+  perform a request that nobody made (P1 under Known weaknesses). B0 and the
+  1.2 GHz grade need no such order.
 - The core domain leaves reset at edge 8, counting the first ``core_clk``
   edge at which ``core_rst_n`` is sampled high as edge 0. Samples and timing
   marks at edges 0 to 7 are dropped.
@@ -530,8 +536,8 @@ coefficient can replace a chain's estimate at any time, and every write is in
 effect in every chain before ``csr_ack`` rises. The register map is in the
 interface specification, Register map.
 
-B0 differs from A0 in two ways that software can see. ID reads 0x495143A0 in
-both revisions.
+B0 differs from A0 in three ways that software can see. ID reads 0x495143A0
+in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -551,6 +557,9 @@ both revisions.
    * - TONES(c) bits [6:0]
      - tones used
      - tones used, less those under the floor
+   * - registers after power-up
+     - at reset values only with the power-up order of Resets
+     - at reset values in any order of the two resets
 
 A B0 packet whose tones all fall under the floor ends like one with no used
 tone, and it sets the chain's no-estimate flag and keeps ESTIMATE(c) and
@@ -565,11 +574,12 @@ The 1.2 GHz grade
 The 1.2 GHz grade is the same macro with ``core_clk`` at 833.3 ps in the
 functional mode. It is built from A0's netlists, on A0's outlines, pins and
 macro places, so a chip can take either grade without a change to its
-floorplan or routing. The grade's layouts are the partition
-``finish-1200-1`` and the top ``top-1200-2``, and ``make handoff`` writes
-their views into ``build/handoff/1200/iqc_chain`` and
-``build/handoff/1200/iqc_top``, by the same rules as A0's. The cells keep the
-names ``iqc_chain`` and ``iqc_top``.
+floorplan or routing, and its top carries the power-up fix of B0, wired in
+two spare cells by the same ECO. The grade's layouts are the partition
+``finish-1200-1`` and the top ``top-1200-eco-1``, which is ``top-1200-2``
+with that ECO, and ``make handoff`` writes their views into
+``build/handoff/1200/iqc_chain`` and ``build/handoff/1200/iqc_top``, by the
+same rules as A0's. The cells keep the names ``iqc_chain`` and ``iqc_top``.
 
 What differs from the 1.12 GHz macro:
 
@@ -584,11 +594,11 @@ What differs from the 1.12 GHz macro:
   tree by a leaf buffer, where six do in A0, so the input strips carry more
   hold buffers and the output strips almost none (the grade's run record)
 
-Pins, resets, scan chains, the register map and every count of ``core_clk``
-cycles are those of A0. The register port's ``csr_ack`` rises three or four
-``reg_clk`` edges after the edge that takes the request, against four in A0,
-because the core's acknowledge at its thirteenth edge comes sooner in time
-(interface, Register-port protocol).
+Pins, scan chains, the register map and every count of ``core_clk`` cycles
+are those of A0, and the power-up rules are those of B0. The register port's
+``csr_ack`` rises three or four ``reg_clk`` edges after the edge that takes
+the request, against four in A0, because the core's acknowledge at its
+thirteenth edge comes sooner in time (interface, Register-port protocol).
 
 .. list-table:: Clock arrival at the port registers, ``top-1200-2`` (ps)
    :header-rows: 1
@@ -719,6 +729,14 @@ Known weaknesses
        and the 10th percentile 7.6 dB. Neither revision fixes it.
    * -
      - TONES(c) bit 8 updates one edge after bits [6:0].
+   * - P1
+     - A0 only. If ``core_rst_n`` is released before ``reg_clk`` has had a
+       rising edge with ``reg_rst_n`` low, the core can take the register
+       port's power-up request for a request and write CONTROL,
+       DET_THRESHOLD, OVERRIDE(c) or OVERRIDE_EN(c) with a random word, and
+       before its first reset the port can raise ``csr_ack`` with ``csr_req``
+       low. The A0 layout is frozen, so it keeps the fault, and the power-up
+       order under Resets avoids it. B0 and the 1.2 GHz grade have the fix.
 
 R1 and M1 are the cases of those IDs in the design review (Second review,
 Found by the reference model).

@@ -343,10 +343,25 @@ Both resets are asynchronous in assertion and synchronized on deassertion in
 their own domain. Each must be held low for at least four cycles of its
 running clock.
 
-At power-up both resets must be applied, in either order. The core side of the
-register port has no reset of its own and settles from the port's reset, so
-``core_clk`` must run for at least four cycles while ``reg_rst_n`` is low.
-After power-up either reset may be applied alone.
+At power-up both resets must be applied, in either order, and ``csr_req`` must
+stay low from power-up until the register port has left its reset. The
+request that crosses into the core domain is the port's request register
+ANDed with ``csr_req``, so whatever the order, the core performs only
+requests raised after the port's reset, and every register leaves both
+resets at its reset value. After power-up either reset may be applied alone.
+
+A0 has no such AND, and in A0 the core can perform a request that nobody
+made. If ``core_rst_n`` is released before ``reg_clk`` has had a rising edge
+with ``reg_rst_n`` low, the core can take the port's power-up request
+register and held request for a request, and write CONTROL, DET_THRESHOLD,
+OVERRIDE(c) or OVERRIDE_EN(c) with a random word, which the port's reset
+later does not undo. Before its first reset the A0 port can also raise
+``csr_ack`` with ``csr_req`` low. An A0 chip avoids both with this order:
+``reg_rst_n`` low from power-up, before the first rising edge of ``reg_clk``,
+``core_rst_n`` released only after ``reg_clk`` has had a rising edge with
+``reg_rst_n`` low, and ``core_clk`` running for at least four cycles while
+``reg_rst_n`` is low, since A0's core side of the port settles from the
+port's reset.
 
 Let edge 0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is
 sampled high. The core domain leaves reset at edge 8 in every unit at once:

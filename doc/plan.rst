@@ -432,7 +432,9 @@ else of release 1.0: the RTL and its cycle counts, both outlines
 (149.472 x 93.15 um and 637.632 x 216.27 um), the pin order, the macro places,
 the grid, the bumps and the bench. Its levels are ``iqc_chain_1200`` and
 ``iqc_top_1200``, built in ``build/iqc_chain_1200`` and ``build/iqc_top_1200``
-by ``flow/grade/grade.mk`` with the same scripts as A0. The constraints take
+by ``flow/grade/grade.mk`` with the same scripts as A0. The top then takes
+B0's power-up fix of the register port by the same ECO in spare cells, in
+``build/iqc_top_1200-powerup``, so the grade's RTL is A0's with that fix. The constraints take
 the period from ``CORE_PERIOD``, which the grade's make and sign-off
 configurations set, and every budget that is a share of the period follows it.
 

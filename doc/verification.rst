@@ -397,6 +397,10 @@ Gaps
   chain unit bench checks it.
 - A gain pass whose last used tone goes to lane 1 alone occurs only in the
   packet ``edge``, with one mask.
+- Every run starts with both resets falling together at 0.1 ns and held for
+  eight ``reg_clk`` edges, so the port has been reset before the core leaves
+  reset, and the bench never meets the power-up orders that A0 gets wrong. Only the top unit bench covers them (the top level note, Unit
+  bench), and for A0 it shows the fault.
 
 Sample spacing of the 1.2 GHz grade
 -----------------------------------
@@ -454,8 +458,9 @@ Revision B0
 -----------
 
 The B0 bench is this bench with ``eco/b0/tb.patch`` applied, and it runs the
-B0 RTL (``rtl/`` with ``eco/b0/rtl.patch``) against cases that the reference
-model writes with the B0 floor of the ratio estimator. ``make b0-sources``
+B0 RTL (``rtl/`` with ``eco/b0/rtl.patch`` and then the power-up fix of
+``eco/powerup/rtl.patch``) against cases that the reference model writes with
+the B0 floor of the ratio estimator. ``make b0-sources``
 builds all three under ``build/b0`` (``eco/b0/b0.mk``), and the design
 descriptions ``designs/iqc_top-b0.json`` and ``designs/iqc_chain-b0.json``
 name them. The A0 sources, cases and descriptions stay as they are.

@@ -325,10 +325,15 @@ never taken again, and the core read data stay as they are while the port
 captures them. ``core_ack`` can rise at the last edge before the register file
 is in reset (edge A in the section on resets) and not after it. A request that
 is not acknowledged by then is taken again at edge 8 after the release, with
-every register it may have written already reset. All three flops settle from
-the port's reset state: with ``core_req`` low the synchronizer is low after two
-``core_clk`` edges and ``core_ack`` after three, which the least port reset of
-four ``reg_clk`` cycles covers as long as ``core_clk`` runs.
+every register it may have written already reset. All three flops settle
+while the request that reaches the synchronizer is low: the synchronizer is
+low after two ``core_clk`` edges and ``core_ack`` after three. In B0 and the
+1.2 GHz grade that request is the port's ``core_req`` ANDed with ``csr_req``,
+which is low from power-up until the requester raises ``csr_req`` after the
+port's reset, so the flops settle during the core reset in any order of the
+two resets. In A0 the synchronizer takes ``core_req`` itself, which holds its
+power-up value until the port's first reset edge, so A0 needs the power-up
+order that the interface gives for it.
 
 The core read data register has no reset and loads only during a read, at the
 access and when the read data come back from the columns.
@@ -537,6 +542,18 @@ takes a request.
    * - first edge with ``csr_req`` low
      - ``csr_ack`` falls
 
+In B0 and the 1.2 GHz grade ``core_req`` reaches the core's synchronizer
+through an AND with ``csr_req``, and ``csr_ack`` is set only while
+``csr_req`` is high. Until the port's first reset, ``core_req``, the held
+registers and the acknowledge synchronizer hold their power-up values, and
+``csr_req`` is then low, so none of them reaches the core or the requester.
+The requester changes ``csr_req`` only while ``core_req`` is low, which the
+port asserts, so the value that crosses changes with ``core_req`` alone and
+the cycles above hold. A0 has neither gate. Each gate is a spare AND2x2 from
+the group nearest the flop that it feeds, ``request_qualified`` into the
+first stage of ``u_req_sync`` and ``csr_ack_qualified`` into the D input of
+``csr_ack``, and ``csr_req`` is taken behind its port buffer.
+
 A request is taken only while ``core_req``, ``csr_ack`` and the synchronized
 acknowledge are all low. The last condition keeps a late acknowledge of the
 previous request from being taken for the next one. The next request can be
@@ -555,7 +572,8 @@ reset cut off before the port can take the next one.
    * - from
      - to
      - scheme
-   * - ``u_csr_port.core_req``
+   * - ``u_csr_port.core_req``, and in B0 and the grade ``csr_req`` through
+       the AND
      - ``u_regfile.u_req_sync``
      - two-flop synchronizer
    * - ``u_regfile.core_ack``
@@ -730,7 +748,11 @@ after its input register takes ``seq_ltf_start``, while its map follows the
 bench at once for the vote tests. The clocks run at 892 ps and 10 ns, and for one phase
 ``core_clk`` runs at 30 ns. A checker follows every sample through the path,
 with the reset windows. ``make -C tests/unit top_units`` builds the bench in
-about 35 seconds and runs it in about 8.
+about 35 seconds and runs it in about 8, on the RTL with the power-up fix
+(``make powerup-sources`` writes it). ``top_units_a0`` runs the power-up
+orders alone on A0's RTL and passes only if they fail there: in each order a
+pending write reaches its register at least once, and ``csr_ack`` rises
+without a request.
 
 - Mark rules: LTF at every j at the port cadence, 13 wrong positions, no mark,
   marks after a timeout, an LTF mark while idle, restarts (also on sample
@@ -770,6 +792,15 @@ about 35 seconds and runs it in about 8.
 - Reset release: every chain samples its reset high at edge 6, a detect mark at
   edge 7 is dropped and one at edge 8 is taken, and the sample path drops the
   sample of edge 7 and corrects that of edge 8.
+- Power-up orders, each with a pending write to CONTROL, DET_THRESHOLD,
+  OVERRIDE(3) or OVERRIDE_EN(5) forced into the port's request register and
+  held registers as a power-up state, ``csr_req`` low and the core's side
+  ready to take it: the core reset released 11 cycles after power-up and the
+  port reset 21 core cycles later, and both resets together just after a
+  ``reg_clk`` edge with the core reset at four cycles. ID and every RW
+  register are then read at their reset values. A ninth power-up has the
+  acknowledge already through the port's synchronizer, and over the whole run
+  ``csr_ack`` must never rise while ``csr_req`` is low.
 - Scan joining of the sixteen partition chains.
 
 .. list-table:: Figures measured by the unit bench
