@@ -76,7 +76,7 @@ Running them
      -
    * - ``make grade-checks``
      - all of the above on the 1.2 GHz grade's layouts and sign-off runs, at
-       its period, into ``build/checks-1200``
+       its period and with its top's power-up fix, into ``build/checks-1200``
      - the grade's layouts and sign-off runs
    * - ``make checks-selftest``
      - every check on its bad input, each of which must fail
@@ -295,7 +295,8 @@ step fails.
      - sign-off ``lock``, ``design`` and ``bench`` of each level, each into its own folder under ``build/ci``
      - about 2 minutes each
    * - ``ci-units``
-     - the unit benches
+     - the unit benches, the top units on the RTL with the power-up fix, and
+       ``top_units_a0``, which must fail the power-up orders on A0's RTL
      - about 2 minutes
    * - ``ci-model``
      - the reference model's self-test
@@ -323,9 +324,10 @@ step fails.
        netlist, a copy of A0's
      - about 1.5 minutes
    * - ``ci-early-top-1200``
-     - sign-off ``--early`` of ``iqc_top_1200`` on the grade's top netlist, a
-       copy of A0's, with views of the grade's placed partition and no
-       partition power, which no early check reads
+     - sign-off ``--early`` of ``iqc_top_1200`` on the grade's reference
+       netlist, the RTL with the power-up fix synthesized as A0's top, with
+       views of the grade's placed partition and no partition power, which
+       no early check reads
      - about 1.5 minutes, after the grade partition's placement
 
 The steps took about 20 minutes together, each timed alone on a busy

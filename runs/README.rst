@@ -4,7 +4,8 @@ Runs
 ``runs.csv`` has one line for each run of the partition and top flows that we
 kept, and the records named in it tell what a run decided. Runs are named by
 their last stage, with ``top-`` in front for the top, and counted from 1. The
-metal-only ECOs of the B0 respin are ``b0-eco`` and ``top-b0-eco``.
+metal-only ECOs of the B0 respin are ``b0-eco`` and ``top-b0-eco``, and the
+1.2 GHz grade's top ECO is ``top-1200-eco``.
 
 .. list-table::
    :header-rows: 1

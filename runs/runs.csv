@@ -86,3 +86,5 @@ finish-1200-1,fill,17.1,0.0,11.7,0,0,37153,5392.0,59.7,grade-1200.rst,1.2 GHz gr
 top-1200-1,routing,,,,3,4940,19021,2683.2,82.9,grade-1200.rst,top synthesized for 833.3 ps on finish-1200-1; forecast 133% at the pin edge of partition 2; detailed routing stopped with 4940 violations at the spine of columns 1 and 2
 top-1200-2,fill,22.9,0.0,10.3,2,0,19270,2670.5,82.9,grade-1200.rst,A0's top netlist on finish-1200-1; 1802 hold buffers; one input strip leads; sign-off slack +22.4 ps setup and +9.3 ps hold and port registers 40.1 ps from their mean at SS
 top-1200-3,cts,11.6,0.0,10.2,,,18169,2564.4,,grade-1200.rst,trial on the placement of top-1200-2 with every input strip leading and the output strips' valid registers on the lagged clock; stopped by the route forecast at the spine of column 2 (17542 violations forecast)
+top-b0-eco-5,eco,41.5,0.0,10.3,,0,19966,2761.5,83.0,powerup-fix.rst,on top-finish-8 with the views of b0-eco-4; the sticky flag as in top-b0-eco-4 and the power-up fix in spare_79_AND2x2 and spare_24_AND2x2; 30 nets rerouted
+top-1200-eco-1,eco,22.9,0.0,10.3,,0,19270,2670.5,82.9,powerup-fix.rst,on top-1200-2 with the views of finish-1200-1; the power-up fix in spare_37_AND2x2 and spare_24_AND2x2; 7 nets rerouted

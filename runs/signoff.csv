@@ -70,29 +70,29 @@ iqc_top-b0,bench_latency_cycles,7
 iqc_top-b0,cell_area_um2,2761.5
 iqc_top-b0,core_area_um2,137901
 iqc_top-b0,die_area_um2,137901
-iqc_top-b0,excepted_endpoints,992
-iqc_top-b0,exceptions,12
-iqc_top-b0,hold_slack_ns,0.009367
+iqc_top-b0,excepted_endpoints,994
+iqc_top-b0,exceptions,13
+iqc_top-b0,hold_slack_ns,0.009351
 iqc_top-b0,max_delays_ns,10.8929
 iqc_top-b0,period_ns,0.8929
-iqc_top-b0,power_mw,339.58
-iqc_top-b0,setup_slack_ns,0.037218
-iqc_top-b0,synth_cells,11594
+iqc_top-b0,power_mw,339.581
+iqc_top-b0,setup_slack_ns,0.037199
+iqc_top-b0,synth_cells,11807
 iqc_top-b0,timed_endpoints,18322
-iqc_top-b0,wire_length_um,484529
+iqc_top-b0,wire_length_um,484592
 iqc_top_1200,bench_coef_cycles,3899
 iqc_top_1200,bench_cycles_per_sample,7
 iqc_top_1200,bench_latency_cycles,7
 iqc_top_1200,cell_area_um2,2670.46
 iqc_top_1200,core_area_um2,137901
 iqc_top_1200,die_area_um2,137901
-iqc_top_1200,excepted_endpoints,992
-iqc_top_1200,exceptions,12
+iqc_top_1200,excepted_endpoints,994
+iqc_top_1200,exceptions,13
 iqc_top_1200,hold_slack_ns,0.00931
 iqc_top_1200,max_delays_ns,10.8333
 iqc_top_1200,period_ns,0.8333
 iqc_top_1200,power_mw,363.923
-iqc_top_1200,setup_slack_ns,0.022369
-iqc_top_1200,synth_cells,11600
+iqc_top_1200,setup_slack_ns,0.022364
+iqc_top_1200,synth_cells,11791
 iqc_top_1200,timed_endpoints,18320
-iqc_top_1200,wire_length_um,469034
+iqc_top_1200,wire_length_um,469083
