@@ -731,7 +731,9 @@ time, one source of the read multiplexer, a mirrored mask, exclusive commands
 and a bounded sample count, an acknowledge only at its fixed distance from an
 access, no second access while the acknowledge is high, read data returning
 only while the acknowledge is awaited, ``peak_any`` changing only before
-``peak_update``, and on the port side no request and acknowledge at once. The
+``peak_update``, and on the port side no request and acknowledge at once
+and, with the power-up fix, ``csr_req`` changing only while ``core_req`` is
+low. The
 checks of a module start one edge after the first edge that takes its reset,
 because a random start state can hold ``rst`` low before any reset and
 ``disable iff`` sees the values after an edge. The flags for this are outside
