@@ -34,14 +34,15 @@ grade-top: grade-chain-views $(TOP)/synth/iqc_top.v
 
 # POWER-UP FIX
 # The grade's top takes the fix by the ECO that B0 runs after its own, on its
-# finished layout. That layout's rules are the grade make's, so this make
-# builds it only where it is missing.
+# finished layout, and its sign-off reads the fixed RTL and its reference
+# netlist, which grade-fixed makes too. That layout's rules are the grade
+# make's, so this make builds it only where it is missing.
 GRADE_FIXED_ENV := FLOW_BUILD=$(GRADE_FIXED) PARTITION_VIEWS=$(GRADE_CHAIN)/views FLOW_THREADS=$(TOP_THREADS) \
 	CORE_PERIOD=$(GRADE_PERIOD) POWERUP_FIX=1
 
 .PHONY: grade-fixed
 grade-fixed: grade-top
-	$(MAKE) --no-print-directory $(GRADE_FIXED_FINAL).gds
+	$(MAKE) --no-print-directory $(GRADE_FIXED_FINAL).gds $(POWERUP_TOP_SYNTH)
 
 ifneq ($(TOP),$(GRADE_TOP))
 $(GRADE_TOP)/6_finish.odb:
