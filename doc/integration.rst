@@ -114,7 +114,7 @@ buses take. The B0 folder holds the same A0 copy.
 Sign-off results
 ~~~~~~~~~~~~~~~~
 
-.. list-table:: Worst slack in release 1.0 (``runs/release-1.0.rst``)
+.. list-table:: Worst slack in release 1.2 (``runs/release-1.2.rst``)
    :header-rows: 1
 
    * - layout
@@ -129,7 +129,7 @@ Sign-off results
    * - ``top-finish-8``
      - +37.1
      - +9.3
-   * - ``top-b0-eco-4``
+   * - ``top-b0-eco-5``
      - +37.2
      - +9.4
 
@@ -438,7 +438,7 @@ workload bench, from release 1.0:
    * - VDD
      - ``iqc_top``, with its eight partitions
      - 339.6 (``top-finish-8``)
-     - 339.6 (``top-b0-eco-4``)
+     - 339.6 (``top-b0-eco-5``)
 
 The top's sign-off counts each partition at 41.6 mW, the figure of the
 partition's own sign-off on the top's workload. The partition's sign-off
@@ -473,7 +473,7 @@ for this bump grid.
    * - ``iqc_top``
      - 1.7%
      - 1.36% (``top-finish-8``)
-     - 1.36% (``top-b0-eco-4``)
+     - 1.36% (``top-b0-eco-5``)
 
 Scan
 ----
@@ -600,7 +600,7 @@ are those of A0, and the power-up rules are those of B0. The register port's
 the request, against four in A0, because the core's acknowledge at its
 thirteenth edge comes sooner in time (interface, Register-port protocol).
 
-.. list-table:: Clock arrival at the port registers, ``top-1200-2`` (ps)
+.. list-table:: Clock arrival at the port registers, ``top-1200-eco-1`` (ps)
    :header-rows: 1
 
    * - clock
