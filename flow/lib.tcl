@@ -152,6 +152,31 @@ proc report_stage {stage} {
     report_design_area
 }
 
+# FINISHED STAGE
+# The database, DEF and netlist are written before extraction, which drops
+# the router's patches. The layout's own SPEF then times the stage's reports.
+# A top reads its SDC again over the SPEF (reread_sdc), since its port
+# budgets count from clock arrivals that the extracted wires change.
+proc write_finished {{reread_sdc 0}} {
+    global build design rcx_rules sdc
+    save_stage 6_finish
+    set final $build/final
+    file mkdir $final
+    write_def $final/$design.def
+    write_verilog $final/$design.v
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $final/$design.spef
+    read_spef $final/$design.spef
+    if {$reread_sdc} {
+        read_sdc $sdc
+    }
+    report_stage 6_finish
+    report_cells 6_finish
+    report_clock_skew > $build/reports/6_finish.skew.rpt
+    report_clock_skew -hold >> $build/reports/6_finish.skew.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_finish.limits.rpt
+}
+
 proc port_names {pattern} {
     return [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
 }

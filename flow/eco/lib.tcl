@@ -460,3 +460,15 @@ proc reroute {bottom_layer top_layer drc_report} {
     set ::eco_after [all_shapes]
     puts "eco: [llength $::eco_touched] nets rerouted"
 }
+
+# An ECO's route on its signal layers, the check that no cell changed since
+# the snapshot before, the record of traced nets, and the supply pins.
+proc route_eco {before} {
+    global build signal_layers
+    lassign [split $signal_layers -] bottom_layer top_layer
+    file mkdir $build/reports
+    reroute $bottom_layer $top_layer $build/reports/eco.drc.rpt
+    compare_cells $before [cell_snapshot]
+    write_traced $build/reports/eco.traced
+    global_connect
+}
