@@ -1825,6 +1825,17 @@ module top_units_tb;
     check(ok, $sformatf("%s, power-up write to %h pending: ID and every RW register at reset", order, addr));
   endtask
 
+  // The port reset ends after six reg_clk cycles. Four edges later every
+  // register must read its reset value, and the stream starts again.
+  task automatic port_reset_end(input string name, input logic [7:0] addr);
+    repeat (6) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_release_edge = reg_edge;
+    repeat (4) @(negedge reg_clk);
+    expect_reset_values(name, addr);
+    stream_on = 1'b1;
+  endtask
+
   // The core reset is released 11 cycles after power-up, and the port reset
   // comes 21 core cycles later, for 6 reg_clk cycles.
   task automatic power_up_core_first(input logic [7:0] addr, input logic [31:0] wdata, input bit acknowledged);
@@ -1835,12 +1846,7 @@ module top_units_tb;
     core_reset_release();
     repeat (21) @(negedge core_clk);
     reg_rst_n = 1'b0;
-    repeat (6) @(negedge reg_clk);
-    reg_rst_n = 1'b1;
-    reg_release_edge = reg_edge;
-    repeat (4) @(negedge reg_clk);
-    expect_reset_values("core reset released before the port reset", addr);
-    stream_on = 1'b1;
+    port_reset_end("core reset released before the port reset", addr);
   endtask
 
   // Both resets fall together just after a reg_clk edge, so that the port's
@@ -1857,12 +1863,7 @@ module top_units_tb;
     power_up_state(addr, wdata, 1'b0);
     repeat (4) @(negedge core_clk);
     core_reset_release();
-    repeat (6) @(negedge reg_clk);
-    reg_rst_n = 1'b1;
-    reg_release_edge = reg_edge;
-    repeat (4) @(negedge reg_clk);
-    expect_reset_values("both resets together, core reset of four cycles", addr);
-    stream_on = 1'b1;
+    port_reset_end("both resets together, core reset of four cycles", addr);
   endtask
 
   task automatic power_up_tests();
