@@ -1836,6 +1836,14 @@ module top_units_tb;
     stream_on = 1'b1;
   endtask
 
+  task automatic end_bench();
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "top units bench failed");
+    end
+    $finish;
+  endtask
+
   // The core reset is released 11 cycles after power-up, and the port reset
   // comes 21 core cycles later, for 6 reg_clk cycles.
   task automatic power_up_core_first(input logic [7:0] addr, input logic [31:0] wdata, input bit acknowledged);
@@ -1943,11 +1951,7 @@ module top_units_tb;
     // The power-up orders alone, for a revision that has no other change.
     if ($test$plusargs("power_up_only")) begin
       power_up_tests();
-      $display("%0d passed, %0d failed", passed, failed);
-      if (failed != 0) begin
-        $fatal(1, "top units bench failed");
-      end
-      $finish;
+      end_bench();
     end
 
     register_map_tests();
@@ -1984,11 +1988,7 @@ module top_units_tb;
     $display("vote: mask register %0d edges and chain ports of columns 0 to 3 %0d, %0d, %0d and %0d edges %s",
              vote_register_latency, column_latency[0], column_latency[1], column_latency[2], column_latency[3],
              "after a map of column 0");
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "top units bench failed");
-    end
-    $finish;
+    end_bench();
   end
 
   initial begin
