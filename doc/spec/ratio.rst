@@ -328,22 +328,40 @@ Accuracy
 --------
 
 We compared the fixed-point w with the floating-point formula on the same
-memory contents for packets of the chain model, at levels from -30 to -6 dBFS,
-gain errors to 1.5 dB, phase errors to 10 degrees and offsets to 20 kHz.
+memory contents for 3,200 packets of the chain model, 400 from each of seeds 1
+to 8. Each packet was drawn at a level from -30 to -6 dBFS, a gain error to
+1.5 dB, a phase error to 10 degrees and an offset to 20 kHz, with 30 dB SNR and
+four taps. The chain's own peak map at DET_THRESHOLD 0x400, with its mirrors,
+was the avoid mask, and no packet left the gain window. B0 was compared with
+the formula over the tones that its floor keeps.
 
 .. list-table::
    :header-rows: 1
 
-   * - packets
+   * - revision
      - largest difference
+     - largest without a clip
      - median difference
-   * - 40
-     - 2^-14.6
-     - 2^-15.7
+   * - A0
+     - 2^-1.0
+     - 2^-10.7
+     - 2^-15.4
+   * - B0
+     - 2^-14.2
+     - 2^-14.2
+     - 2^-15.4
 
-Larger differences come only from the clips, that is from R beyond 20 bits
-or from a tone whose ratio exceeds about 8. Such a tone has a denominator near
-zero, and the floating-point formula is no better there.
+Larger differences come from tones with a denominator near zero, where the
+mirror channel H(-k) is a few LSB or the factor phi conj(S(-k)) - m(k) S(k)
+nearly cancels. Such a tone magnifies the rounding of q and phi without any
+clip, and a larger ratio clips in Mt. The clip left differences of 2^-1.0 and
+2^-4.1 in two packets. Of the packets without a clip, one differed by 2^-10.7
+with g at 44.8 degrees, where four tones with m(k) = +-1 had a factor of
+magnitude 0.012. Another differed by 2^-13.4, nearly all of it from one of
+its 56 tones, whose mirror channel had a magnitude of 4.5 LSB against 1,532 at
+the strongest tone. The floating-point formula is no better there, because the
+ratio of such a tone is far from w in either arithmetic. Each of these tones
+has a norm_shift of 23 or more, so B0's floor leaves it out.
 
 Lanes
 -----
