@@ -230,10 +230,11 @@ recurrence.
      - 7
 
 rho is 2^28 N / D within the error of the reciprocal. A ratio tone therefore
-comes out with 16 fraction bits. Mt clips a ratio beyond about +-8, and a zero
-D gives rho = 0. norm_shift is the leading-zero count of \|D\|^2 in a 72-bit
-field: \|D\|^2 lies in [2^(71 - norm_shift), 2^(72 - norm_shift)), apart from
-the truncation of Dn, and a zero D gives 73.
+comes out with 16 fraction bits. Mt clips a ratio component beyond 2^21 / v,
+which lies between 8 and 16, and a zero D gives rho = 0. norm_shift is the
+leading-zero count of \|D\|^2 in a 72-bit field: \|D\|^2 lies in
+[2^(71 - norm_shift), 2^(72 - norm_shift)), apart from the truncation of Dn,
+and a zero D gives 73.
 
 Reciprocal
 ----------
